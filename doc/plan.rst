@@ -1,0 +1,290 @@
+Hawfinch-CSI specification
+==========================
+
+Hawfinch-CSI computes rank, PMI and CQI for LTE transmission mode 9 with eight
+CSI-RS ports and the Release-10 dual codebook (3GPP TS 36.213, section 7.2.4,
+codebook tables for eight antenna ports). It serves two 20 MHz carriers of 13
+subbands each for a handset with two receive antennas, so the rank is 1 or 2.
+The block is one flat ASAP7 hard macro, ``hawfinch_csi``, clocked at
+1.0625 GHz, with eight ``fakeram_256x64`` SRAMs.
+
+The ports, registers and report words are specified in the interface
+description (doc/interface.rst). This document gives the arithmetic, the
+schedule, the units and the physical plan. The Python reference model in
+``model/`` implements every rule below bit for bit, and where this text and
+the model differ, the difference is a fault in one of them.
+
+Data flow
+---------
+
+Channel estimates enter on the west edge and reports leave on the east edge.
+
+================  ==================  ==============================================
+unit              module              job
+================  ==================  ==============================================
+ingress           ``csi_ingress``     pin registers, sideband checks, beat hand-over
+accumulator       ``csi_cov_accum``   36 products per beat, read-modify-write fold
+covariance store  ``csi_cov_store``   two sets of four banks, swap, flags, arbitration
+beam transform    ``csi_beam_xform``  snapshot read, beam and pair terms
+beam-term file    ``csi_beam_terms``  one subband of terms, beams 0 and 1 twice
+candidate network ``csi_cand_net``    group selection in two registered 4:1 stages
+rank-1 evaluator  ``csi_r1_eval``     one rank-1 W2 hypothesis (16 instances)
+rank-2 evaluator  ``csi_r2_eval``     one rank-2 hypothesis per cycle (N_R2 instances)
+argmax            ``csi_argmax``      best W2 per subband, group and rank
+log2 table        ``csi_log2``        fixed-point logarithm (two instances)
+wideband          ``csi_wideband``    capacity sums, W1 and rank compare-and-select
+CQI               ``csi_cqi``         subband and wideband CQI from the thresholds
+sweep control     ``csi_sweep_ctrl``  pass 1 and pass 2 sequencing
+report            ``csi_report``      16-word report on the report stream
+registers         ``csi_regs``        AXI4-Lite slave, configuration, status
+================  ==================  ==============================================
+
+Wrappers hold every library cell that the RTL names: ``csi_sram_256x64``
+(registered request in front of ``fakeram_256x64``) and ``csi_clock_gate``
+(integrated clock gate, test enable on ``scan_en``). There is no synchronizer,
+because both clocks come from one source.
+
+Number formats
+--------------
+
+All values are two's complement unless called unsigned. ``x >>> n`` is an
+arithmetic right shift (floor division by 2^n). ``satN(x)`` clamps x to the
+N-bit signed range [-2^(N-1), 2^(N-1) - 1]. ``clamp0(x)`` is max(x, 0).
+
+Channel estimate
+  16-bit I and Q per port. Port p (0 to 7) of ``ce_data`` is bits
+  [32p+31:32p], I in the upper half. Ports 0 to 3 form polarization A and
+  ports 4 to 7 polarization B.
+
+Noise scale
+  The estimator delivers estimates scaled so that the noise variance of each
+  receive antenna, E|n|^2, is 2^14 LSB^2 (an rms amplitude of 128 LSB). Every
+  binary weight of the "1" in the capacity metric below follows from this
+  scale, so rank and CQI do not depend on receiver gain.
+
+Covariance entry
+  64 bits, I in [63:32] and Q in [31:0]. Entry e (0 to 35) is the port pair
+  (p, q), p <= q, in row-major order of the upper triangle:
+  e = 8p - p(p-1)/2 + (q - p). Its product is P = h_p conj(h_q), so
+  Re P = I_p I_q + Q_p Q_q and Im P = Q_p I_q - I_p Q_q (33 bits each).
+
+Covariance fold
+---------------
+
+A subband's beats arrive as a run. The first beat of a run is a beat whose
+carrier or subband differs from the previous accepted beat, or the first beat
+after a beat with ``ce_last``, after a swap or after reset. The run's mode is
+chosen at its first beat and kept for the run: FIRST when the subband's flag
+in the accumulating set is clear, AVERAGE when it is set. With n_s = 16
+(subband 12: n_s = 8) and sh = 5 (subband 12: sh = 4), each entry is updated,
+in 35-bit arithmetic, as
+
+=========  ===============  ===========================================
+mode       beat             new value R'
+=========  ===============  ===========================================
+FIRST      first of run     sat32(P >>> sh)
+FIRST      later            sat32(R + (P >>> sh))
+AVERAGE    first of run     sat32(R - (R >>> k) + (P >>> (sh + k)))
+AVERAGE    later            sat32(R + (P >>> (sh + k)))
+=========  ===============  ===========================================
+
+so a complete FIRST run stores S = sum(P) / (2 n_s) and a complete AVERAGE
+run stores R + (S - R) / 2^k. k (0 to 7) is copied from the ``CTRL`` register
+at the first beat of each occasion and held until the occasion's ``ce_last``
+beat has been folded. The flag of a subband is set on the n_s-th beat of a
+run and never before, so a run that is cut short (a reset, a carrier change,
+``ce_last``) leaves a clear flag clear and its data unused. Beats beyond n_s
+in one run are folded like the others. All flags of a set are cleared when
+that set becomes the accumulating set and at core reset.
+
+Entry e of subband index s (carrier times 13 plus subband, 0 to 25) lives in
+bank e mod 4 of the set, at address 9s + e div 4.
+
+Beam transform
+--------------
+
+Snapshot
+  Each entry is scaled on its way into a snapshot register:
+  X = sat20(E >>> 8) for I and Q separately. Entries of a subband whose flag
+  is clear load as zero, so an unflagged subband never brings unknown SRAM
+  contents into the datapath. The 8 x 8 Hermitian matrix R used below is
+  R[p][q] = conj(X_e(p,q)) for p <= q and R[p][q] = X_e(q,p) for p > q.
+  The conjugate makes R the channel Gram matrix H^H H rather than its
+  transpose.
+
+Twiddles
+  w_k = e^(j 2 pi k / 32). The ROM holds c_k = round(1024 cos(2 pi k/32)) and
+  s_k = round(1024 sin(2 pi k/32)), 12-bit signed. Beam m (0 to 31) is
+  v_m[p] = w_(m p mod 32) for p = 0 to 3.
+
+Complex twiddle product
+  ``cmul(a, k)`` of a complex a = (ar, ai) is
+  ((ar c_k - ai s_k) >>> 10, (ar s_k + ai c_k) >>> 10). For k = 0 this is a
+  exactly.
+
+Column vectors
+  For block Z in {AA, BB, AB} (R[0:4][0:4], R[4:8][4:8], R[0:4][4:8]) and
+  row i: y_Z(m)[i] = sum over p of cmul(Z[i][p], m p mod 32). Each is kept at
+  full width (24 bits is enough). yD(m) = y_AA(m) - y_BB(m), per component.
+
+Inner product
+  ip(m, y) = sum over p of cmul(y[p], (-m p) mod 32), at full width.
+
+Terms, 16-bit signed each, all ``sat16(. >>> 2)`` of the component named:
+
+=============  =========================================
+term           value
+=============  =========================================
+P_A(m)         Re ip(m, y_AA(m))
+P_B(m)         Re ip(m, y_BB(m))
+C(m)           ip(m, y_AB(m)), I and Q
+T1(m, m')      ip(m, yD(m')), I and Q
+T2(m, m')      ip(m, y_AB(m')), I and Q
+T3(m, m')      ip(m', y_AB(m)), I and Q
+=============  =========================================
+
+A term's LSB is 2^10 in the units of the stored covariance. With the noise
+scale above, unit SNR is 32 LSB of a rank-1 metric and 64 LSB of a rank-2
+Gram entry.
+
+Groups
+  W1 group g (0 to 15) uses beams 2g + j mod 32 for slot j = 0 to 3, and the
+  four pairs (0,1), (1,2), (0,3), (1,3) of slots. The terms of a group, in the
+  order the candidate network delivers them, are 40 words: slot j gives
+  P_A, P_B, C_I, C_Q at indices 4j to 4j+3, and pair u gives T1_I, T1_Q,
+  T2_I, T2_Q, T3_I, T3_Q at indices 16 + 6u to 21 + 6u.
+
+Evaluation
+----------
+
+Rank 1 (codebook for one layer)
+  i2 selects slot j = i2 div 4 and co-phase n = i2 mod 4. With
+  Re(phi_n C) equal to C_I, -C_Q, -C_I, C_Q for n = 0 to 3,
+  t1 = clamp0(P_A(j) + P_B(j) + 2 Re(phi_n C(j))), formed in 19 bits.
+  The metric is 32 + t1.
+
+Rank 2 (codebook for two layers)
+  i2 0 to 7 use slots j1 = j2 = i2 div 2. i2 8 to 15 use the slot pairs
+  (0,1), (1,2), (0,3), (1,3) for i2 div 2 = 4 to 7. n = i2 mod 2, phi = 1 or
+  j. With Re(phi C) equal to C_I (n = 0) or -C_Q (n = 1):
+
+  - a = clamp0(P_A(j1) + P_B(j1) + 2 Re(phi C(j1)))
+  - d = clamp0(P_A(j2) + P_B(j2) - 2 Re(phi C(j2)))
+  - for j1 = j2: (b_I, b_Q) = (P_A - P_B, -2 C_Q) for n = 0 and
+    (P_A - P_B, -2 C_I) for n = 1
+  - for a pair: n = 0 gives (T1_I - T2_I + T3_I, T1_Q - T2_Q - T3_Q) and
+    n = 1 gives (T1_I + T2_Q - T3_Q, T1_Q - T2_I - T3_I)
+  - det = (64 + a)(64 + d) - b_I^2 - b_Q^2, formed in 38 bits
+  - the metric is clamp0(det)
+
+Argmax
+  The best i2 of a (subband, group, rank) is the allowed i2 with the largest
+  metric. Equal metrics go to the lower i2. When the i2 mask allows none, the
+  result is i2 = 0 with capacity 0.
+
+Fixed-point logarithm
+  For an unsigned x >= 1, L is the position of its leading one and f the six
+  bits below it (zeros fill in when L < 6). log2q(x) = 256 L + T[f] with
+  T[f] = round(256 log2(1 + f/64)), f = 0 to 63, 14 bits unsigned.
+
+Capacity, Q8 in bit/s/Hz
+  rank 1: cap = log2q(32 + t1) - 1280. rank 2: cap = log2q(max(det, 1)) -
+  3072, and 0 where that is negative. The capacity is computed from the
+  argmax winner only, so two log2 instances serve the whole sweep.
+
+Wideband selection
+  For carrier c, sum[r][g] is the 28-bit sum over flagged subbands of the
+  pass-1 capacity of (subband, g, rank r). Over every allowed (r, g), rank r
+  set in the rank mask and g set in the rank's i1 mask, the largest sum wins.
+  Equal sums go to the lower rank, then to the lower group. When no (r, g) is
+  allowed, or the carrier has no flagged subband, the carrier reports rank 1
+  and i1 = 0, and pass 2 runs on rank 1, group 0.
+
+Pass 2 and CQI
+  For each flagged subband of a carrier, the W2 of rank r* and group g* is
+  chosen again under the pass-2 i2 mask of r*, giving i2 and cap. The subband
+  CQI is the number of i in 1 to 15 with cap >= r* x TH[i]. The wideband CQI
+  is the number of i with sum2 >= n x r* x TH[i], where sum2 is the sum of the
+  pass-2 capacities and n the number of flagged subbands. A carrier with no
+  flagged subband reports wideband CQI 0.
+
+Schedule
+--------
+
+A report starts when the reference beat's own read-modify-writes have ended
+and the sets have swapped. The sweep is one pipeline with a slot of
+SLOT = 16 / N_R2 cycles (8 at N_R2 = 2).
+
+- Pass 1 runs subbands 0 to 25 in order (carrier 0 first), groups 0 to 15 in
+  each. The transform makes beams in order, two per slot, and the pairs of
+  group g one slot after the beams of group g are complete. The evaluators
+  run two slots behind the transform, so a term is overwritten only after the
+  last group that reads it. Beams 0 and 1, which group 15 reads, are kept in
+  two copies selected by subband parity.
+- The beam engine takes 3 cycles a beam. In pass 2 it makes the four beams of
+  the chosen group (12 cycles a subband) and the pair engine follows, so pass
+  2 takes 12 cycles a subband. Pass 2 of carrier 0 starts as soon as pass 1
+  has left the transform.
+- The wideband compare-and-select takes one group a cycle after the last
+  subband of each carrier.
+- Carrier 0's report words leave once its pass 2 is complete, carrier 1's
+  after its own.
+
+The model prints the cycle count of this schedule (``python3 -m model
+--schedule``) and the testbench prints ``FIGURE report_cycles N`` for every
+report whose stream is never stalled, from the reference beat's acceptance to
+the last report word.
+
+Unit interfaces
+---------------
+
+The units meet at three boundaries. Every signal below is on the core clock
+unless named otherwise. ``rst`` is the registered core reset (active high) and
+``arst`` the registered AXI reset; every unit takes ``scan_en`` for its clock
+gates, whose enables are forced on while ``rst`` is high.
+
+Front end to sweep engine (``csi_cov_store`` and ``csi_sweep_ctrl``,
+``csi_beam_xform``):
+
+=================  =====  ====================================================
+signal             dir    meaning
+=================  =====  ====================================================
+snap_rd_req        in     read one word of every bank of the snapshot set
+snap_rd_addr[7:0]  in     word address 9s + i, i = 0 to 8
+snap_rd_data[255]  out    bank b in [64b+63:64b], exactly 2 cycles after the request
+snap_flags[25:0]   out    flags of the snapshot set, stable through a report
+report_start       out    one-cycle pulse at the swap, starts pass 1
+report_done        in     one-cycle pulse when the last report word is taken
+=================  =====  ====================================================
+
+Sweep engine to evaluation (``csi_cand_net`` and ``csi_sweep_ctrl`` to the
+evaluators, ``csi_argmax``, ``csi_wideband``, ``csi_cqi``, ``csi_report``):
+
+=================  =====  ====================================================
+signal             dir    meaning
+=================  =====  ====================================================
+ev_start           out    one-cycle pulse, first cycle of a slot
+ev_pass            out    0 for pass 1, 1 for pass 2
+ev_carrier         out    carrier of the slot
+ev_subband[3:0]    out    subband 0 to 12
+ev_group[3:0]      out    W1 group
+ev_flag            out    the subband's flag; a clear flag makes the slot count for nothing
+ev_rank            out    pass 2: the chosen rank minus one
+ev_last            out    last slot of this carrier's pass
+ev_terms[639:0]    out    the group's 40 terms, word t in [16t+15:16t]
+sel_valid[1:0]     in     level per carrier, W1 and rank chosen; cleared by report_start
+sel_group0[3:0]    in     carrier 0's W1 group
+sel_rank0          in     carrier 0's rank minus one
+sel_group1[3:0]    in     carrier 1's W1 group
+sel_rank1          in     carrier 1's rank minus one
+=================  =====  ====================================================
+
+The descriptor and terms hold from ``ev_start`` until the next ``ev_start``.
+Slots in pass 1 are exactly SLOT cycles apart, and slots in pass 2 at least 8.
+
+Registers to the datapath (``csi_regs``, core side): ``cfg_k[2:0]`` for the
+accumulator, copied at each occasion's first beat; ``cfg_rank_mask[1:0]``,
+``cfg_i1_mask[31:0]``, ``cfg_i2_mask_p1[31:0]``, ``cfg_i2_mask_p2[31:0]``
+(rank 1 in [15:0], rank 2 in [31:16]) and ``cfg_cqi_th[209:0]`` (TH_i in
+[14i-1:14i-14]), copied at ``report_start``. While ``CFG_HOLD`` is set,
+neither copy is taken and the previous copy stays in use.
