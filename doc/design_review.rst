@@ -1,0 +1,73 @@
+Design review
+=============
+
+The specification was reviewed against the requirements before the RTL was
+written. Each row below is a fault that the review showed with a concrete
+case, the change that answers it, and the test or run that covers it. Bench
+runs are named by their ``+test`` argument, model tests by their file under
+``tests/model/``.
+
+Review of the plan
+------------------
+
+=====  ===========================================  ========  ===========================================  ==============================
+ID     failing case                                 severity  fix                                          covered by
+=====  ===========================================  ========  ===========================================  ==============================
+DR-01  Pass 2 was paced by the transform, which     serious   The transform has a group mode and pass 2    ``python3 -m model
+       made 260 to 546 cycles of it and up to                 is counted at 12 cycles a subband; the       --schedule``; bench
+       4,082 in total                                         sweep starts as soon as group 0's terms      ``workload`` (FIGURE
+                                                              are written                                  report_cycles)
+DR-02  Rank-2 pair hypotheses lacked terms: one     serious   Three complex terms per beam pair (T1, T2,   ``test_review.py``; bench
+       path on beam 4 in polarization A gave                  T3), 512 real terms in all                   ``codebook`` (dr02_single_pol)
+       det 34.6 for 10.76 and reported rank 2
+DR-03  PUCCH 1-1 submode 1 allows only even i1,     serious   Per-rank i1 masks in the W1 and rank         ``test_review.py``; bench
+       but with paths on beams 11 and 12 group 5              compare-and-select, per-rank i2 masks for    ``codebook`` (dr03_submode1)
+       won                                                    each pass
+DR-04  Beats of one occasion had no rule to         serious   S = sum(P) / (2 n_s), FIRST and AVERAGE      ``test_review.py``; bench
+       combine, and subband 12 has 8 beats, which             runs, the shift follows n_s                  ``codebook`` (dr04_flat)
+       put its CQI about two steps low
+DR-05  The determinant needs three products,        moderate  One multiplier, two squarers, a carry-save   placed timing at SS (runs/);
+       because g12 is complex for every                       stage and the subtract over registered       bit-exact model vectors in every
+       hypothesis                                             stages                                       bench run
+DR-06  A second reference beat during a report      serious   ``ce_ready`` stays low after a reference     bench ``ref_during_report``
+       swapped the set that the report was                    beat until the running report's last word
+       reading                                                is taken
+DR-07  Subbands without data fed stale or unknown   serious   Per-subband flags; unflagged entries load    ``test_review.py``; bench
+       SRAM contents into W1, rank and CQI                    as zero and add nothing; fixed codes in      ``nodata``; gate-level runs
+                                                              the report                                   from random starts
+DR-08  Full-scale beats wrapped the 32-bit          serious   The 1 / (2 n_s) factor in the fold,          ``test_review.py``; bench
+       accumulator to zero                                    33-bit differences, saturation to 32 bits    ``fullscale``
+DR-09  Flops behind a closed clock gate kept their  serious   Every gate's enable is forced on while its   gate-level runs from random
+       power-up values through reset                          domain's reset is asserted                   starts; four-state simulation
+DR-10  A status event set in the first core cycle   moderate  The core acts on the first cycle of the      bench ``status_clear``
+       of a two-cycle AXI clear was lost                      clear and an event set in either cycle wins
+DR-11  The keep-out fell inside the candidate       serious   Keep-out at (0.70 W, 0.56 H), fence sized    floorplan check in CI;
+       network's fence                                        from its crossing count, at least 10 um      congestion figure at global
+                                                              west of the keep-out                         route
+DR-12  The cell budget missed by about 20,000       serious   Budget of 75,500 at N_R2 = 2, replaced by    cell count by unit at the
+                                                              the first synthesis                          first synthesis (runs/)
+DR-13  The cycle table left out the swap's own      serious   Two snapshot registers, the sweep starting   ``python3 -m model
+       read-modify-writes, the pass-2 fill and a              on group 0's terms, the table recounted      --schedule``; bench
+       snapshot register                                      at 3,724                                     ``workload``
+=====  ===========================================  ========  ===========================================  ==============================
+
+Second review of the specification
+----------------------------------
+
+=====  ===========================================  ========  ===========================================  ==============================
+ID     failing case                                 severity  fix                                          covered by
+=====  ===========================================  ========  ===========================================  ==============================
+DR-14  The "1" in the capacity metric had no noise  serious   The input is specified with a noise          ``test_issue_cases.py``
+       scale: doubling the estimator's gain turned            variance of 2^14 LSB^2 per receive           (receiver gain)
+       a rank-1 channel (5 against 4.2) into                  antenna, which fixes the weight of the "1"
+       rank 2 (17 against 23.4)                               at 32 LSB (rank 1) and 64 LSB (rank 2)
+DR-15  A core reset after 7 of 16 beats left 9      serious   A run's mode is chosen from the flag at its  ``test_issue_cases.py``; bench
+       beats flagged as a full occasion, and a                first beat and kept; the flag is set only    ``rst_core``
+       subband first seen after a swap was stored             on the n_s-th beat
+       at S / 2^k
+DR-16  The averaging factor k was copied at the     moderate  k is copied at each occasion's first beat    ``test_issue_cases.py``; bench
+       report's start, after the averaging it                 and held until its ``ce_last`` beat          ``config`` (avg_k)
+       controls
+DR-17  A report could start between two register    moderate  ``CFG_HOLD`` keeps the previous copy while    ``test_issue_cases.py``; bench
+       writes and mix two codebook configurations             software rewrites the masks                  ``config`` (cfg_hold)
+=====  ===========================================  ========  ===========================================  ==============================
