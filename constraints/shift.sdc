@@ -1,0 +1,46 @@
+# Scan shift constraints
+
+source /opt/signoff/sdc.tcl
+
+# Clocks, in ps as the ASAP7 Liberty counts
+# Both clock ports run at 200 MHz while the chains shift.
+create_clock -name core_clk -period 5000 [get_ports clk]
+create_clock -name axi_clk -period 5000 [get_ports aclk]
+set_clock_uncertainty -setup 30 [get_clocks {core_clk axi_clk}]
+set_clock_uncertainty -hold 8 [get_clocks {core_clk axi_clk}]
+
+# Hold the scan enable high, so every flop takes its scan input and every clock gate is open.
+set_case_analysis 1 [get_ports scan_en]
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The SRAM has a typical view only, so it carries a wider derate at every corner.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
+
+# Drive and load at the boundary, loads in fF
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10.0 [all_outputs]
+
+# Port budgets count from the mean clock arrival at the registers once the tree is built.
+set core [at_mean_arrival core_clk]
+set axi [at_mean_arrival axi_clk]
+
+# Core-clock ports
+set core_inputs [get_ports {rst_n ce_valid ce_data[*] ce_carrier ce_subband[*] ce_last ce_ref rpt_ready scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_outputs [get_ports {ce_ready rpt_valid rpt_data[*] rpt_last scan_out[*]}]
+set_input_delay {*}$core -max 2000 $core_inputs
+set_input_delay {*}$core -min 0 $core_inputs
+set_output_delay {*}$core -max 2000 $core_outputs
+set_output_delay {*}$core -min 0 $core_outputs
+
+# AXI-clock ports
+# Chain 7 starts on AXI-clock flops, so its input counts against that clock.
+set axi_inputs [get_ports {aresetn s_axi_awvalid s_axi_awaddr[*] s_axi_wvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_rready scan_in[7]}]
+set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready s_axi_rvalid s_axi_rdata[*] s_axi_rresp[*]}]
+set_input_delay {*}$axi -max 2000 $axi_inputs
+set_input_delay {*}$axi -min 0 $axi_inputs
+set_output_delay {*}$axi -max 2000 $axi_outputs
+set_output_delay {*}$axi -min 0 $axi_outputs
