@@ -1,0 +1,33 @@
+{
+  "top": "hawfinch_csi",
+  "files": [
+    "rtl/csi_pkg.sv",
+    "rtl/csi_clock_gate.sv",
+    "rtl/csi_sram_256x64.sv",
+    "rtl/hawfinch_csi.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.941, "target_ns": 0.941},
+    {"port": "aclk", "period_ns": 1.882, "target_ns": 1.882}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "more_resets": [
+    {"port": "aresetn", "active": "low", "sync": true}
+  ],
+  "bench": {
+    "top": "hawfinch_csi_tb",
+    "files": ["tb/models/fakeram_256x64.v", "tb/hawfinch_csi_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/",
+  "macros": ["fakeram_256x64"],
+  "platform": "asap7",
+  "flow": {"config": null, "sdc": ["constraints/func.sdc", "constraints/shift.sdc"]},
+  "goal": {"figure": "logic_cells", "claimed": null},
+  "lineage": {"kind": "own", "documents": ["3GPP TS 36.213"]}
+}
