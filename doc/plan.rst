@@ -213,7 +213,7 @@ Schedule
 
 A report starts when the reference beat's own read-modify-writes have ended
 and the sets have swapped. The sweep is one pipeline with a slot of
-SLOT = 16 / N_R2 cycles (8 at N_R2 = 2).
+SLOT = ceil(16 / N_R2) cycles (8 at N_R2 = 2, 6 at N_R2 = 3).
 
 - Pass 1 runs subbands 0 to 25 in order (carrier 0 first), groups 0 to 15 in
   each. The transform makes beams in order, two per slot, and the pairs of
