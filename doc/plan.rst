@@ -198,7 +198,8 @@ Wideband selection
   set in the rank mask and g set in the rank's i1 mask, the largest sum wins.
   Equal sums go to the lower rank, then to the lower group. When no (r, g) is
   allowed, or the carrier has no flagged subband, the carrier reports rank 1
-  and i1 = 0, and pass 2 runs on rank 1, group 0.
+  and i1 = 0, and pass 2 runs on rank 1, group 0. NO_CANDIDATE depends on the
+  masks alone, so it is also set for a carrier without a flagged subband.
 
 Pass 2 and CQI
   For each flagged subband of a carrier, the W2 of rank r* and group g* is
