@@ -17,14 +17,14 @@
   ],
   "bench": {
     "top": "hawfinch_csi_tb",
-    "files": ["tb/models/fakeram_256x64.v", "tb/hawfinch_csi_tb.sv"],
+    "files": ["tb/hawfinch_csi_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": ["+test=workload"]
   },
   "spec": "doc/plan.rst",
-  "model": "model/",
+  "model": "model/__main__.py",
   "macros": ["fakeram_256x64"],
   "platform": "asap7",
   "flow": {"config": null, "sdc": ["constraints/func.sdc", "constraints/shift.sdc"]},

@@ -1,0 +1,110 @@
+# Hawfinch-CSI build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DEFAULT_GOAL := help
+MAKEFLAGS += --no-print-directory
+
+TOP := hawfinch_csi
+BUILD := build
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+
+space := $(subst ,, )
+comma := ,
+
+# Design description
+design_field = $(shell tclsh scripts/design_field.tcl $(1))
+RTL := $(call design_field,files)
+BENCH_TOP := $(call design_field,bench top)
+BENCH_FILES := $(call design_field,bench files)
+PERIOD_NS := $(call design_field,clocks 0 period_ns)
+BENCH_RUNS = tclsh scripts/design_field.tcl bench plusargs
+CELL_MODELS := $(wildcard tb/models/*.v)
+
+# A stage is redone when the content of its inputs changes, whatever their dates.
+# Its stamp is named by a hash of the inputs, and a later stage hashes the stamp of
+# the one before it.
+content_hash = $(shell { echo '$(1)'; cat $(1); } 2>/dev/null | sha256sum | cut -c1-16)
+
+SYNTH_DIR := $(BUILD)/syn
+NETLIST := $(SYNTH_DIR)/$(TOP).v
+
+include tools/tools.mk
+-include tools/pnr.mk
+
+help:
+	@echo "targets: rtl-lint sim synth eqcheck eqcheck-placed model-test signoff-function signoff-early ci"
+
+# RTL checks
+rtl-lint: lint-synthesis
+	verilator --lint-only --top-module $(TOP) -Mdir $(BUILD)/lint $(RTL) $(CELL_MODELS)
+
+# Bench in Verilator, one run for each entry of design.json
+SIM_DIR := $(BUILD)/sim
+
+sim:
+	mkdir -p $(SIM_DIR)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	    --x-initial unique --x-assign unique -j 4 --top-module $(BENCH_TOP) -Mdir $(SIM_DIR)/obj -o bench \
+	    $(RTL) $(CELL_MODELS) $(filter-out $(CELL_MODELS),$(BENCH_FILES)) > $(SIM_DIR)/build.log 2>&1 \
+	    || { tail -20 $(SIM_DIR)/build.log; exit 1; }
+	@$(BENCH_RUNS) | while read -r args; do \
+	    name=$$(echo "$$args" | tr -c 'a-zA-Z0-9=\n' '_'); \
+	    echo "bench run: $$args"; \
+	    $(SIM_DIR)/obj/bench $$args +period_ns=$(PERIOD_NS) > $(SIM_DIR)/$$name.log 2>&1 || true; \
+	    tail -1 $(SIM_DIR)/$$name.log | grep -q "BENCH PASS" \
+	        || { echo "bench run $$args failed, see $(SIM_DIR)/$$name.log"; exit 1; }; \
+	done
+
+# Synthesis and equivalence
+synth: $(SYNTH_STAMP)
+
+eqcheck: $(EQ_STAMP)
+
+# Sign-off
+SIGNOFF_OUT := $(BUILD)/signoff_ci
+
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/function
+
+EARLY_DATABASE ?= $(PLACE_DEF)
+
+signoff-early: $(PLACE_STAMP)
+	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_DATABASE) --out $(SIGNOFF_OUT)/early
+
+# Model tests
+model-test:
+	python3 -m pytest -q model
+
+# CI sequence
+# Each step runs, and a step that needs the layout is counted failed without a run
+# once synthesis or placement has failed.
+CI_STEPS := signoff-function model-test synth place eqcheck-placed signoff-early check-floorplan
+CI_LAYOUT_STEPS := place eqcheck-placed signoff-early check-floorplan
+
+ci:
+	@passed=0; failed=0; layout=ok; \
+	for step in $(CI_STEPS); do \
+	    if [[ $$layout != ok && " $(CI_LAYOUT_STEPS) " == *" $$step "* ]]; then \
+	        echo "ci: $$step not run, the layout stopped before it"; failed=$$((failed + 1)); continue; \
+	    fi; \
+	    echo "ci: $$step"; \
+	    start=$$SECONDS; \
+	    if $(MAKE) $$step; then \
+	        echo "ci: $$step passed in $$((SECONDS - start)) s"; passed=$$((passed + 1)); \
+	    else \
+	        echo "ci: $$step FAILED in $$((SECONDS - start)) s"; failed=$$((failed + 1)); \
+	        [[ $$step == synth || $$step == place ]] && layout=stopped; \
+	    fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Equivalence of the placed netlist, after scan swap and stitching
+eqcheck-placed:
+	@test -n "$(PLACE_STAMP)" || { echo "eqcheck-placed: the layout stages are missing"; exit 1; }
+	$(MAKE) eqcheck EQ_NETLIST=$(PLACE_NETLIST) EQ_AFTER=$(PLACE_STAMP) EQ_NAME=place
+
+.PHONY: help rtl-lint sim synth eqcheck signoff-function signoff-early model-test ci eqcheck-placed

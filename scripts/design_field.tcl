@@ -1,0 +1,19 @@
+# One field of design.json
+
+# Walk the keys and list indexes that the arguments name
+package require json
+set file [open design.json]
+set value [json::json2dict [read $file]]
+close $file
+foreach key $argv {
+    if {[string is integer -strict $key]} {
+        set value [lindex $value $key]
+    } else {
+        set value [dict get $value $key]
+    }
+}
+
+# Print a list one item a line
+foreach item $value {
+    puts $item
+}
