@@ -75,9 +75,11 @@ report_cell_usage > $out/cells_by_module.txt
 report_cell_usage -flat > $out/cells_flat.txt
 report_estimate > $out/estimate.txt
 
-# Count the threshold flavours
+# Count the threshold flavours, and the cells of each kept unit
 set total 0
 set slvt 0
+set cells [dict create]
+set places [dict create]
 foreach cell [get_cells -hierarchical *] {
     set master [get_property $cell ref_name]
     if {![string match *_ASAP7_75t_* $master]} {
@@ -87,10 +89,25 @@ foreach cell [get_cells -hierarchical *] {
     if {[string match *_ASAP7_75t_SL $master]} {
         incr slvt
     }
+    set name [get_full_name $cell]
+    set slash [string last / $name]
+    set place [expr {$slash < 0 ? "top" : [string range $name 0 $slash-1]}]
+    set unit [regsub -all {\[[0-9]+\]} $place {[*]}]
+    dict incr cells $unit
+    dict set places $unit $place 1
 }
+
+# Write the counts
 set share [expr {$total ? 100.0 * $slvt / $total : 0.0}]
 set text [format "cells %d slvt %d share %.1f%%" $total $slvt $share]
 set file [open $out/vt_share.txt w]
 puts $file $text
+close $file
+set file [open $out/cells_by_unit.txt w]
+puts $file [format "%-48s %9s %9s" unit instances cells]
+foreach unit [lsort [dict keys $cells]] {
+    puts $file [format "%-48s %9d %9d" $unit [dict size [dict get $places $unit]] [dict get $cells $unit]]
+}
+puts $file [format "%-48s %9s %9d" total "" $total]
 close $file
 puts "synthesis: $text"
