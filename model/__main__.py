@@ -4,12 +4,11 @@ import argparse
 import sys
 from pathlib import Path
 
-from .core import Core
 from .evaluate import metrics, rank2_det
 from .frontend import SUBBANDS
 from .schedule import print_schedule
 from .transform import GROUPS, BeamTerms, load_snapshot
-from .vectors import read_case
+from .vectors import run_case
 
 EPILOG = """
 examples:
@@ -23,15 +22,6 @@ examples:
       16 rank-2 determinants, the pass-1 winners and capacities, and the
       pass-2 result; --group G limits the groups
 """
-
-
-def run_case(directory, name):
-    cfg, items, expect, meta = read_case(directory, name)
-    core = Core()
-    for address, data in cfg:
-        core.write(address, data)
-    core.run(items)
-    return core, expect, meta
 
 
 def check(directory, names):
@@ -104,4 +94,5 @@ def main(argv=None):
     return 0
 
 
-sys.exit(main())
+if __name__ == "__main__":
+    sys.exit(main())
