@@ -76,7 +76,7 @@ signoff-early: $(PLACE_STAMP)
 
 # Model tests
 model-test:
-	python3 -m pytest -q model
+	python3 -m pytest -q tests/model/
 
 # CI sequence
 # Each step runs, and a step that needs the layout is counted failed without a run
