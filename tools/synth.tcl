@@ -41,11 +41,13 @@ set_dont_use {
 # Read the RTL
 read_rtl -top hawfinch_csi {*}$sources
 
-# Keep the units as modules, so the placer can fence the candidate network
+# Keep the units and their wrappers as modules, so the placer can fence the candidate network
 set_keep_hierarchy {
-    csi_ingress csi_cov_accum csi_cov_store csi_beam_xform csi_beam_terms
-    csi_cand_net csi_r1_eval csi_r2_eval csi_argmax csi_log2 csi_wideband
-    csi_cqi csi_sweep_ctrl csi_report csi_regs
+    csi_front csi_ingress csi_cov_accum csi_cov_store
+    csi_sweep csi_sweep_ctrl csi_beam_xform csi_beam_terms csi_cand_net
+    csi_evaluation csi_eval_seq csi_r1_eval csi_r2_eval csi_argmax csi_log2
+    csi_wideband csi_cqi csi_report
+    csi_regs
 }
 
 # Keep registers by name and value for the equivalence and RTL checks
