@@ -2,6 +2,7 @@
 
 import numpy as np
 
+from model import capacity, rank1_metric, rank2_det
 from model import COS_ROM, LOG2_TABLE, SIN_ROM, cmul, entry_index, entry_location, log2q, pack_beat, unpack_beat
 from model.evaluate import rank2_parts
 from model.frontend import ENTRY_PAIRS, FIRST, AVERAGE, fold_value
@@ -132,3 +133,14 @@ def test_rank2_formula_matches_the_gram_determinant():
             assert abs(complex(b_i, b_q) - gram[0, 1]) < 1e-6 * (1 + abs(gram[0, 1]))
         w1 = rank1_codeword(g, 5) * np.sqrt(8)
         assert abs((w1.conj() @ r @ w1).real / 4 - (terms[4] + terms[5] + 2 * -terms[7])) < 1e-6 * abs(terms[4])
+
+
+def test_noise_weights_of_the_metrics():
+    print("zero terms give zero capacity at both ranks")
+    zero = [0] * 40
+    assert rank1_metric(zero, 0) == 32
+    assert rank2_det(zero, 9) == 4096
+    assert capacity(32, 1) == 0 and capacity(4096, 2) == 0
+    assert capacity(0, 2) == 0
+    unit = [16, 16, 0, 0] + [0] * 36
+    assert rank1_metric(unit, 0) == 64 and capacity(64, 1) == 256

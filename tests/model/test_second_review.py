@@ -1,5 +1,7 @@
 # Noise scale, resets, averaging factor and configuration hold
 
+import math
+
 from model import regs
 from model.channel import Path, channel, subband_beats
 from model.core import Core
@@ -20,6 +22,10 @@ def test_rank_follows_the_specified_noise_scale():
         core = run(stream)
         assert core.reports[0].carriers[0].rank == 1
         assert core.ideal()[0].rank == 1
+
+        # Capacity near log2(1 + 4), with the int16 rounding of the beats
+        assert abs(core.ideal()[0].capacity[0] - 256 * math.log2(5)) < 6
+        assert abs(core.reports[0].carriers[0].capacity[0] - 256 * math.log2(5)) < 0.15 * 256
 
     print("the same channel at twice the receiver gain turns rank 2")
     stream = new_stream()
