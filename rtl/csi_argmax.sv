@@ -69,12 +69,15 @@ module csi_argmax #(
       reduce = better(better(group[0], group[1]), better(group[2], group[3]));
   endfunction
 
-  // Mask the candidates of this step, lower i2 on the left
+  // Mask the candidates of this step, lower i2 on the left; a count of ways that
+  // does not divide 16 leaves steps past i2 15, which never win
   always_comb begin
     for (int way = 0; way < WAYS; way++) begin
+      int         index;
       logic [3:0] i2;
-      i2 = 4'(int'(in_step) * WAYS + way);
-      if (mask[i2])
+      index = int'(in_step) * WAYS + way;
+      i2 = 4'(index);
+      if (index < 16 && mask[i2])
         candidate[way] = {1'b1, i2, metrics[way*METRIC_W +: METRIC_W]};
       else
         candidate[way] = {1'b0, i2, {METRIC_W{1'b0}}};

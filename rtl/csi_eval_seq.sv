@@ -53,7 +53,7 @@ module csi_eval_seq
   logic [R2_LATENCY-1:0][TAG_W-1:0]  r2_tag_q;
 
   // Step through the hypotheses of a slot, the first one in the slot's first cycle.
-  // The step wraps to zero after each slot and waits there, so the operand select
+  // The step returns to zero after each slot and waits there, so the operand select
   // comes from a register and not from ev_start.
   assign issue = ev_start || busy_q;
   assign r2_step = step_q;
@@ -65,7 +65,7 @@ module csi_eval_seq
       step_q <= '0;
     end else if (issue) begin
       busy_q <= !last_step;
-      step_q <= step_q + 1'b1;
+      step_q <= last_step ? '0 : step_q + 1'b1;
     end
   end
 
