@@ -189,7 +189,7 @@ module tb_csi_evaluation;
       for (int group = 0; group < GROUPS; group++)
         slot(1'b0, subband >= 13, subband % 13, group, 1'b0, SLOT);
 
-    // Pass 2 of each carrier once its choice is known, slots 8 to 12 apart
+    // Pass 2 of each carrier once its choice is known, slots 8 to 12 apart or a slot more
     for (int carrier = 0; carrier < 2; carrier++) begin
       wait_cycles = 0;
       while (!sel_valid[carrier] && wait_cycles < TIMEOUT) begin
@@ -205,7 +205,7 @@ module tb_csi_evaluation;
         if (carrier == 1 && subband == 12)
           last_pass2_cycle = cycle;
         slot(1'b1, carrier[0], subband, carrier == 1 ? int'(sel_group1) : int'(sel_group0),
-             carrier == 1 ? sel_rank1 : sel_rank0, 8 + int'($urandom % 5));
+             carrier == 1 ? sel_rank1 : sel_rank0, (SLOT > 8 ? SLOT : 8) + int'($urandom % 5));
       end
       $display("case %0d: carrier %0d pass 2 issued at cycle %0d", number, carrier, cycle);
     end
