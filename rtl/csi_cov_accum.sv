@@ -77,6 +77,7 @@ module csi_cov_accum (
   logic       occasion_open;
 
   // Decode of a starting beat
+  logic [31:0] flags_padded;
   logic       same_run;
   logic       first;
   logic [4:0] band_index;
@@ -119,7 +120,8 @@ module csi_cov_accum (
   assign same_run   = run_open & (beat_carrier == run_carrier) & (beat_subband == run_subband);
   assign first      = ~same_run;
   assign band_index = (beat_carrier ? 5'd13 : 5'd0) + {1'b0, beat_subband};
-  assign average    = first ? acc_flags[band_index] : run_average;
+  assign flags_padded = {6'd0, acc_flags};
+  assign average    = first ? flags_padded[band_index] : run_average;
   assign beats_next = first ? 5'd1 : (run_beats == 5'd31 ? 5'd31 : run_beats + 5'd1);
   assign short_band = beat_subband == 4'd12;
 
