@@ -255,7 +255,7 @@ snap_rd_addr[7:0]  in     word address 9s + i, i = 0 to 8
 snap_rd_data[255]  out    bank b in [64b+63:64b], exactly 2 cycles after the request
 snap_flags[25:0]   out    flags of the snapshot set, stable through a report
 report_start       out    one-cycle pulse at the swap, starts pass 1
-report_done        in     one-cycle pulse when the last report word is taken
+report_done        in     one-cycle pulse in the cycle after the last report word is taken
 =================  =====  ====================================================
 
 Sweep engine to evaluation (``csi_cand_net`` and ``csi_sweep_ctrl`` to the
@@ -289,3 +289,51 @@ accumulator, copied at each occasion's first beat; ``cfg_rank_mask[1:0]``,
 (rank 1 in [15:0], rank 2 in [31:16]) and ``cfg_cqi_th[209:0]`` (TH_i in
 [14i-1:14i-14]), copied at ``report_start``. While ``CFG_HOLD`` is set,
 neither copy is taken and the previous copy stays in use.
+
+The front end (``csi_front``, which holds ``u_ingress``, ``u_cov_accum`` and
+``u_cov_store``) and the registers (``csi_regs``, ``u_regs`` at the top) have
+these ports besides ``clk``, ``rst`` and ``scan_en``. Pulses last one core
+cycle. ``report_start`` follows the reference beat's acceptance by 24 cycles
+when no report runs, and ``ce_ready`` stays low from that beat until the swap.
+
+======================  =====  ===============================================
+``csi_front`` port      dir    meaning
+======================  =====  ===============================================
+ce_* (seven ports)      both   the channel-estimate pins of the interface
+snap_rd_req             in     as in the table above
+snap_rd_addr[7:0]       in     as in the table above
+snap_rd_data[255:0]     out    as in the table above
+snap_flags[25:0]        out    as in the table above
+report_start            out    as in the table above
+report_done             in     as in the table above
+cfg_k[2:0]              in     from ``csi_regs``, read one cycle after ``occasion_start``
+occasion_start          out    pulse, the first beat of an occasion starts its fold
+sideband_event          out    pulse, a dropped beat or ``ce_ref`` without ``ce_last``
+saturation_event        out    pulse, a fold clamped an entry
+busy                    out    level, ``report_start`` seen and ``report_done`` not yet
+swap_pending            out    level, a reference beat waits for ``report_done``
+snapshot_set            out    level, 1 while set B holds the snapshot (after reset)
+======================  =====  ===============================================
+
+======================  =====  ===============================================
+``csi_regs`` port       dir    meaning
+======================  =====  ===============================================
+aclk, arst              in     AXI clock and its registered reset
+s_axi_* (17 ports)      both   the AXI4-Lite pins of the interface, on ``aclk``
+occasion_start          in     from ``csi_front``, takes the ``cfg_k`` copy
+report_start            in     from ``csi_front``, takes the report copy and ``report_seq``
+report_done             in     sets REPORT_DONE and counts REPORT_COUNT
+sideband_event          in     sets SIDEBAND_ERR
+saturation_event        in     sets SATURATED
+no_candidate_event      in     pulse from the evaluation, sets NO_CANDIDATE
+busy                    in     STATUS bit 8
+snapshot_set            in     STATUS bit 9
+swap_pending            in     STATUS bit 10
+cfg_k[2:0]              out    as above
+cfg_rank_mask[1:0]      out    as above
+cfg_i1_mask[31:0]       out    as above
+cfg_i2_mask_p1[31:0]    out    as above
+cfg_i2_mask_p2[31:0]    out    as above
+cfg_cqi_th[209:0]       out    as above
+report_seq[15:0]        out    REPORT_COUNT at the last ``report_start``
+======================  =====  ===============================================
