@@ -137,7 +137,11 @@ def print_schedule(n_r2, out=print):
         out(f"  {name:<{width}}{cycles:>6}")
     out(f"  {'total, reference beat to last report word':<{width}}{total:>6}")
     verdict = "met" if total <= BOUND else "missed"
-    out(f"  {BOUND:,}-cycle bound {verdict} by {abs(BOUND - total)} cycles")
+    margin = BOUND - total
+    out(f"  {BOUND:,}-cycle bound {verdict} by {abs(margin)} cycles")
+    if margin > 0:
+        out(f"  margin covers {margin // (SUBBANDS - 1)} more cycles a pass-2 subband, "
+            f"or {margin // SUBBANDS} of bubble at each pass-1 subband boundary")
     for name, value, note in checks:
         out(f"  check: {name}: {value} ({note})")
     return total
