@@ -57,17 +57,17 @@ Second review of the specification
 =====  ===========================================  ========  ===========================================  ==============================
 ID     failing case                                 severity  fix                                          covered by
 =====  ===========================================  ========  ===========================================  ==============================
-DR-14  The "1" in the capacity metric had no noise  serious   The input is specified with a noise          ``test_issue_cases.py``
+DR-14  The "1" in the capacity metric had no noise  serious   The input is specified with a noise          ``test_second_review.py``
        scale: doubling the estimator's gain turned            variance of 2^14 LSB^2 per receive           (receiver gain)
        a rank-1 channel (5 against 4.2) into                  antenna, which fixes the weight of the "1"
        rank 2 (17 against 23.4)                               at 32 LSB (rank 1) and 64 LSB (rank 2)
-DR-15  A core reset after 7 of 16 beats left 9      serious   A run's mode is chosen from the flag at its  ``test_issue_cases.py``; bench
+DR-15  A core reset after 7 of 16 beats left 9      serious   A run's mode is chosen from the flag at its  ``test_second_review.py``; bench
        beats flagged as a full occasion, and a                first beat and kept; the flag is set only    ``rst_core``
        subband first seen after a swap was stored             on the n_s-th beat
        at S / 2^k
-DR-16  The averaging factor k was copied at the     moderate  k is copied at each occasion's first beat    ``test_issue_cases.py``; bench
+DR-16  The averaging factor k was copied at the     moderate  k is copied at each occasion's first beat    ``test_second_review.py``; bench
        report's start, after the averaging it                 and held until its ``ce_last`` beat          ``config`` (avg_k)
        controls
-DR-17  A report could start between two register    moderate  ``CFG_HOLD`` keeps the previous copy while    ``test_issue_cases.py``; bench
+DR-17  A report could start between two register    moderate  ``CFG_HOLD`` keeps the previous copy while    ``test_second_review.py``; bench
        writes and mix two codebook configurations             software rewrites the masks                  ``config`` (cfg_hold)
 =====  ===========================================  ========  ===========================================  ==============================

@@ -177,7 +177,7 @@ address  name            type  reset        fields
 =======  ==============  ====  ===========  =====================================
 0x000    ID              RO    0x48435349
 0x004    CTRL            RW    0x00000002   [2:0] AVG_K, [8] CFG_HOLD
-0x008    STATUS          mix   0x00000000   see below
+0x008    STATUS          mix   0x00000200   see below
 0x00C    REPORT_COUNT    RO    0x00000000   [15:0] reports completed
 0x010    RANK_MASK       RW    0x00000003   [0] rank 1 allowed, [1] rank 2
 0x014    I1_MASK         RW    0xFFFFFFFF   [15:0] rank 1, [31:16] rank 2

@@ -225,7 +225,9 @@ SLOT = ceil(16 / N_R2) cycles (8 at N_R2 = 2, 6 at N_R2 = 3).
 - The beam engine takes 3 cycles a beam. In pass 2 it makes the four beams of
   the chosen group (12 cycles a subband) and the pair engine follows, so pass
   2 takes 12 cycles a subband. Pass 2 of carrier 0 starts as soon as pass 1
-  has left the transform.
+  has left the transform. In pass 2 the next subband's terms are
+  written before the evaluators read the current ones, so the pass-2 terms
+  are held in two copies selected by subband parity.
 - The wideband compare-and-select takes one group a cycle after the last
   subband of each carrier.
 - Carrier 0's report words leave once its pass 2 is complete, carrier 1's

@@ -4,7 +4,7 @@ package csi_pkg;
 
   // Rank-2 evaluators and the slot they set
   localparam int N_R2 = 2;
-  localparam int SLOT = 16 / N_R2;
+  localparam int SLOT = (16 + N_R2 - 1) / N_R2;
 
   // Word widths
   localparam int TERM_W  = 16;
