@@ -10,9 +10,9 @@ runs are named by their ``+test`` argument, model tests by their file under
 Review of the plan
 ------------------
 
-=====  ===========================================  ========  ===========================================  ==============================
+=====  ===========================================  ========  ===========================================  ==================================
 ID     failing case                                 severity  fix                                          covered by
-=====  ===========================================  ========  ===========================================  ==============================
+=====  ===========================================  ========  ===========================================  ==================================
 DR-01  Pass 2 was paced by the transform, which     serious   The transform has a group mode and pass 2    ``python3 -m model
        made 260 to 546 cycles of it and up to                 is counted at 12 cycles a subband; the       --schedule``; bench
        4,082 in total                                         sweep starts as soon as group 0's terms      ``workload`` (FIGURE
@@ -49,14 +49,14 @@ DR-12  The cell budget missed by about 20,000       serious   Budget of 75,500 a
 DR-13  The cycle table left out the swap's own      serious   Two snapshot registers, the sweep starting   ``python3 -m model
        read-modify-writes, the pass-2 fill and a              on group 0's terms, the table recounted      --schedule``; bench
        snapshot register                                      at 3,724                                     ``workload``
-=====  ===========================================  ========  ===========================================  ==============================
+=====  ===========================================  ========  ===========================================  ==================================
 
 Second review of the specification
 ----------------------------------
 
-=====  ===========================================  ========  ===========================================  ==============================
+=====  ===========================================  ========  ===========================================  ==================================
 ID     failing case                                 severity  fix                                          covered by
-=====  ===========================================  ========  ===========================================  ==============================
+=====  ===========================================  ========  ===========================================  ==================================
 DR-14  The "1" in the capacity metric had no noise  serious   The input is specified with a noise          ``test_second_review.py``
        scale: doubling the estimator's gain turned            variance of 2^14 LSB^2 per receive           (receiver gain)
        a rank-1 channel (5 against 4.2) into                  antenna, which fixes the weight of the "1"
@@ -68,6 +68,6 @@ DR-15  A core reset after 7 of 16 beats left 9      serious   A run's mode is ch
 DR-16  The averaging factor k was copied at the     moderate  k is copied at each occasion's first beat    ``test_second_review.py``; bench
        report's start, after the averaging it                 and held until its ``ce_last`` beat          ``config`` (avg_k)
        controls
-DR-17  A report could start between two register    moderate  ``CFG_HOLD`` keeps the previous copy while    ``test_second_review.py``; bench
+DR-17  A report could start between two register    moderate  ``CFG_HOLD`` keeps the previous copy while   ``test_second_review.py``; bench
        writes and mix two codebook configurations             software rewrites the masks                  ``config`` (cfg_hold)
-=====  ===========================================  ========  ===========================================  ==============================
+=====  ===========================================  ========  ===========================================  ==================================

@@ -19,25 +19,25 @@ Data flow
 
 Channel estimates enter on the west edge and reports leave on the east edge.
 
-================  ==================  ==============================================
-unit              module              job
-================  ==================  ==============================================
-ingress           ``csi_ingress``     pin registers, sideband checks, beat hand-over
-accumulator       ``csi_cov_accum``   36 products per beat, read-modify-write fold
-covariance store  ``csi_cov_store``   two sets of four banks, swap, flags, arbitration
-beam transform    ``csi_beam_xform``  snapshot read, beam and pair terms
-beam-term file    ``csi_beam_terms``  one subband of terms, beams 0 and 1 twice
-candidate network ``csi_cand_net``    group selection in two registered 4:1 stages
-rank-1 evaluator  ``csi_r1_eval``     one rank-1 W2 hypothesis (16 instances)
-rank-2 evaluator  ``csi_r2_eval``     one rank-2 hypothesis per cycle (N_R2 instances)
-argmax            ``csi_argmax``      best W2 per subband, group and rank
-log2 table        ``csi_log2``        fixed-point logarithm (two instances)
-wideband          ``csi_wideband``    capacity sums, W1 and rank compare-and-select
-CQI               ``csi_cqi``         subband and wideband CQI from the thresholds
-sweep control     ``csi_sweep_ctrl``  pass 1 and pass 2 sequencing
-report            ``csi_report``      16-word report on the report stream
-registers         ``csi_regs``        AXI4-Lite slave, configuration, status
-================  ==================  ==============================================
+==================  ==================  ==============================================
+unit                module              job
+==================  ==================  ==============================================
+ingress             ``csi_ingress``     pin registers, sideband checks, beat hand-over
+accumulator         ``csi_cov_accum``   36 products per beat, read-modify-write fold
+covariance store    ``csi_cov_store``   two sets of four banks, swap, flags, arbitration
+beam transform      ``csi_beam_xform``  snapshot read, beam and pair terms
+beam-term file      ``csi_beam_terms``  one subband of terms, beams 0 and 1 twice
+candidate networ    ``csi_cand_net``    group selection in two registered 4:1 stages
+rank-1 evaluator    ``csi_r1_eval``     one rank-1 W2 hypothesis (16 instances)
+rank-2 evaluator    ``csi_r2_eval``     one rank-2 hypothesis per cycle (N_R2 instances)
+argmax              ``csi_argmax``      best W2 per subband, group and rank
+log2 table          ``csi_log2``        fixed-point logarithm (two instances)
+wideband            ``csi_wideband``    capacity sums, W1 and rank compare-and-select
+CQI                 ``csi_cqi``         subband and wideband CQI from the thresholds
+sweep control       ``csi_sweep_ctrl``  pass 1 and pass 2 sequencing
+report              ``csi_report``      16-word report on the report stream
+registers           ``csi_regs``        AXI4-Lite slave, configuration, status
+==================  ==================  ==============================================
 
 Wrappers hold every library cell that the RTL names: ``csi_sram_256x64``
 (registered request in front of ``fakeram_256x64``) and ``csi_clock_gate``
