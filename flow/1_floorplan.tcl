@@ -1,0 +1,428 @@
+# Floorplan
+
+source [file join [file dirname [info script]] common.tcl]
+set start [clock seconds]
+
+# Read the synthesized netlist
+load_libraries
+load_lefs
+read_verilog $netlist_file
+link_design $design
+load_timing
+run_hook pre_floorplan
+
+set db [ord::get_db]
+set tech [$db getTech]
+
+proc master_area {master} {
+  return [expr {[dbu_um [$master getWidth]] * [dbu_um [$master getHeight]]}]
+}
+
+proc find_master {name} {
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL" || $master eq ""} {
+    error "no library cell $name"
+  }
+  return $master
+}
+
+proc round_to {value step} {
+  return [expr {round($value / $step) * $step}]
+}
+
+proc ceil_to {value step} {
+  return [expr {ceil($value / $step - 1e-9) * $step}]
+}
+
+# Measure the netlist and the scan swap's growth
+set cell_area 0.0
+set macro_area 0.0
+set flop_count 0
+set swap_growth 0.0
+set srams {}
+set netlist_cells 0
+foreach inst [[block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + [master_area $master]}]
+    if {[$master getName] eq $sram_master} {
+      lappend srams $inst
+    }
+    continue
+  }
+  set cell_area [expr {$cell_area + [master_area $master]}]
+  incr netlist_cells
+  if {[regexp {^(DFFHQNx\d)_(ASAP7_75t_\w+)$} [$master getName] -> kind suffix]} {
+    set twin [find_master [dict get $scan_swap $kind]_$suffix]
+    set swap_growth [expr {$swap_growth + [master_area $twin] - [master_area $master]}]
+    incr flop_count
+  }
+}
+if {[llength $srams] != 8} {
+  error "expected 8 instances of $sram_master, found [llength $srams]"
+}
+
+# Count the scan_en tree and the lockup latch with the scan cells
+set scan_extra [master_area [find_master $lockup_master]]
+set loads $flop_count
+set buffer $scan_en_buffer
+while {$loads > $scan_en_fanout} {
+  set loads [expr {int(ceil(double($loads) / $scan_en_fanout))}]
+  set scan_extra [expr {$scan_extra + $loads * [master_area [find_master $buffer]]}]
+  set buffer $scan_en_trunk_buffer
+}
+set scan_cell_area [expr {$cell_area + $swap_growth + $scan_extra}]
+
+# Size the core for the starting utilization
+foreach lib [$db getLibs] {
+  foreach candidate [$lib getSites] {
+    if {[$candidate getClass] eq "CORE"} {
+      set site [$candidate getName]
+      set site_width [dbu_um [$candidate getWidth]]
+      set row_height [dbu_um [$candidate getHeight]]
+    }
+  }
+}
+set core_target [expr {($scan_cell_area + $macro_area) / $start_utilization}]
+set core_height [round_to [expr {sqrt($core_target / $aspect_ratio)}] [expr {2 * $row_height}]]
+set core_y0 $core_margin
+
+# Widen the side margins so that the die itself is exactly 3:2
+proc make_floorplan {} {
+  global site core_margin core_x0 core_y0 core_height core_width die_width die_height
+  set core_width [round_to [expr {$::core_target / $core_height}] $::site_width]
+  set least_height [expr {$core_y0 + $core_height + $core_margin}]
+  set core_x0 [ceil_to [expr {($::aspect_ratio * $least_height - $core_width) / 2}] [expr {2 * $::site_width}]]
+  set die_width [expr {$core_width + 2 * $core_x0}]
+  set die_height [expr {round(1000 * $die_width / $::aspect_ratio) / 1000.0}]
+  initialize_floorplan -site $site \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_x0 $core_y0 [expr {$core_x0 + $core_width}] [expr {$core_y0 + $core_height}]]
+  source $::platform_dir/openRoad/make_tracks.tcl
+}
+make_floorplan
+
+# Move the core by whole rows until both flush SRAM rows have their pins on track.
+# The south row is flipped, so its pins count from the macro's top edge.
+set sram_master_db [find_master $sram_master]
+set sram_width [dbu_um [$sram_master_db getWidth]]
+set sram_height [dbu_um [$sram_master_db getHeight]]
+set pin_layer {}
+set pin_offset {}
+foreach mterm [$sram_master_db getMTerms] {
+  if {[$mterm getSigType] ne "SIGNAL"} {
+    continue
+  }
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      set center [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {$pin_offset eq "" || $center < $pin_offset} {
+        set pin_offset $center
+        set pin_layer [$box getTechLayer]
+      }
+    }
+  }
+}
+set track_y [[[block] findTrackGrid $pin_layer] getGridY]
+set track_origin [lindex $track_y 0]
+set track_pitch [expr {[lindex $track_y 1] - $track_origin}]
+proc on_track {y} {
+  return [expr {($y - $::track_origin) % $::track_pitch == 0}]
+}
+set row_dbu [um $row_height]
+set sram_dbu [um $sram_height]
+set y0 [um $core_y0]
+while {![on_track [expr {$y0 + $sram_dbu - $pin_offset}]]} {
+  incr y0 $row_dbu
+}
+set rows [expr {[um $core_height] / $row_dbu}]
+for {set step 0} {$step < 64} {incr step 2} {
+  set found 0
+  foreach candidate [list [expr {$rows + $step}] [expr {$rows - $step}]] {
+    if {[on_track [expr {$y0 + $candidate * $row_dbu - $sram_dbu + $pin_offset}]]} {
+      set rows $candidate
+      set found 1
+      break
+    }
+  }
+  if {$found} {
+    break
+  }
+}
+set core_y0 [dbu_um $y0]
+set core_height [expr {$rows * $row_height}]
+make_floorplan
+
+set core_x1 [expr {$core_x0 + $core_width}]
+set core_y1 [expr {$core_y0 + $core_height}]
+set core_area [expr {$core_width * $core_height}]
+set utilization [expr {($scan_cell_area + $macro_area) / $core_area}]
+
+puts [format "cells %d, flops %d, cell area %.1f um2" $netlist_cells $flop_count $cell_area]
+puts [format "scan swap %.1f um2, scan_en tree and lockup %.1f um2, after scan %.1f um2" \
+  $swap_growth $scan_extra $scan_cell_area]
+puts [format "macros %.1f um2, core %.3f x %.3f um (%.3f:1), die %.3f x %.3f um, utilization %.2f %%" \
+  $macro_area $core_width $core_height [expr {$core_width / $core_height}] $die_width $die_height \
+  [expr {100 * $utilization}]]
+
+# Place set A on the north edge and set B on the south edge
+set bank_x {}
+for {set slot 0} {$slot < 4} {incr slot} {
+  lappend bank_x [expr {$core_x0 + $slot * $sram_width + ($slot / 2 + $slot % 2) * $sram_channel}]
+}
+foreach inst $srams {
+  if {![regexp {u_bank_(\d+)} [$inst getName] -> bank]} {
+    error "cannot tell the bank of [$inst getName]"
+  }
+  set slot [expr {$bank % 4}]
+  if {$bank in $sram_set_a} {
+    set y [expr {$core_y1 - $sram_height}]
+    set orient [lindex $sram_orient_north $slot]
+  } else {
+    set y $core_y0
+    set orient [lindex $sram_orient_south $slot]
+  }
+  place_macro -macro_name [$inst getName] -location [list [lindex $bank_x $slot] $y] \
+    -orientation $orient -exact
+  $inst setPlacementStatus FIRM
+  puts "bank $bank [$inst getName] at [lindex $bank_x $slot] $y $orient"
+}
+set sram_east [expr {[lindex $bank_x 3] + $sram_width}]
+
+# Cut the monitor keep-out from placement and from M1 to M5
+set keepout_x0 [expr {$core_x0 + [round_to [expr {[lindex $keepout_fraction 0] * $core_width}] $site_width]}]
+set keepout_y0 [expr {$core_y0 + [round_to [expr {[lindex $keepout_fraction 1] * $core_height}] $row_height]}]
+set keepout_x1 [expr {$keepout_x0 + [ceil_to $keepout_size $site_width]}]
+set keepout_y1 [expr {$keepout_y0 + [ceil_to $keepout_size $row_height]}]
+set keepout_box [list [um $keepout_x0] [um $keepout_y0] [um $keepout_x1] [um $keepout_y1]]
+odb::dbBlockage_create [block] {*}$keepout_box
+foreach name $keepout_layers {
+  odb::dbObstruction_create [block] [$tech findLayer $name] {*}$keepout_box
+}
+puts [format "keep-out %.3f %.3f %.3f %.3f" $keepout_x0 $keepout_y0 $keepout_x1 $keepout_y1]
+
+# Cut the rows at the keep-out, and the rows on either side of it, whose shared rails would lie on its edge
+lassign $keepout_box box_x0 box_y0 box_x1 box_y1
+set box_y0 [expr {$box_y0 - [um $row_height]}]
+set box_y1 [expr {$box_y1 + [um $row_height]}]
+foreach row [[block] getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] >= $box_y1 || [$box yMax] <= $box_y0 || [$box xMax] <= $box_x0 || [$box xMin] >= $box_x1} {
+    continue
+  }
+  set name [$row getName]
+  set row_site [$row getSite]
+  set orient [$row getOrient]
+  set pitch [$row getSpacing]
+  odb::dbRow_destroy $row
+  if {[$box xMin] < $box_x0} {
+    odb::dbRow_create [block] ${name}_west $row_site [$box xMin] [$box yMin] $orient HORIZONTAL \
+      [expr {($box_x0 - [$box xMin]) / $pitch}] $pitch
+  }
+  if {[$box xMax] > $box_x1} {
+    odb::dbRow_create [block] ${name}_east $row_site $box_x1 [$box yMin] $orient HORIZONTAL \
+      [expr {([$box xMax] - $box_x1) / $pitch}] $pitch
+  }
+}
+
+# Spread a group of ports about the middle of its span, a whole number of tracks apart
+proc spread_pins {ports edge from to} {
+  if {[llength $ports] == 0} {
+    return
+  }
+  if {$edge in {west east}} {
+    set layer $::pin_layer_horizontal
+    set size [list $::pin_length [dbu_um [[[[ord::get_db] getTech] findLayer $layer] getWidth]]]
+  } else {
+    set layer $::pin_layer_vertical
+    set size [list [dbu_um [[[[ord::get_db] getTech] findLayer $layer] getWidth]] $::pin_length]
+  }
+  set track [dbu_um [[[[ord::get_db] getTech] findLayer $layer] getPitch]]
+  set pitch [expr {min($::max_pin_pitch, ($to - $from) / [llength $ports])}]
+  set pitch [expr {floor($pitch / $track) * $track}]
+  if {$pitch < $track} {
+    error "[llength $ports] pins do not fit on the $edge edge between $from and $to"
+  }
+  set position [expr {($from + $to - $pitch * ([llength $ports] - 1)) / 2.0}]
+  foreach port $ports {
+    switch $edge {
+      west  {set location [list 0 $position]}
+      east  {set location [list $::die_width $position]}
+      south {set location [list $position 0]}
+    }
+    place_pin -pin_name $port -layer $layer -location $location -pin_size $size -force_to_die_boundary
+    set position [expr {$position + $pitch}]
+  }
+}
+
+# Sort port names with bus bits in numeric order
+proc port_order {a b} {
+  regexp {^([^\[]*)(?:\[(\d+)\])?$} $a -> name_a bit_a
+  regexp {^([^\[]*)(?:\[(\d+)\])?$} $b -> name_b bit_b
+  set order [string compare $name_a $name_b]
+  if {$order != 0} {
+    return $order
+  }
+  return [expr {($bit_a eq "" ? 0 : $bit_a) - ($bit_b eq "" ? 0 : $bit_b)}]
+}
+
+proc ports_matching {pattern} {
+  set names {}
+  foreach bterm [[block] getBTerms] {
+    if {[string match $pattern [$bterm getName]]} {
+      lappend names [$bterm getName]
+    }
+  }
+  return [lsort -command port_order $names]
+}
+
+# Place the pins by interface
+set west_ports [ports_matching ce_*]
+set east_ports [ports_matching rpt_*]
+set south_west_ports [concat [ports_matching scan_*] [ports_matching rst_n]]
+set south_east_ports [concat [ports_matching aclk] [ports_matching aresetn] [ports_matching s_axi_*]]
+set sram_clearance [expr {$sram_height + $sram_halo + $pin_edge_gap}]
+spread_pins $west_ports west [expr {$core_y0 + $sram_clearance}] [expr {$core_y1 - $sram_clearance}]
+spread_pins $east_ports east [expr {$core_y0 + $pin_edge_gap}] [expr {$core_y1 - $pin_edge_gap}]
+set clock_x [expr {$die_width / 2.0}]
+spread_pins $south_west_ports south [expr {$sram_east + $sram_halo + $pin_edge_gap}] [expr {$clock_x - $clock_pin_gap}]
+spread_pins $south_east_ports south [expr {$clock_x + $clock_pin_gap}] [expr {$core_x1 - $pin_edge_gap}]
+spread_pins clk south [expr {$clock_x - 0.5}] [expr {$clock_x + 0.5}]
+
+set placed_ports [concat $west_ports $east_ports $south_west_ports $south_east_ports clk]
+foreach bterm [[block] getBTerms] {
+  if {[lsearch -exact $placed_ports [$bterm getName]] < 0 && [[$bterm getNet] getSigType] ni {POWER GROUND}} {
+    error "port [$bterm getName] has no edge"
+  }
+}
+
+# Swap every flop for its scan twin
+source [file join [file dirname [info script]] scan_swap.tcl]
+
+# Count the nets that cross the candidate-network boundary
+set fence_insts {}
+foreach inst [[block] getInsts] {
+  if {[regexp $fence_pattern [$inst getName]]} {
+    lappend fence_insts $inst
+    set in_fence($inst) 1
+  }
+}
+if {[llength $fence_insts] == 0} {
+  error "no instance matches $fence_pattern"
+}
+set crossings 0
+foreach net [[block] getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set inside 0
+  set outside [expr {[llength [$net getBTerms]] > 0}]
+  foreach iterm [$net getITerms] {
+    if {[info exists in_fence([$iterm getInst])]} {
+      set inside 1
+    } else {
+      set outside 1
+    }
+  }
+  if {$inside && $outside} {
+    incr crossings
+  }
+}
+
+# Free tracks per micron of fence edge on the layers that cross it
+proc free_tracks {name} {
+  set layer [[[ord::get_db] getTech] findLayer $name]
+  set pitch [dbu_um [$layer getPitch]]
+  set free 1.0
+  set strap_name strap_[string tolower $name]
+  if {[info exists ::$strap_name]} {
+    set strap [set ::$strap_name]
+    set free [expr {1.0 - 2 * ([dict get $strap width] + $pitch) / [dict get $strap pitch]}]
+  }
+  return [expr {$free / $pitch}]
+}
+set across_vertical_edge 0.0
+set across_horizontal_edge 0.0
+foreach name $fence_layers {
+  if {[[$tech findLayer $name] getDirection] eq "HORIZONTAL"} {
+    set across_vertical_edge [expr {$across_vertical_edge + [free_tracks $name]}]
+  } else {
+    set across_horizontal_edge [expr {$across_horizontal_edge + [free_tracks $name]}]
+  }
+}
+
+# Size the fence, as a square unless the keep-out gap limits its width
+set needed [expr {$crossings / $fence_track_use}]
+set center_x [expr {($core_x0 + $core_x1) / 2.0}]
+set center_y [expr {($core_y0 + $core_y1) / 2.0}]
+set width_limit [expr {2 * ($keepout_x0 - $fence_keepout_gap - $center_x)}]
+set height_limit [expr {$core_height - 2 * ($sram_height + $sram_halo)}]
+set fence_width [expr {$needed / (2 * ($across_vertical_edge + $across_horizontal_edge))}]
+if {$fence_width > $width_limit} {
+  set fence_width $width_limit
+}
+set fence_height [expr {($needed - 2 * $fence_width * $across_horizontal_edge) / (2 * $across_vertical_edge)}]
+set fence_width [ceil_to $fence_width [expr {2 * $site_width}]]
+if {$fence_width > $width_limit} {
+  set fence_width [expr {floor($width_limit / (2 * $site_width)) * 2 * $site_width}]
+}
+set fence_height [ceil_to $fence_height [expr {2 * $row_height}]]
+if {$fence_height > $height_limit} {
+  puts [format "WARNING fence needs %.1f um of height, %.1f fit between the SRAM rows" $fence_height $height_limit]
+  set fence_height [expr {floor($height_limit / (2 * $row_height)) * 2 * $row_height}]
+}
+set capacity [expr {2 * ($fence_width * $across_horizontal_edge + $fence_height * $across_vertical_edge)}]
+set fence_x0 [round_to [expr {$center_x - $fence_width / 2}] $site_width]
+set fence_y0 [expr {$core_y0 + [round_to [expr {$center_y - $core_y0 - $fence_height / 2}] $row_height]}]
+set fence_x1 [expr {$fence_x0 + $fence_width}]
+set fence_y1 [expr {$fence_y0 + $fence_height}]
+puts [format "fence: %d crossing nets, %.2f tracks/um across west and east, %.2f across north and south" \
+  $crossings $across_vertical_edge $across_horizontal_edge]
+puts [format "fence %.3f x %.3f um at %.3f %.3f, edge tracks %.0f, use %.1f %%" \
+  $fence_width $fence_height $fence_x0 $fence_y0 $capacity [expr {100.0 * $crossings / $capacity}]]
+
+# Split the fence in four around a cross of open rows for buffers
+set region [odb::dbRegion_create [block] cand_net]
+$region setRegionType EXCLUSIVE
+set half_gap [expr {$fence_channel / 2.0}]
+set split_x [round_to [expr {($fence_x0 + $fence_x1) / 2.0}] $site_width]
+set split_y [expr {$core_y0 + [round_to [expr {($fence_y0 + $fence_y1) / 2.0 - $core_y0}] $row_height]}]
+foreach {x0 x1} [list $fence_x0 [expr {$split_x - $half_gap}] [expr {$split_x + $half_gap}] $fence_x1] {
+  foreach {y0 y1} [list $fence_y0 [expr {$split_y - $half_gap}] [expr {$split_y + $half_gap}] $fence_y1] {
+    set x0 [round_to $x0 $site_width]
+    set x1 [round_to $x1 $site_width]
+    set y0 [expr {$core_y0 + [round_to [expr {$y0 - $core_y0}] $row_height]}]
+    set y1 [expr {$core_y0 + [round_to [expr {$y1 - $core_y0}] $row_height]}]
+    odb::dbBox_create $region [um $x0] [um $y0] [um $x1] [um $y1]
+  }
+}
+set group [odb::dbGroup_create $region cand_net]
+foreach inst [[block] getInsts] {
+  if {[regexp $fence_pattern [$inst getName]]} {
+    $group addInst $inst
+  }
+}
+puts "fence holds [llength [$group getInsts]] cells"
+
+# Keep the figures for the plan and the floorplan check
+set out [open $report_dir/floorplan.txt w]
+puts $out [format "netlist_cells %d" $netlist_cells]
+puts $out [format "flops %d" $flop_count]
+puts $out [format "cell_area_um2 %.2f" $cell_area]
+puts $out [format "scan_swap_growth_um2 %.2f" $swap_growth]
+puts $out [format "scan_extra_um2 %.2f" $scan_extra]
+puts $out [format "scan_cell_area_um2 %.2f" $scan_cell_area]
+puts $out [format "macro_area_um2 %.2f" $macro_area]
+puts $out [format "core_um %.3f %.3f %.3f %.3f" $core_x0 $core_y0 $core_x1 $core_y1]
+puts $out [format "die_um %.3f %.3f" $die_width $die_height]
+puts $out [format "start_utilization %.4f" $utilization]
+puts $out [format "keepout_um %.3f %.3f %.3f %.3f" $keepout_x0 $keepout_y0 $keepout_x1 $keepout_y1]
+puts $out [format "fence_crossings %d" $crossings]
+puts $out [format "fence_tracks_per_um %.3f %.3f" $across_vertical_edge $across_horizontal_edge]
+puts $out [format "fence_um %.3f %.3f %.3f %.3f" $fence_x0 $fence_y0 $fence_x1 $fence_y1]
+puts $out [format "fence_edge_use %.4f" [expr {double($crossings) / $capacity}]]
+close $out
+
+run_hook post_floorplan
+save_stage 1_floorplan
+stage_time floorplan $start
