@@ -1,0 +1,3 @@
+# Run checks after the power grid
+
+check_run power_grid

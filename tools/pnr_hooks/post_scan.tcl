@@ -1,0 +1,3 @@
+# Run checks after the scan chains
+
+check_run {placement power_grid clocked timed}
