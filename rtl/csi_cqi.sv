@@ -48,15 +48,15 @@ module csi_cqi
   logic [1:0][SUM2_W-1:0] sum2_q;
   logic [1:0]             pending_q;
 
-  // Wideband threshold walk
+  // Wideband threshold walk, five thresholds a cycle
+  localparam int LANES = 5;
+
   logic                   walk_busy_q;
   logic                   walk_carrier_q;
-  logic [3:0]             walk_index_q;
-  logic                   walk_compare_q;
-  logic                   walk_final_q;
-  logic [PRODUCT_W-1:0]   walk_product_q;
+  logic [1:0]             walk_batch_q;
   logic [3:0]             walk_count_q;
-  logic [TH_W-1:0]        walk_threshold;
+  logic [3:0]             walk_passed;
+  logic [LANES-1:0][TH_W-1:0] walk_thresholds;
   logic [3:0]             walk_flagged;
   logic                   walk_rank;
   logic [SUM2_W-1:0]      walk_sum2;
@@ -116,8 +116,7 @@ module csi_cqi
     end
   end
 
-  // Walk the wideband thresholds one a cycle, carrier 0 first
-  assign walk_threshold = threshold[walk_index_q];
+  // Walk the wideband thresholds, carrier 0 first
   assign walk_flagged = flagged_count[walk_carrier_q];
   assign walk_rank = walk_carrier_q ? sel_rank1 : sel_rank0;
   assign walk_sum2 = sum2_q[walk_carrier_q];
@@ -126,33 +125,37 @@ module csi_cqi
     if (rst || report_start) begin
       walk_busy_q    <= 1'b0;
       walk_carrier_q <= 1'b0;
-      walk_index_q   <= 4'd1;
-      walk_compare_q <= 1'b0;
-      walk_final_q   <= 1'b0;
-    end else begin
-      walk_compare_q <= walk_busy_q;
-      walk_final_q   <= walk_busy_q && walk_index_q == 4'd15;
-      if (!walk_busy_q) begin
-        if (pending_q != 2'b00) begin
-          walk_busy_q    <= 1'b1;
-          walk_carrier_q <= !pending_q[0];
-          walk_index_q   <= 4'd1;
-        end
-      end else if (walk_index_q == 4'd15) begin
-        walk_busy_q <= 1'b0;
-      end else begin
-        walk_index_q <= walk_index_q + 4'd1;
+      walk_batch_q   <= '0;
+    end else if (!walk_busy_q) begin
+      if (pending_q != 2'b00) begin
+        walk_busy_q    <= 1'b1;
+        walk_carrier_q <= !pending_q[0];
+        walk_batch_q   <= '0;
       end
+    end else if (walk_batch_q == 2'd2) begin
+      walk_busy_q <= 1'b0;
+    end else begin
+      walk_batch_q <= walk_batch_q + 2'd1;
     end
   end
 
-  // Scale the threshold by the flagged count and the rank
-  always_ff @(posedge clk) begin
-    if (walk_busy_q) begin
-      if (walk_rank)
-        walk_product_q <= PRODUCT_W'({walk_threshold, 1'b0} * walk_flagged);
-      else
-        walk_product_q <= PRODUCT_W'(walk_threshold * walk_flagged);
+  always_comb begin
+    case (walk_batch_q)
+      2'd0:    walk_thresholds = threshold[5:1];
+      2'd1:    walk_thresholds = threshold[10:6];
+      default: walk_thresholds = threshold[15:11];
+    endcase
+  end
+
+  // Count the thresholds, scaled by the flagged count and the rank, that the pass-2 sum reaches
+  always_comb begin
+    walk_passed = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic [TH_W:0]        scaled;
+      logic [PRODUCT_W-1:0] product;
+      scaled = walk_rank ? {walk_thresholds[lane], 1'b0} : {1'b0, walk_thresholds[lane]};
+      product = PRODUCT_W'(scaled * walk_flagged);
+      walk_passed = walk_passed + 4'(PRODUCT_W'(walk_sum2) >= product);
     end
   end
 
@@ -161,16 +164,16 @@ module csi_cqi
       walk_count_q <= '0;
       wideband_cqi <= '0;
       carrier_done <= '0;
-    end else if (walk_compare_q) begin
-      if (walk_final_q) begin
+    end else if (walk_busy_q) begin
+      if (walk_batch_q == 2'd2) begin
         walk_count_q <= '0;
         carrier_done[walk_carrier_q] <= 1'b1;
         if (walk_flagged == 4'd0)
           wideband_cqi[walk_carrier_q] <= 4'd0;
         else
-          wideband_cqi[walk_carrier_q] <= walk_count_q + 4'(PRODUCT_W'(walk_sum2) >= walk_product_q);
+          wideband_cqi[walk_carrier_q] <= walk_count_q + walk_passed;
       end else begin
-        walk_count_q <= walk_count_q + 4'(PRODUCT_W'(walk_sum2) >= walk_product_q);
+        walk_count_q <= walk_count_q + walk_passed;
       end
     end
   end
