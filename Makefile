@@ -36,6 +36,7 @@ include tools/tools.mk
 
 help:
 	@echo "targets: rtl-lint sim synth eqcheck eqcheck-placed model-test signoff-function signoff-early ci"
+	@echo "layout: floorplan power global-place scan place-ci place check-floorplan"
 
 # RTL checks
 rtl-lint: lint-synthesis
@@ -81,8 +82,8 @@ model-test:
 # CI sequence
 # Each step runs, and a step that needs the layout is counted failed without a run
 # once synthesis or placement has failed.
-CI_STEPS := signoff-function model-test synth place eqcheck-placed signoff-early check-floorplan
-CI_LAYOUT_STEPS := place eqcheck-placed signoff-early check-floorplan
+CI_STEPS := signoff-function model-test synth place-ci eqcheck-placed signoff-early check-floorplan
+CI_LAYOUT_STEPS := place-ci eqcheck-placed signoff-early check-floorplan
 
 ci:
 	@passed=0; failed=0; layout=ok; \
@@ -96,7 +97,7 @@ ci:
 	        echo "ci: $$step passed in $$((SECONDS - start)) s"; passed=$$((passed + 1)); \
 	    else \
 	        echo "ci: $$step FAILED in $$((SECONDS - start)) s"; failed=$$((failed + 1)); \
-	        [[ $$step == synth || $$step == place ]] && layout=stopped; \
+	        [[ $$step == synth || $$step == place-ci ]] && layout=stopped; \
 	    fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
