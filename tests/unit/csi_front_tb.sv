@@ -385,9 +385,18 @@ module csi_front_tb;
       fail("unknown value on a control output");
   end
 
+  int beat_delay_max = 0;
+
   task automatic send_beat(input logic [255:0] data, input int carrier, input int subband,
                            input bit last, input bit is_ref);
     @(negedge clk);
+    // Offer some beats a few cycles after ready rises, to start them on either cycle parity
+    if (beat_delay_max > 0) begin
+      while (!ce_ready)
+        @(negedge clk);
+      repeat ($urandom_range(0, beat_delay_max))
+        @(negedge clk);
+    end
     ce_valid   = 1'b1;
     ce_data    = data;
     ce_carrier = carrier[0];
@@ -408,7 +417,7 @@ module csi_front_tb;
     ce_data  = 'x;
   endtask
 
-  typedef enum int { AMP_SMALL, AMP_MEDIUM, AMP_FULL, AMP_MINUS } amp_t;
+  typedef enum int { AMP_SMALL, AMP_MEDIUM, AMP_FULL, AMP_MINUS, AMP_CROSS } amp_t;
 
   function automatic logic [255:0] random_beat(input amp_t amp);
     logic [255:0] data;
@@ -418,7 +427,8 @@ module csi_front_tb;
         AMP_SMALL:  value = 16'($signed(int'($urandom_range(0, 1023)) - 512));
         AMP_MEDIUM: value = 16'($urandom());
         AMP_FULL:   value = ($urandom_range(0, 1) != 0) ? 16'h8000 : 16'h7fff;
-        default:    value = 16'h8000;
+        AMP_MINUS:  value = 16'h8000;
+        default:    value = (word % 4 == 0) ? 16'h7fff : 16'h8000;
       endcase
       data[16*word +: 16] = value;
     end
@@ -600,6 +610,69 @@ module csi_front_tb;
       @(negedge aclk);
     data = s_axi_rdata;
     expect_equal("rresp", s_axi_rresp, 0);
+    @(posedge aclk);
+    #1;
+  endtask
+
+  // Read with the response held off, which the data must survive
+  task automatic axi_read_stalled(input logic [11:0] addr, input int stall, input bit raise_event = 1'b0);
+    logic [31:0] first_data;
+    @(negedge aclk);
+    s_axi_rready  = 1'b0;
+    s_axi_arvalid = 1'b1;
+    s_axi_araddr  = addr;
+    while (!s_axi_arready)
+      @(negedge aclk);
+    @(posedge aclk);
+    #1;
+    s_axi_arvalid = 1'b0;
+    @(negedge aclk);
+    while (!s_axi_rvalid)
+      @(negedge aclk);
+    first_data = s_axi_rdata;
+    if (raise_event) begin
+      @(negedge clk);
+      no_candidate_event = 1'b1;
+      @(negedge clk);
+      no_candidate_event = 1'b0;
+    end
+    repeat (stall) begin
+      @(negedge aclk);
+      expect_equal("rvalid held under back-pressure", s_axi_rvalid, 1);
+      expect_equal("rdata held under back-pressure", s_axi_rdata, first_data);
+    end
+    s_axi_rready = 1'b1;
+    @(posedge aclk);
+    #1;
+    if (!raise_event)
+      expect_equal($sformatf("stalled read 0x%03h", addr), first_data, shadow_value(addr));
+    m_events[3] = m_events[3] | raise_event;
+  endtask
+
+  // Write with the response held off
+  task automatic axi_write_stalled(input logic [11:0] addr, input logic [31:0] data, input int stall);
+    @(negedge aclk);
+    s_axi_bready  = 1'b0;
+    s_axi_awvalid = 1'b1;
+    s_axi_awaddr  = addr;
+    s_axi_wvalid  = 1'b1;
+    s_axi_wdata   = data;
+    s_axi_wstrb   = 4'hf;
+    while (!(s_axi_awready && s_axi_wready))
+      @(negedge aclk);
+    @(posedge aclk);
+    #1;
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid  = 1'b0;
+    @(negedge aclk);
+    while (!s_axi_bvalid)
+      @(negedge aclk);
+    repeat (stall) begin
+      @(negedge aclk);
+      expect_equal("bvalid held under back-pressure", s_axi_bvalid, 1);
+      expect_equal("awready low while a response waits", s_axi_awready, 0);
+    end
+    s_axi_bready = 1'b1;
     @(posedge aclk);
     #1;
   endtask
@@ -848,6 +921,14 @@ module csi_front_tb;
     r_th[1] = 'h777;
     check_all_registers();
 
+    $display("responses held off by the master");
+    axi_write_stalled(A_I2_MASK_P1, 32'h1357_9BDF, 3);
+    r_i2_p1 = 32'h1357_9BDF;
+    axi_read_stalled(A_I2_MASK_P1, 4);
+    axi_read_stalled(A_ID, 2);
+    axi_read_stalled(A_STATUS, 3, 1'b1);
+    reg_write(A_STATUS, 32'h0000_0008, 4'h1);
+
     $display("read and write of one address in the same cycle");
     read_during_write(A_I1_MASK, 32'hCAFE_F00D);
     read_during_write(A_CTRL, 32'h0000_0003);
@@ -855,8 +936,10 @@ module csi_front_tb;
     $display("first occasion: full runs, short run, subband 12");
     send_run(0, 0, 16, 0, 0, AMP_MEDIUM);
     send_run(0, 12, 8, 0, 0, AMP_MEDIUM);
+    send_run(0, 5, 16, 0, 0, AMP_MEDIUM);
     send_run(1, 5, 16, 0, 0, AMP_SMALL);
     send_run(1, 6, 9, 0, 0, AMP_MEDIUM);
+    send_run(0, 10, 15, 0, 0, AMP_MEDIUM);
     send_run(1, 12, 8, 1, 0, AMP_MEDIUM);
 
     $display("dropped beat and ce_ref without ce_last");
@@ -867,18 +950,27 @@ module csi_front_tb;
     send_run(0, 3, 17, 1, 0, AMP_SMALL);
     axi_check(A_STATUS, shadow_value(A_STATUS));
 
-    $display("reference beat with k = 3");
+    $display("reference beat with k = 3, beats offered late");
     reg_write(A_CTRL, 32'h0000_0003);
+    beat_delay_max = 3;
     send_run(0, 0, 16, 0, 0, AMP_MEDIUM);
     send_run(0, 12, 8, 0, 0, AMP_SMALL);
     send_run(1, 5, 16, 1, 1, AMP_MEDIUM);
+    beat_delay_max = 0;
     wait_report_idle();
 
     $display("saturation at full scale, then a second period");
     send_run(0, 1, 16, 0, 0, AMP_FULL);
     send_run(0, 2, 33, 0, 0, AMP_MINUS);
+    send_run(0, 3, 33, 0, 0, AMP_CROSS);
     send_run(1, 0, 16, 1, 0, AMP_MEDIUM);
     expect_equal("SATURATED after 32 full-scale beats", m_events[2], 1);
+    axi_check(A_STATUS, shadow_value(A_STATUS));
+    reg_write(A_STATUS, 32'h0000_0004, 4'h1);
+    send_run(0, 3, 1, 0, 0, AMP_CROSS);
+    repeat (10)
+      @(negedge clk);
+    axi_check(A_STATUS, shadow_value(A_STATUS));
     reg_write(A_CTRL, 32'h0000_0000);
     send_run(0, 1, 16, 0, 0, AMP_FULL);
     send_run(0, 2, 16, 1, 0, AMP_MINUS);
