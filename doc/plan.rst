@@ -339,3 +339,225 @@ cfg_i2_mask_p2[31:0]    out    as above
 cfg_cqi_th[209:0]       out    as above
 report_seq[15:0]        out    REPORT_COUNT at the last ``report_start``
 ======================  =====  ===============================================
+
+Floorplan
+---------
+
+The block is one 3:2 rectangle, landscape. The SRAM sets line the north and
+south edges of its west half, the candidate network is fenced at the core
+center, and the monitor keep-out sits in the northeast quadrant. The layout
+scripts in ``flow/`` derive every size below from the synthesized netlist and
+from ``flow/settings.tcl``. ``make floorplan`` prints the figures and writes
+them to ``build/pnr/reports/floorplan.txt``. The figures in this section are
+worked from the cell budget (about 14,000 um² of cells after scan insertion)
+and are replaced by the measured ones when the outline is frozen.
+
+Outline and utilization
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The starting utilization of 46% counts the netlist's cells, the growth from
+swapping every flop for its scan twin, the ``scan_en`` buffer tree and the
+lockup latch, and the eight SRAMs, over the core area. Taps are not counted.
+The swap adds 0.0729 um² a flop (DFFHQNx1 at 0.2916 um² becomes SDFHx1 at
+0.3645 um²), and the tree adds one BUFx4f for every 24 flops and one BUFx12f
+for every 24 of those.
+
+The core height is a whole number of row pairs (0.54 um), chosen so that
+both flush SRAM rows keep their M4 pins on the M4 tracks (48 nm pitch). A
+macro pin lies 0.060 um above the macro's lower edge, and the south row is
+flipped, so the core starts 3.24 um above the die and its height can only
+change in steps of 2.16 um. The floorplan takes the allowed height nearest
+the ideal one and derives the width from the area, which keeps the
+utilization at 46.0% and moves the core's aspect ratio by at most 1.3%. The
+side margins are then widened until the die itself is exactly 3:2.
+
+=============================  ==========================================
+quantity                       value (cell budget)
+=============================  ==========================================
+cells after scan               14,000 um²
+SRAMs                          8 x 16.72 x 42.00 um = 5,617.9 um²
+core area                      (14,000 + 5,617.9) / 0.46 = 42,648 um²
+ideal core height              sqrt(42,648 / 1.5) = 168.62 um
+core                           251.532 x 169.56 um, at (5.508, 3.240)
+die                            262.548 x 175.032 um
+=============================  ==========================================
+
+SRAM rows and channels
+~~~~~~~~~~~~~~~~~~~~~~
+
+Set A (``u_bank_0`` to ``u_bank_3``) is flush with the north edge of the
+core and set B (``u_bank_4`` to ``u_bank_7``) with the south edge, both
+starting at the west edge of the core. Each set is two facing pairs, and
+the pairs stand back to back. Every signal pin of a ``fakeram_256x64`` is on
+its left edge, so the orientations below turn the pins of each pair into the
+channel between its two macros.
+
+========  ==============  ===========  ===================================
+slot      west edge       set A        set B
+========  ==============  ===========  ===================================
+0         0               MY           R180
+1         16.72 + 10      R0           MX
+2         2 x 16.72 + 10  MY           R180
+3         3 x 16.72 + 20  R0           MX
+========  ==============  ===========  ===================================
+
+Offsets are from the west edge of the core in um, and the sets end
+86.88 um east of it. A channel is 10 um wide. Rows keep 2 um from each macro
+(6 um of rows across the channel) and the macro grid 1 um, so the last rail
+beside a macro still meets a core strap. A channel holds its pair's request
+registers, 2 x 74 flops (54 um²), and room for the hold buffers that the
+SRAM inputs need: about five BUFx2 an input (50 ps at every corner), or
+65 um². Together that is 47% of the 252 um² of rows in a channel, so no
+placement blockage is set there. You should add a partial blockage if the
+channels fill beyond that before the clock tree.
+
+Pins
+~~~~
+
+Pins are spread about the middle of their span at a whole number of tracks,
+at most 1 um apart. Pins on the west and east edges are on M4 and pins on
+the south edge on M5, and each is 0.192 um long.
+
+====================================  =====  ======================================  =====  =========
+ports                                 edge   span                                    count  pitch
+====================================  =====  ======================================  =====  =========
+``ce_*``                              west   between the SRAM rows, 2 um clear       265    0.288 um
+``rpt_*``                             east   whole edge, 2 um clear                  35     0.960 um
+``scan_*``, ``rst_n``                 south  from set B's east end + 4 um to clk     18     0.960 um
+``clk``                               south  the middle of the die                   1
+``aclk``, ``aresetn``, ``s_axi_*``    south  from clk + 3 um to the core's east end  108    0.960 um
+====================================  =====  ======================================  =====  =========
+
+The ``ce_*`` span is the core height less two SRAM rows with their halos and
+2 um of clearance: 169.56 - 2 x 46 = 77.56 um, or 0.293 um a pin, rounded
+down to six M4 tracks.
+
+Keep-out
+~~~~~~~~
+
+The keep-out's lower-left corner is at (0.70 W, 0.56 H) of the core, rounded
+to the nearest site (0.054 um) and row (0.27 um). Its size is rounded up to
+whole sites and rows, 297 sites by 60 rows, so it is 16.038 x 16.2 um. With
+the budget's core this gives (181.602, 98.280) to (197.640, 114.480) in die
+coordinates. The floorplan sets a hard placement blockage and routing
+blockages on M1 to M5 over it, and removes the rows inside it and the rows
+just below and above it, because their rails would lie on its edges. The
+grid builder keeps its M1 to M5 shapes out of the blockages, and the power
+stage stops if any remain. M6 and higher layers may cross it.
+
+Candidate-network fence
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The instances under ``u_sweep/u_cand_net`` form an exclusive region centered
+in the core. Its size follows from the nets that cross its boundary, which
+the floorplan counts from the netlist: every net with a pin inside and a pin
+or port outside. The RTL's ports give about 3,230: the records of all beams
+(17 x 128 bits), the group's pair terms (24 x 16), the evaluators' 640 term
+bits and the slot descriptor.
+
+A net crosses a west or east edge on a horizontal layer (M4, M6) and a north
+or south edge on a vertical one (M5). After the straps, whose tracks are
+lost with one track of spacing on each side, the free tracks are:
+
+=====  =========  ===========================================  ============
+layer  pitch      straps                                       free tracks
+=====  =========  ===========================================  ============
+M4     0.048 um   none in the core                             20.83 /um
+M5     0.048 um   2 x 0.12 um every 5.4 um, 6.2% lost           19.54 /um
+M6     0.064 um   2 x 0.288 um every 5.4 um, 13.0% lost         13.59 /um
+=====  =========  ===========================================  ============
+
+For a fence of width w and height h, the edges carry
+2 h (20.83 + 13.59) + 2 w 19.54 tracks, and the crossings may use 85% of
+them. A square of side 3,230 / 0.85 / (2 x 53.96) = 35.2 um meets that. The
+width is rounded up to two sites and the height to two rows, giving
+35.316 x 35.640 um and 84% of the edge tracks. The fence is held to a width
+that ends 10 um west of the keep-out and to a height between the SRAM rows;
+if the crossings need more, the floorplan widens it no further and warns.
+At the budget's core its east edge is 32.7 um west of the keep-out.
+
+The fence is split into four boxes by a 4.32 um cross of open rows, so that
+repair and clock buffers, which join no region, are placed within a few
+microns of the nets that they serve.
+
+Power grid
+~~~~~~~~~~
+
+=========  ========  =======  ========  =====================================
+layer      width     spacing  pitch     use
+=========  ========  =======  ========  =====================================
+M1, M2     0.018 um           0.54 um   rails along the rows
+M5         0.12 um   0.072    5.4 um    straps, and 2.16 um over each SRAM
+M6         0.288 um  0.096    5.4 um    straps
+M7         0.544 um  0.096    21.6 um   straps that join M6 to M8
+M8         1.6 um    1.0      21.6 um   straps
+M9         1.6 um    1.0      21.6 um   straps and the block's supply pins
+=========  ========  =======  ========  =====================================
+
+M6 and M8 both run east and west, so vias between them would only stand
+where straps overlap. The M7 straps cross both and carry the current
+between them, at 5.6% of the M7 tracks. Vias between M6 and M7 have a cut
+pitch of 0.078 um and those between M8 and M9 of 0.114 um, because the
+grid builder's default arrays break the cut spacing of those layers. The
+SRAMs' M4 supply stripes meet M5 straps of their own, which join the core's
+M6 straps. M8 and M9 are wider than 1 um and so need 1 um of spacing over
+their length.
+
+The grid is sized for 3% static drop on each rail (21 mV of 0.7 V) with the
+block fed along its M9 pins. The logic is budgeted at 150 mW, 2 uW a cell for
+75,000 cells at 1.0625 GHz, spread over the 34,400 um² outside the SRAMs
+(6.2 uA/um²). Each SRAM is taken at 4 mW over 702 um² (8.1 uA/um²).
+Resistances are the platform's layer values. A strap of resistance r per
+micron that collects a current i per micron and is fed at both ends of a
+span L drops i r L² / 8.
+
+================================  ===========  ==============  =========
+part                              span         resistance      drop
+================================  ===========  ==============  =========
+M1 and M2 rails                   5.4 um       27.9 ohm/um     0.3 mV
+M2 to M5 via stacks               at 5.4 um    52 ohm          0.9 mV
+M5 straps                         5.4 um       3.86 ohm/um     0.5 mV
+M5 to M6 vias                     at 5.4 um    1.5 ohm         0.3 mV
+M6 straps                         21.6 um      1.32 ohm/um     2.6 mV
+M6 to M7 vias                     at 21.6 um   0.46 ohm        0.3 mV
+M7 straps                         21.6 um      0.74 ohm/um     5.8 mV
+M7 to M8 and M8 to M9 vias                                     0.3 mV
+M8 straps                         21.6 um      0.21 ohm/um     1.6 mV
+total over logic                                               12.6 mV
+================================  ===========  ==============  =========
+
+Over an SRAM the current is 1.3 times as dense, so the M6 to M8 part grows to
+about 13 mV and the total to about 15 mV, or 2.2%. That leaves 6 to 8 mV of
+the budget for power above the estimate. The drop inside the SRAM is not
+modelled, because its abstract has none, so the SRAM figure is an estimate.
+Sign-off measures the drop on the routed block with the workload's power.
+
+Scan and placement
+~~~~~~~~~~~~~~~~~~
+
+The scan swap follows the floorplan and leaves SE and SI open, so the first
+global placement sees only the functional nets. After it, the flops are
+ordered along bands 5.4 um high, west to east and back, from the south edge
+up. Chain 7 takes every ``aclk`` flop, then the lockup latch (DLLx1 on the
+last AXI flop's clock), then the first core flops of that order. The other
+core flops are shared evenly over chains 0 to 6, so all eight chains differ
+by at most one flop in length. Each chain runs from ``scan_in[i]`` to
+``scan_out[i]``, QN to SI, so each stage inverts. ``scan_en`` drives a tree
+of BUFx12f over BUFx4f with a fanout of 24, grouped along the same bands.
+``build/pnr/reports/scan_chains.txt`` lists every chain in order.
+
+Placement runs for timing and routability at a target density of 0.60.
+Repair then fixes slew, load and fanout, and setup at the slow corner
+(SS, 0.63 V, 100 C) with the constraints' 5% derate and uncertainty, before
+detailed placement. ``build/pnr/reports/5_place.txt`` gives the cell count,
+utilization, SLVT share and WNS and TNS in ``func``, and
+``5_place_paths.txt`` the worst ten paths.
+
+``make check-floorplan`` holds the placed DEF of the scan stage to the
+outline, utilization (46 ± 1%), the keep-out (blockages, no cell and no
+supply shape on M1 to M5), the SRAM rows and orientations, pin sides and
+layers, signals on M1 to M7 with supplies strapped on M8 and M9, the eight
+chains with every flop on one, and the SLVT share of at most 32%. With
+``FAULT=keepout`` it first moves a cell into the keep-out, and with
+``FAULT=pin`` it moves ``ce_data[0]`` to the east edge, so you can see it
+fail.
