@@ -295,8 +295,11 @@ neither copy is taken and the previous copy stays in use.
 The front end (``csi_front``, which holds ``u_ingress``, ``u_cov_accum`` and
 ``u_cov_store``) and the registers (``csi_regs``, ``u_regs`` at the top) have
 these ports besides ``clk``, ``rst`` and ``scan_en``. Pulses last one core
-cycle. ``report_start`` follows the reference beat's acceptance by 24 cycles
-when no report runs, and ``ce_ready`` stays low from that beat until the swap.
+cycle. When no report runs, ``report_start`` follows the reference beat's
+acceptance by 24 cycles, or 25 when the beat comes after a pause and starts on
+the other cycle parity (the accumulator starts beats on even cycles only, so
+that a beat's reads never meet the previous beat's write-backs). ``ce_ready``
+stays low from a reference beat until the swap.
 
 ======================  =====  ===============================================
 ``csi_front`` port      dir    meaning
