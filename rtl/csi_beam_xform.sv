@@ -1,0 +1,445 @@
+// Beam transform
+
+module csi_beam_xform
+  import csi_pkg::SNAP_W;
+  import csi_pkg::TERM_W;
+(
+  input  logic                 clk,
+  input  logic                 rst,
+  input  logic                 scan_en,
+  input  logic                 flush,
+
+  // Snapshot loads
+  input  logic [255:0]         snap_rd_data,
+  input  logic                 load_en,
+  input  logic [3:0]           load_word,
+  input  logic                 load_flag,
+  input  logic [8:0]           copy_en,
+
+  // Slot, one cycle ahead of its first beam cycle
+  input  logic                 slot_start,
+  input  logic [3:0]           slot_pair,
+  input  logic                 slot_parity,
+  input  logic                 slot_work,
+  input  logic                 slot_hold,
+
+  // Beam-term file write
+  output logic                 term_wr_en,
+  output logic [3:0]           term_wr_pair,
+  output logic                 term_wr_copy,
+  output logic [127:0]         term_wr_data,
+
+  // Pair terms, valid in the cycle the network loads its output
+  output logic [24*TERM_W-1:0] pair_terms
+);
+
+  localparam int COL_W = 23;
+  localparam int D_W   = 24;
+
+  // Delay the slot token, each field as far as it is read
+  logic [14:0]      tok_work;
+  logic [12:0]      tok_hold;
+  logic [10:0]      tok_parity;
+  logic [11:0][3:0] tok_pair;
+
+  always_ff @(posedge clk) begin
+    if (rst || flush) begin
+      tok_work   <= '0;
+      tok_hold   <= '0;
+      tok_parity <= '0;
+      tok_pair   <= '0;
+    end else begin
+      tok_work   <= {tok_work[13:0], slot_start && slot_work};
+      tok_hold   <= {tok_hold[11:0], slot_start && slot_hold};
+      tok_parity <= {tok_parity[9:0], slot_parity};
+      tok_pair   <= {tok_pair[10:0], slot_pair};
+    end
+  end
+
+  // Snapshot registers
+  logic [36*2*SNAP_W-1:0] entries;
+
+  csi_snapshot u_snapshot (
+    .clk       (clk),
+    .rst       (rst),
+    .scan_en   (scan_en),
+    .rd_data   (snap_rd_data),
+    .load_en   (load_en),
+    .load_word (load_word),
+    .load_flag (load_flag),
+    .copy_en   (copy_en),
+    .entries   (entries)
+  );
+
+  // Decode the beam cycle: AB, AA, BB of the even beam, then of the odd beam
+  logic       col_ab;
+  logic       col_aa;
+  logic       col_odd;
+  logic [3:0] col_pair;
+  logic [4:0] col_beam;
+
+  always_comb begin
+    col_ab   = tok_work[0] || tok_work[3];
+    col_aa   = tok_work[1] || tok_work[4];
+    col_odd  = tok_work[3] || tok_work[4] || tok_work[5];
+    col_pair = '0;
+    for (int n = 0; n < 6; n++) begin
+      if (tok_work[n]) begin
+        col_pair = tok_pair[n];
+      end
+    end
+    col_beam = {col_pair, col_odd};
+  end
+
+  // Twiddle indices m p mod 32, shared by the four rows
+  logic [3:1][4:0] col_k;
+
+  assign col_k[1] = col_beam;
+  assign col_k[2] = {col_beam[3:0], 1'b0};
+  assign col_k[3] = col_beam + {col_beam[3:0], 1'b0};
+
+  // Entry index of R[r][c] in the upper triangle
+  function automatic int entry_of(input int r, input int c);
+    int low;
+    int high;
+    low  = r < c ? r : c;
+    high = r < c ? c : r;
+    return 8 * low - low * (low - 1) / 2 + (high - low);
+  endfunction
+
+  // Column vectors y_Z(m)[i], one row unit per i
+  logic [3:0][COL_W-1:0] col_re;
+  logic [3:0][COL_W-1:0] col_im;
+
+  for (genvar i = 0; i < 4; i++) begin : g_row
+    logic [3:0][20:0] op_re;
+    logic [3:0][20:0] op_im;
+
+    for (genvar p = 0; p < 4; p++) begin : g_col
+      localparam int E_AB = entry_of(i, 4 + p);
+      localparam int E_AA = entry_of(i, p);
+      localparam int E_BB = entry_of(4 + i, 4 + p);
+
+      // Entries above the diagonal enter conjugated, and every AB entry is above it
+      logic signed [20:0] xq_ab;
+      logic signed [20:0] xq_aa;
+      logic signed [20:0] xq_bb;
+
+      assign xq_ab = -21'($signed(entries[2*SNAP_W*E_AB +: SNAP_W]));
+      assign xq_aa = (i <= p) ? -21'($signed(entries[2*SNAP_W*E_AA +: SNAP_W]))
+                              : 21'($signed(entries[2*SNAP_W*E_AA +: SNAP_W]));
+      assign xq_bb = (i <= p) ? -21'($signed(entries[2*SNAP_W*E_BB +: SNAP_W]))
+                              : 21'($signed(entries[2*SNAP_W*E_BB +: SNAP_W]));
+
+      always_comb begin
+        if (col_ab) begin
+          op_re[p] = 21'($signed(entries[2*SNAP_W*E_AB+SNAP_W +: SNAP_W]));
+          op_im[p] = xq_ab;
+        end else if (col_aa) begin
+          op_re[p] = 21'($signed(entries[2*SNAP_W*E_AA+SNAP_W +: SNAP_W]));
+          op_im[p] = xq_aa;
+        end else begin
+          op_re[p] = 21'($signed(entries[2*SNAP_W*E_BB+SNAP_W +: SNAP_W]));
+          op_im[p] = xq_bb;
+        end
+      end
+    end
+
+    csi_twiddle_dot #(
+      .IN_W  (21),
+      .SUM_W (COL_W)
+    ) u_dot (
+      .clk  (clk),
+      .a_re (op_re),
+      .a_im (op_im),
+      .k    (col_k),
+      .y_re (col_re[i]),
+      .y_im (col_im[i])
+    );
+  end
+
+  // Hold y_AA for one cycle and form yD = y_AA - y_BB
+  logic [3:0][COL_W-1:0] aa_re;
+  logic [3:0][COL_W-1:0] aa_im;
+  logic [3:0][D_W-1:0]   diff_re;
+  logic [3:0][D_W-1:0]   diff_im;
+
+  always_ff @(posedge clk) begin
+    aa_re <= col_re;
+    aa_im <= col_im;
+  end
+
+  for (genvar i = 0; i < 4; i++) begin : g_diff
+    assign diff_re[i] = D_W'($signed(aa_re[i])) - D_W'($signed(col_re[i]));
+    assign diff_im[i] = D_W'($signed(aa_im[i])) - D_W'($signed(col_im[i]));
+  end
+
+  // Keep yD and y_AB of the newest beam pair for the pair engine
+  logic [3:0][D_W-1:0]   yd_even_re;
+  logic [3:0][D_W-1:0]   yd_even_im;
+  logic [3:0][D_W-1:0]   yd_odd_re;
+  logic [3:0][D_W-1:0]   yd_odd_im;
+  logic [3:0][COL_W-1:0] yab_even_re;
+  logic [3:0][COL_W-1:0] yab_even_im;
+  logic [3:0][COL_W-1:0] yab_odd_re;
+  logic [3:0][COL_W-1:0] yab_odd_im;
+  logic                  yab_even_clk;
+  logic                  yd_even_clk;
+  logic                  yab_odd_clk;
+  logic                  yd_odd_clk;
+
+  csi_clock_gate u_yab_even_gate (
+    .clk         (clk),
+    .enable      (tok_work[3] || rst),
+    .test_enable (scan_en),
+    .gated_clk   (yab_even_clk)
+  );
+
+  csi_clock_gate u_yd_even_gate (
+    .clk         (clk),
+    .enable      (tok_work[5] || rst),
+    .test_enable (scan_en),
+    .gated_clk   (yd_even_clk)
+  );
+
+  csi_clock_gate u_yab_odd_gate (
+    .clk         (clk),
+    .enable      (tok_work[6] || rst),
+    .test_enable (scan_en),
+    .gated_clk   (yab_odd_clk)
+  );
+
+  csi_clock_gate u_yd_odd_gate (
+    .clk         (clk),
+    .enable      (tok_work[8] || rst),
+    .test_enable (scan_en),
+    .gated_clk   (yd_odd_clk)
+  );
+
+  always_ff @(posedge yab_even_clk) begin
+    yab_even_re <= col_re;
+    yab_even_im <= col_im;
+  end
+
+  always_ff @(posedge yd_even_clk) begin
+    yd_even_re <= diff_re;
+    yd_even_im <= diff_im;
+  end
+
+  always_ff @(posedge yab_odd_clk) begin
+    yab_odd_re <= col_re;
+    yab_odd_im <= col_im;
+  end
+
+  always_ff @(posedge yd_odd_clk) begin
+    yd_odd_re <= diff_re;
+    yd_odd_im <= diff_im;
+  end
+
+  // Beam inner products P_A, P_B and C, straight from the row units
+  logic [4:0]      bip_beam;
+  logic [3:1][4:0] bip_k;
+  logic [15:0]     bip_re;
+  logic [15:0]     bip_im;
+
+  always_comb begin
+    bip_beam = '0;
+    for (int n = 0; n < 6; n++) begin
+      if (tok_work[2+n]) begin
+        bip_beam = {tok_pair[2+n], n >= 3};
+      end
+    end
+    for (int p = 1; p < 4; p++) begin
+      bip_k[p] = 5'(-(bip_beam * p));
+    end
+  end
+
+  csi_twiddle_dot #(
+    .IN_W     (COL_W),
+    .IN_REG   (1'b0),
+    .TERM_OUT (1'b1)
+  ) u_beam_dot (
+    .clk  (clk),
+    .a_re (col_re),
+    .a_im (col_im),
+    .k    (bip_k),
+    .y_re (bip_re),
+    .y_im (bip_im)
+  );
+
+  // Stage C, P_A, P_B of both beams and write them as one record pair
+  logic [4:0][31:0] beam_stage;
+
+  always_ff @(posedge clk) begin
+    beam_stage <= {beam_stage[3:0], bip_im, bip_re};
+  end
+
+  assign term_wr_en   = tok_work[10];
+  assign term_wr_pair = tok_pair[10];
+  assign term_wr_copy = tok_parity[10];
+  assign term_wr_data = {beam_stage[1], bip_re, beam_stage[0][15:0],
+                         beam_stage[4], beam_stage[2][15:0], beam_stage[3][15:0]};
+
+  // Pair engine program of six steps: vector (0 yD even, 1 y_AB even, 2 yD odd, 3 y_AB odd)
+  // and beam offset of each unit, padded to eight steps. At six cycles a slot the next beam
+  // pair rewrites these vectors while the program runs, so each step reads its vector
+  // before that vector's rewrite; keep this order when the table changes.
+  // Steps 0, 1 and 3 finish the group that ends on this pair (T1, T2 of pairs (1,2), (0,3),
+  // (1,3)); steps 2, 4 and 5 start the next group (pair (0,1) and the T3 terms).
+  localparam logic [7:0][1:0] SOURCE_A = {2'd0, 2'd0, 2'd3, 2'd3, 2'd2, 2'd1, 2'd3, 2'd1};
+  localparam logic [7:0][1:0] SOURCE_B = {2'd0, 2'd0, 2'd2, 2'd3, 2'd2, 2'd1, 2'd3, 2'd0};
+  localparam logic [7:0][4:0] OFFSET_A = {5'd0, 5'd0, 5'd3, 5'd0, 5'd30, 5'd1, 5'd30, 5'd31};
+  localparam logic [7:0][4:0] OFFSET_B = {5'd0, 5'd0, 5'd0, 5'd2, 5'd31, 5'd3, 5'd31, 5'd31};
+
+  logic [2:0] pair_step;
+  logic [3:0] pair_index;
+
+  always_comb begin
+    pair_step  = '0;
+    pair_index = '0;
+    for (int n = 0; n < 6; n++) begin
+      if (tok_work[6+n]) begin
+        pair_step  = 3'(n);
+        pair_index = tok_pair[6+n];
+      end
+    end
+  end
+
+  logic [1:0][15:0] pair_re;
+  logic [1:0][15:0] pair_im;
+
+  for (genvar u = 0; u < 2; u++) begin : g_pair
+    logic [1:0]          source;
+    logic [4:0]          beam;
+    logic [3:1][4:0]     k;
+    logic [3:0][D_W-1:0] op_re;
+    logic [3:0][D_W-1:0] op_im;
+
+    assign source = (u == 0) ? SOURCE_A[pair_step] : SOURCE_B[pair_step];
+    assign beam   = {pair_index, 1'b0} + ((u == 0) ? OFFSET_A[pair_step] : OFFSET_B[pair_step]);
+
+    always_comb begin
+      for (int p = 1; p < 4; p++) begin
+        k[p] = 5'(-(beam * p));
+      end
+      for (int i = 0; i < 4; i++) begin
+        case (source)
+          2'd0: begin
+            op_re[i] = yd_even_re[i];
+            op_im[i] = yd_even_im[i];
+          end
+          2'd1: begin
+            op_re[i] = D_W'($signed(yab_even_re[i]));
+            op_im[i] = D_W'($signed(yab_even_im[i]));
+          end
+          2'd2: begin
+            op_re[i] = yd_odd_re[i];
+            op_im[i] = yd_odd_im[i];
+          end
+          default: begin
+            op_re[i] = D_W'($signed(yab_odd_re[i]));
+            op_im[i] = D_W'($signed(yab_odd_im[i]));
+          end
+        endcase
+      end
+    end
+
+    csi_twiddle_dot #(
+      .IN_W     (D_W),
+      .TERM_OUT (1'b1)
+    ) u_dot (
+      .clk  (clk),
+      .a_re (op_re),
+      .a_im (op_im),
+      .k    (k),
+      .y_re (pair_re[u]),
+      .y_im (pair_im[u])
+    );
+  end
+
+  // Keep the last three results of each pair unit
+  logic [31:0]      out_a;
+  logic [31:0]      out_b;
+  logic [2:0][31:0] stage_a;
+  logic [2:0][31:0] stage_b;
+
+  assign out_a = {pair_im[0], pair_re[0]};
+  assign out_b = {pair_im[1], pair_re[1]};
+
+  always_ff @(posedge clk) begin
+    stage_a <= {stage_a[1:0], out_a};
+    stage_b <= {stage_b[1:0], out_b};
+  end
+
+  // Carry the T1, T2, T3 of the next group's first beam pair
+  logic [31:0] hi3;
+  logic [31:0] hi4;
+  logic [31:0] hi7;
+  logic [31:0] hi10;
+  logic [31:0] hi11;
+  logic [31:0] hi12;
+  logic        carry0_clk;
+  logic        carry1_clk;
+  logic        carry2_clk;
+
+  csi_clock_gate u_carry0_gate (
+    .clk         (clk),
+    .enable      (tok_work[12] || rst),
+    .test_enable (scan_en),
+    .gated_clk   (carry0_clk)
+  );
+
+  csi_clock_gate u_carry1_gate (
+    .clk         (clk),
+    .enable      (tok_work[13] || rst),
+    .test_enable (scan_en),
+    .gated_clk   (carry1_clk)
+  );
+
+  csi_clock_gate u_carry2_gate (
+    .clk         (clk),
+    .enable      (tok_work[14] || rst),
+    .test_enable (scan_en),
+    .gated_clk   (carry2_clk)
+  );
+
+  always_ff @(posedge carry0_clk) begin
+    hi3 <= stage_a[0];
+    hi4 <= stage_b[0];
+  end
+
+  always_ff @(posedge carry1_clk) begin
+    hi10 <= out_a;
+    hi11 <= out_b;
+  end
+
+  always_ff @(posedge carry2_clk) begin
+    hi12 <= out_a;
+    hi7  <= out_b;
+  end
+
+  // Hold group 15's T1 and T2 on beams 0 and 1 until beams 30 and 31 follow
+  logic [5:0][31:0] lo_now;
+  logic [5:0][31:0] lo_held;
+  logic [5:0][31:0] lo;
+  logic             hold_clk;
+
+  assign lo_now = {stage_b[1], out_b, stage_a[1], out_a, stage_a[2], stage_b[2]};
+
+  csi_clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (tok_work[12] && tok_hold[12] || rst),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    lo_held <= lo_now;
+  end
+
+  assign lo = tok_hold[12] ? lo_held : lo_now;
+
+  // Order T1, T2, T3 of pairs (0,1), (1,2), (0,3), (1,3)
+  assign pair_terms = {hi12, lo[5], lo[4], hi4, lo[3], lo[2], hi11, lo[1], lo[0], hi3, hi10, hi7};
+
+endmodule
