@@ -25,9 +25,9 @@ unit                module              job
 ingress             ``csi_ingress``     pin registers, sideband checks, beat hand-over
 accumulator         ``csi_cov_accum``   36 products per beat, read-modify-write fold
 covariance store    ``csi_cov_store``   two sets of four banks, swap, flags, arbitration
-beam transform      ``csi_beam_xform``  snapshot read, beam and pair terms
-beam-term file      ``csi_beam_terms``  one subband of terms, beams 0 and 1 twice
-candidate networ    ``csi_cand_net``    group selection in two registered 4:1 stages
+beam transform      ``csi_beam_xform``  snapshot read, beam terms, the group's pair terms
+beam-term file      ``csi_beam_terms``  beam terms of one subband, beams 0 and 1 twice
+candidate network   ``csi_cand_net``    group selection in two registered 4:1 stages
 rank-1 evaluator    ``csi_r1_eval``     one rank-1 W2 hypothesis (16 instances)
 rank-2 evaluator    ``csi_r2_eval``     one rank-2 hypothesis per cycle (N_R2 instances)
 argmax              ``csi_argmax``      best W2 per subband, group and rank
@@ -217,17 +217,26 @@ and the sets have swapped. The sweep is one pipeline with a slot of
 SLOT = ceil(16 / N_R2) cycles (8 at N_R2 = 2, 6 at N_R2 = 3).
 
 - Pass 1 runs subbands 0 to 25 in order (carrier 0 first), groups 0 to 15 in
-  each. The transform makes beams in order, two per slot, and the pairs of
-  group g one slot after the beams of group g are complete. The evaluators
-  run two slots behind the transform, so a term is overwritten only after the
-  last group that reads it. Beams 0 and 1, which group 15 reads, are kept in
-  two copies selected by subband parity.
+  each. The transform makes beams in order, two per slot. In the slot after
+  a beam pair, the pair engine finishes the pair terms of the group that ends
+  on that pair and starts those of the next group, which it carries for one
+  slot. A group's terms reach the evaluators 13 cycles after the first beam
+  cycle of the slot that makes its last two beams, so the next subband
+  rewrites a beam term long after the last group that reads it. Beams 0 and
+  1 are the exception, because group 15 reads them after the next subband has
+  rewritten them. They are kept in two copies selected by subband parity,
+  and the pair engine holds group 15's T1 and T2 terms on them until beams 30
+  and 31 follow. The first slot of a report completes no group and takes
+  6 cycles, so the first slot reaches the evaluators 30 cycles after
+  ``report_start``.
 - The beam engine takes 3 cycles a beam. In pass 2 it makes the four beams of
-  the chosen group (12 cycles a subband) and the pair engine follows, so pass
-  2 takes 12 cycles a subband. Pass 2 of carrier 0 starts as soon as pass 1
-  has left the transform. In pass 2 the next subband's terms are
-  written before the evaluators read the current ones, so the pass-2 terms
-  are held in two copies selected by subband parity.
+  the chosen group in two slots of 6 cycles and the pair engine follows, so
+  pass 2 takes 12 cycles a subband. Pass 2 of carrier 0 starts as soon as
+  pass 1 has left the transform, and its first slot reaches the evaluators
+  8 cycles after the last pass-1 slot. The first pass-2 subband of carrier c
+  waits for ``sel_valid[c]``. The network takes a subband's group 5 cycles
+  before the next subband's first beam terms are written, so one copy of the
+  terms is enough.
 - The wideband compare-and-select takes one group a cycle after the last
   subband of each carrier.
 - Carrier 0's report words leave once its pass 2 is complete, carrier 1's
