@@ -10,6 +10,7 @@ module tb_csi_sweep;
   localparam int REPORTS = 2;
   localparam int TIMEOUT = 8000;
   localparam int DESC_W = 13;
+  localparam int RESET_POINTS [8] = '{0, 1, 9, 17, 29, 1200, 3345, 3420};
 
   logic clk = 1'b0;
   logic rst = 1'b1;
@@ -236,9 +237,15 @@ module tb_csi_sweep;
     run_report(1, 400);
     $display("report 1 checked, %0d errors", errors);
 
-    // Resets in pass 1 and in pass 2, then report 0 again
-    reset_during(0, 1200);
-    reset_during(0, 3420);
+    // Resets during the first reads, the first slots, pass 1 and pass 2
+    foreach (RESET_POINTS[i]) begin
+      reset_during(0, RESET_POINTS[i]);
+    end
+
+    // Report 0 again, starting in the first cycle after a reset
+    rst <= 1'b1;
+    repeat (2) @(negedge clk);
+    rst <= 1'b0;
     run_report(0, 20);
     $display("report 0 after resets checked, %0d errors", errors);
 
