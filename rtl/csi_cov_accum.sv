@@ -62,7 +62,9 @@ module csi_cov_accum (
   } entry_ctl_t;
 
   // Beat sequencer state
-  logic       phase_q;
+  logic       valid_1, valid_2, valid_3, valid_4, valid_5;
+  logic       odd_q;
+  logic       pipe_empty;
   logic       x0_busy;
   logic [4:0] x0_count;
   logic       x0_valid;
@@ -88,15 +90,17 @@ module csi_cov_accum (
   entry_ctl_t beat_ctl;
   entry_ctl_t x0_ctl;
 
-  // Start a beat on an even cycle so that its reads never meet the previous beat's writes
+  // Start a beat an even number of cycles after the last one, or once the last one's
+  // writes are out, so that its reads never meet a write-back on the same bank pair
   always_ff @(posedge clk) begin
     if (rst)
-      phase_q <= 1'b0;
+      odd_q <= 1'b0;
     else
-      phase_q <= ~phase_q;
+      odd_q <= beat_take | ~odd_q;
   end
 
-  assign beat_take = beat_valid & ~x0_busy & ~phase_q;
+  assign pipe_empty = ~(x0_busy | valid_1 | valid_2 | valid_3 | valid_4 | valid_5);
+  assign beat_take  = beat_valid & ~x0_busy & (~odd_q | pipe_empty);
   assign x0_valid  = beat_take | x0_busy;
   assign count     = x0_busy ? x0_count : 5'd0;
 
@@ -167,7 +171,6 @@ module csi_cov_accum (
   assign rd_addr = (beat_carrier ? 8'd117 : 8'd0) + {beat_subband, 3'b000} + {4'b0000, beat_subband} + {4'b0000, count[4:1]};
 
   // Control pipeline
-  logic       valid_1, valid_2, valid_3, valid_4, valid_5;
   entry_ctl_t ctl_1, ctl_2;
   logic       zero_base_3, sub_base_3;
   logic       ref_end_3, ref_end_4, ref_end_5;
