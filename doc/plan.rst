@@ -305,8 +305,8 @@ The front end (``csi_front``, which holds ``u_ingress``, ``u_cov_accum`` and
 ``u_cov_store``) and the registers (``csi_regs``, ``u_regs`` at the top) have
 these ports besides ``clk``, ``rst`` and ``scan_en``. Pulses last one core
 cycle. When no report runs, ``report_start`` follows the reference beat's
-acceptance by 24 cycles. It can take 25 when the beat is offered one, three or
-five cycles after ``ce_ready`` rises, because a beat starts an even number of
+acceptance by 24 cycles. It takes 25 when the beat is offered one or three
+cycles after ``ce_ready`` rises, because a beat starts an even number of
 cycles after the previous one until that one's write-backs are out, so that
 its reads never meet them on a bank pair. ``ce_ready`` stays low from a
 reference beat until the swap.
