@@ -4,30 +4,88 @@
     "rtl/csi_pkg.sv",
     "rtl/csi_clock_gate.sv",
     "rtl/csi_sram_256x64.sv",
+    "rtl/csi_ingress.sv",
+    "rtl/csi_cov_accum.sv",
+    "rtl/csi_cov_store.sv",
+    "rtl/csi_front.sv",
+    "rtl/csi_twiddle_rom.sv",
+    "rtl/csi_twiddle_dot.sv",
+    "rtl/csi_snapshot.sv",
+    "rtl/csi_beam_xform.sv",
+    "rtl/csi_beam_terms.sv",
+    "rtl/csi_cand_net.sv",
+    "rtl/csi_sweep_ctrl.sv",
+    "rtl/csi_sweep.sv",
+    "rtl/csi_r1_eval.sv",
+    "rtl/csi_r2_eval.sv",
+    "rtl/csi_argmax.sv",
+    "rtl/csi_log2.sv",
+    "rtl/csi_wideband.sv",
+    "rtl/csi_cqi.sv",
+    "rtl/csi_report.sv",
+    "rtl/csi_eval_seq.sv",
+    "rtl/csi_evaluation.sv",
+    "rtl/csi_regs.sv",
     "rtl/hawfinch_csi.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.941, "target_ns": 0.941},
-    {"port": "aclk", "period_ns": 1.882, "target_ns": 1.882}
+    {
+      "port": "clk",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    },
+    {
+      "port": "aclk",
+      "period_ns": 1.882,
+      "target_ns": 1.882
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "more_resets": [
-    {"port": "aresetn", "active": "low", "sync": true}
+    {
+      "port": "aresetn",
+      "active": "low",
+      "sync": true
+    }
   ],
   "bench": {
     "top": "hawfinch_csi_tb",
-    "files": ["tb/hawfinch_csi_tb.sv"],
+    "files": [
+      "tb/hawfinch_csi_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/__main__.py",
-  "macros": ["fakeram_256x64"],
+  "macros": [
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": null, "sdc": ["constraints/func.sdc", "constraints/shift.sdc"]},
-  "goal": {"figure": "logic_cells", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["3GPP TS 36.213"]}
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/func.sdc",
+      "constraints/shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "logic_cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "3GPP TS 36.213"
+    ]
+  }
 }
