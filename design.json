@@ -11,11 +11,12 @@
     "rtl/csi_twiddle_rom.sv",
     "rtl/csi_twiddle_dot.sv",
     "rtl/csi_snapshot.sv",
+    "rtl/csi_sweep_ctrl.sv",
     "rtl/csi_beam_xform.sv",
     "rtl/csi_beam_terms.sv",
     "rtl/csi_cand_net.sv",
-    "rtl/csi_sweep_ctrl.sv",
     "rtl/csi_sweep.sv",
+    "rtl/csi_eval_seq.sv",
     "rtl/csi_r1_eval.sv",
     "rtl/csi_r2_eval.sv",
     "rtl/csi_argmax.sv",
@@ -23,7 +24,6 @@
     "rtl/csi_wideband.sv",
     "rtl/csi_cqi.sv",
     "rtl/csi_report.sv",
-    "rtl/csi_eval_seq.sv",
     "rtl/csi_evaluation.sv",
     "rtl/csi_regs.sv",
     "rtl/hawfinch_csi.sv"
