@@ -330,17 +330,6 @@ foreach net [[block] getNets] {
 }
 
 # Free tracks per micron of fence edge on the layers that cross it
-proc free_tracks {name} {
-  set layer [[[ord::get_db] getTech] findLayer $name]
-  set pitch [dbu_um [$layer getPitch]]
-  set free 1.0
-  set strap_name strap_[string tolower $name]
-  if {[info exists ::$strap_name]} {
-    set strap [set ::$strap_name]
-    set free [expr {1.0 - 2 * ([dict get $strap width] + $pitch) / [dict get $strap pitch]}]
-  }
-  return [expr {$free / $pitch}]
-}
 set across_vertical_edge 0.0
 set across_horizontal_edge 0.0
 foreach name $fence_layers {

@@ -228,5 +228,5 @@ global_connect
 run_hook post_scan
 save_stage 4_scan
 write_def $result_dir/4_scan.def
-write_verilog $result_dir/4_scan.v
+write_verilog -remove_cells [list $tap_master] $result_dir/4_scan.v
 stage_time scan $start

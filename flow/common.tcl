@@ -71,6 +71,18 @@ proc dbu_um {value} {
   return [ord::dbu_to_microns $value]
 }
 
+# Free tracks per micron on a layer, less those that its straps take with a track of spacing
+proc free_tracks {name} {
+  set layer [[[ord::get_db] getTech] findLayer $name]
+  set pitch [dbu_um [$layer getPitch]]
+  set free 1.0
+  set strap_name strap_[string tolower $name]
+  if {[info exists ::$strap_name]} {
+    set strap [set ::$strap_name]
+    set free [expr {1.0 - 2 * ([dict get $strap width] + $pitch) / [dict get $strap pitch]}]
+  }
+  return [expr {$free / $pitch}]
+}
 proc stage_time {name start} {
   set seconds [expr {[clock seconds] - $start}]
   puts [format "stage %s took %d s" $name $seconds]
