@@ -56,6 +56,11 @@ place-ci: $(SCAN_STAMP)
 place: $(REPAIR_STAMP)
 def: $(PLACE_DEF) $(PNR_DIR)/5_place.def
 
+# Track use of the fence's gcells on a global route of the placed design
+CONGESTION_STAMP := $(PNR_DIR)/.stamp-congestion-$(call chain_hash,$(PNR_COMMON) flow/congestion.tcl,$(REPAIR_STAMP))
+$(eval $(call layout_stage,$(CONGESTION_STAMP),$(REPAIR_STAMP),congestion,congestion))
+congestion: $(CONGESTION_STAMP)
+
 # Floorplan and scan targets on the CI database; FAULT=keepout or FAULT=pin shows a failing check
 check-floorplan: $(SCAN_STAMP)
 	CHECK_DEF=$(PLACE_DEF) CHECK_FAULT=$(FAULT) PNR_DIR=$(PNR_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -65,4 +70,4 @@ check-floorplan-placed: $(REPAIR_STAMP)
 	CHECK_DEF=$(PNR_DIR)/5_place.def CHECK_REPAIRED=1 CHECK_FAULT=$(FAULT) PNR_DIR=$(PNR_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
 	    openroad -no_splash -exit scripts/check_floorplan.tcl 2>&1 | grep -v "^\[INFO ODB"
 
-.PHONY: floorplan power global-place scan place-ci place def check-floorplan check-floorplan-placed
+.PHONY: floorplan power global-place scan place-ci place def congestion check-floorplan check-floorplan-placed
