@@ -113,11 +113,14 @@ An occasion is the run of beats up to and including a beat with ``ce_last``.
 - ``ce_ready`` is high at most one cycle in 18 while beats arrive: the
   accumulator takes one beat every 18 cycles.
 - A beat with ``ce_subband`` above 12 is dropped, and sets ``SIDEBAND_ERR``.
-  It has no other effect, even with ``ce_last`` or ``ce_ref``.
+  It has no other effect on the data, even with ``ce_last`` or ``ce_ref``,
+  and it does not end or start a run. It still takes an 18-cycle beat slot.
 - A beat with ``ce_ref`` and without ``ce_last`` is folded as an ordinary beat
   and sets ``SIDEBAND_ERR``; it does not swap.
 - A beat with ``ce_ref`` and ``ce_last`` is the reference beat. After its own
-  read-modify-writes the sets swap, and a report starts on the snapshot. When
+  read-modify-writes the sets swap, and a report starts on the snapshot, 24
+  or 25 cycles after the beat is taken. ``ce_ready`` stays low until the swap.
+  When
   a report is still running, ``ce_ready`` stays low after the reference beat
   until the running report's last word has been taken; the swap and the new
   report follow at once.
@@ -224,11 +227,15 @@ Configuration copies:
 Requests that meet
 ------------------
 
-- A write and a read accepted in the same aclk cycle: the read returns the
-  value before the write.
-- Write address and write data may arrive in either order or together; the
-  write takes effect when both have arrived, and the response follows in the
-  next cycle. One write and one read are handled at a time.
+- A write is accepted at the aclk edge at which the later of its address and
+  data handshakes happens (edge E). The register takes the new value at edge
+  E + 1, and ``s_axi_bvalid`` is high from edge E + 1 until the response is
+  taken. Address and data may arrive in either order or together. One write
+  and one read are handled at a time.
+- A read returns the register's value at the edge after its address
+  handshake. A read whose address is taken at edge E, in the same edge as a
+  write's last handshake, therefore returns the value before the write, and
+  one taken at E + 1 or later returns the new value.
 - A W1C write and a new event in the same core cycle: the event wins.
 - A reference beat during a report: described under the channel-estimate
   stream. Both sets are never read and written by the same beat.

@@ -32,7 +32,6 @@ module csi_report (
   logic        last_q;
   logic        running_q;
   logic [3:0]  index_q;
-  logic [15:0] seq_q;
 
   logic        take;
   logic        finish;
@@ -66,7 +65,7 @@ module csi_report (
                    carrier ? sel_group1 : sel_group0,
                    wideband_cqi[carrier],
                    flagged_count[carrier],
-                   seq_q};
+                   report_seq};
     end else begin
       next_word = {subband_fields[{position, 1'b0} - 4'd1], subband_fields[{position, 1'b0} - 4'd2]};
     end
@@ -82,11 +81,9 @@ module csi_report (
     if (rst) begin
       running_q <= 1'b0;
       index_q   <= '0;
-      seq_q     <= '0;
     end else if (report_start) begin
       running_q <= 1'b1;
       index_q   <= '0;
-      seq_q     <= report_seq;
     end else begin
       if (finish)
         running_q <= 1'b0;
