@@ -10,7 +10,7 @@ CELL_LIBS := $(foreach vt,LVT SLVT RVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,$
 SRAM_LIB := $(CELL_LIB_DIR)/fakeram_256x64.lib
 
 # Synthesis
-SYNTH_HASH := $(call content_hash,design.json $(RTL) constraints/func.sdc tools/synth.tcl tools/tools.mk)
+SYNTH_HASH := $(call content_hash,design.json $(RTL) constraints/func.sdc tools/synth.tcl)
 SYNTH_STAMP := $(SYNTH_DIR)/.stamp-$(SYNTH_HASH)
 
 $(SYNTH_STAMP):
@@ -31,7 +31,7 @@ EQ_NAME ?= syn
 EQ_DIR := $(BUILD)/eq/$(EQ_NAME)
 EQ_HASH := $(call content_hash,$(RTL) tools/eqcheck.yaml tools/strip_ports.tcl tools/tools.mk)
 EQ_STAMP := $(EQ_DIR)/.stamp-$(EQ_HASH)-$(subst .stamp-,,$(notdir $(EQ_AFTER)))
-EQ_LIBERTY := $(subst $(space),$(comma)$(space),$(foreach lib,$(CELL_LIBS),'$(lib)'))
+EQ_LIBERTY := $(subst $(space),$(comma)$(space),$(foreach lib,$(CELL_LIBS) $(SRAM_LIB),'$(lib)'))
 
 $(EQ_STAMP): $(EQ_AFTER)
 	rm -rf $(EQ_DIR)
