@@ -107,54 +107,102 @@ module csi_beam_xform
     return 8 * low - low * (low - 1) / 2 + (high - low);
   endfunction
 
+  // Look up and register the row twiddles, shared by the four row units
+  logic [3:1][11:0] row_rom_cos;
+  logic [3:1][11:0] row_rom_diff;
+  logic [3:1][11:0] row_rom_sum;
+  logic [3:1][11:0] row_cos;
+  logic [3:1][11:0] row_diff;
+  logic [3:1][11:0] row_sum_conj;
+  logic [2:1][11:0] row_sum_ab;
+
+  for (genvar p = 1; p < 4; p++) begin : g_row_rom
+    csi_twiddle_rom u_rom (
+      .k          (col_k[p]),
+      .cos_value  (row_rom_cos[p]),
+      .diff_value (row_rom_diff[p]),
+      .sum_value  (row_rom_sum[p])
+    );
+  end
+
+  // A conjugated entry negates its imaginary part. Fold that sign into the pre-add and
+  // the c + s factor rather than negating the operand, so operands stay 20 bits wide.
+  always_ff @(posedge clk) begin
+    row_cos  <= row_rom_cos;
+    row_diff <= row_rom_diff;
+    for (int p = 1; p < 4; p++) begin
+      row_sum_conj[p] <= -row_rom_sum[p];
+    end
+    for (int p = 1; p < 3; p++) begin
+      row_sum_ab[p] <= col_ab ? -row_rom_sum[p] : row_rom_sum[p];
+    end
+  end
+
   // Column vectors y_Z(m)[i], one row unit per i
   logic [3:0][COL_W-1:0] col_re;
   logic [3:0][COL_W-1:0] col_im;
+  logic [3:0][COL_W:0]   col_sum;
 
   for (genvar i = 0; i < 4; i++) begin : g_row
-    logic [3:0][20:0] op_re;
-    logic [3:0][20:0] op_im;
+    logic [3:0][SNAP_W-1:0] op_re;
+    logic [3:0][SNAP_W-1:0] op_im;
+    logic [3:1][SNAP_W:0]   op_sum;
+    logic [3:1][11:0]       tw_sum;
 
     for (genvar p = 0; p < 4; p++) begin : g_col
       localparam int E_AB = entry_of(i, 4 + p);
       localparam int E_AA = entry_of(i, p);
       localparam int E_BB = entry_of(4 + i, 4 + p);
 
-      // Entries above the diagonal enter conjugated, and every AB entry is above it
-      logic signed [20:0] xq_ab;
-      logic signed [20:0] xq_aa;
-      logic signed [20:0] xq_bb;
-
-      assign xq_ab = -21'($signed(entries[2*SNAP_W*E_AB +: SNAP_W]));
-      assign xq_aa = (i <= p) ? -21'($signed(entries[2*SNAP_W*E_AA +: SNAP_W]))
-                              : 21'($signed(entries[2*SNAP_W*E_AA +: SNAP_W]));
-      assign xq_bb = (i <= p) ? -21'($signed(entries[2*SNAP_W*E_BB +: SNAP_W]))
-                              : 21'($signed(entries[2*SNAP_W*E_BB +: SNAP_W]));
+      // Every AB entry and every AA or BB entry on or above the diagonal enters conjugated
+      localparam bit CONJ_DIAG = i <= p;
 
       always_comb begin
         if (col_ab) begin
-          op_re[p] = 21'($signed(entries[2*SNAP_W*E_AB+SNAP_W +: SNAP_W]));
-          op_im[p] = xq_ab;
+          op_re[p] = entries[2*SNAP_W*E_AB+SNAP_W +: SNAP_W];
+          op_im[p] = entries[2*SNAP_W*E_AB +: SNAP_W];
         end else if (col_aa) begin
-          op_re[p] = 21'($signed(entries[2*SNAP_W*E_AA+SNAP_W +: SNAP_W]));
-          op_im[p] = xq_aa;
+          op_re[p] = entries[2*SNAP_W*E_AA+SNAP_W +: SNAP_W];
+          op_im[p] = entries[2*SNAP_W*E_AA +: SNAP_W];
         end else begin
-          op_re[p] = 21'($signed(entries[2*SNAP_W*E_BB+SNAP_W +: SNAP_W]));
-          op_im[p] = xq_bb;
+          op_re[p] = entries[2*SNAP_W*E_BB+SNAP_W +: SNAP_W];
+          op_im[p] = entries[2*SNAP_W*E_BB +: SNAP_W];
+        end
+      end
+
+      if (p > 0) begin : g_pre_add
+        always_comb begin
+          if (col_ab || CONJ_DIAG) begin
+            op_sum[p] = (SNAP_W + 1)'($signed(op_re[p])) - (SNAP_W + 1)'($signed(op_im[p]));
+          end else begin
+            op_sum[p] = (SNAP_W + 1)'($signed(op_re[p])) + (SNAP_W + 1)'($signed(op_im[p]));
+          end
+        end
+
+        if (CONJ_DIAG) begin : g_conj
+          assign tw_sum[p] = row_sum_conj[p];
+        end else begin : g_conj_ab
+          assign tw_sum[p] = row_sum_ab[p];
         end
       end
     end
 
     csi_twiddle_dot #(
-      .IN_W  (21),
-      .SUM_W (COL_W)
+      .IN_W    (SNAP_W),
+      .SUM_W   (COL_W),
+      .SUM_OUT (i > 0)
     ) u_dot (
-      .clk  (clk),
-      .a_re (op_re),
-      .a_im (op_im),
-      .k    (col_k),
-      .y_re (col_re[i]),
-      .y_im (col_im[i])
+      .clk        (clk),
+      .a_re       (op_re),
+      .a_im       (op_im),
+      .a_sum      (op_sum),
+      .negate_im0 (col_ab || i == 0),
+      .tw_cos     (row_cos),
+      .tw_diff    (row_diff),
+      .tw_sum     (tw_sum),
+      .y_re       (col_re[i]),
+      .y_im       (col_im[i]),
+      .y_sum      (col_sum[i])
     );
   end
 
@@ -237,10 +285,16 @@ module csi_beam_xform
   end
 
   // Beam inner products P_A, P_B and C, straight from the row units
-  logic [4:0]      bip_beam;
-  logic [3:1][4:0] bip_k;
-  logic [15:0]     bip_re;
-  logic [15:0]     bip_im;
+  logic [4:0]       bip_beam;
+  logic [3:1][4:0]  bip_k;
+  logic [3:1][11:0] bip_rom_cos;
+  logic [3:1][11:0] bip_rom_diff;
+  logic [3:1][11:0] bip_rom_sum;
+  logic [3:1][11:0] bip_cos;
+  logic [3:1][11:0] bip_diff;
+  logic [3:1][11:0] bip_sum;
+  logic [15:0]      bip_re;
+  logic [15:0]      bip_im;
 
   always_comb begin
     bip_beam = '0;
@@ -254,17 +308,45 @@ module csi_beam_xform
     end
   end
 
+  for (genvar p = 1; p < 4; p++) begin : g_bip_rom
+    csi_twiddle_rom u_rom (
+      .k          (bip_k[p]),
+      .cos_value  (bip_rom_cos[p]),
+      .diff_value (bip_rom_diff[p]),
+      .sum_value  (bip_rom_sum[p])
+    );
+  end
+
+  always_ff @(posedge clk) begin
+    bip_cos  <= bip_rom_cos;
+    bip_diff <= bip_rom_diff;
+    bip_sum  <= bip_rom_sum;
+  end
+
+  // The row units give the pre-add of rows 1 to 3, and row 0 passes unchanged
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [COL_W:0] row0_sum_unused;
+  logic [26:0]    bip_sum_unused;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign row0_sum_unused = col_sum[0];
+
   csi_twiddle_dot #(
     .IN_W     (COL_W),
     .IN_REG   (1'b0),
     .TERM_OUT (1'b1)
   ) u_beam_dot (
-    .clk  (clk),
-    .a_re (col_re),
-    .a_im (col_im),
-    .k    (bip_k),
-    .y_re (bip_re),
-    .y_im (bip_im)
+    .clk        (clk),
+    .a_re       (col_re),
+    .a_im       (col_im),
+    .a_sum      (col_sum[3:1]),
+    .negate_im0 (1'b0),
+    .tw_cos     (bip_cos),
+    .tw_diff    (bip_diff),
+    .tw_sum     (bip_sum),
+    .y_re       (bip_re),
+    .y_im       (bip_im),
+    .y_sum      (bip_sum_unused)
   );
 
   // Stage C, P_A, P_B of both beams and write them as one record pair
@@ -312,8 +394,18 @@ module csi_beam_xform
     logic [1:0]          source;
     logic [4:0]          beam;
     logic [3:1][4:0]     k;
+    logic [3:1][11:0]    rom_cos;
+    logic [3:1][11:0]    rom_diff;
+    logic [3:1][11:0]    rom_sum;
+    logic [3:1][11:0]    tw_cos;
+    logic [3:1][11:0]    tw_diff;
+    logic [3:1][11:0]    tw_sum;
     logic [3:0][D_W-1:0] op_re;
     logic [3:0][D_W-1:0] op_im;
+    logic [3:1][D_W:0]   op_sum;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [D_W+3:0]      sum_unused;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     assign source = (u == 0) ? SOURCE_A[pair_step] : SOURCE_B[pair_step];
     assign beam   = {pair_index, 1'b0} + ((u == 0) ? OFFSET_A[pair_step] : OFFSET_B[pair_step]);
@@ -342,18 +434,41 @@ module csi_beam_xform
           end
         endcase
       end
+      for (int p = 1; p < 4; p++) begin
+        op_sum[p] = (D_W + 1)'($signed(op_re[p])) + (D_W + 1)'($signed(op_im[p]));
+      end
+    end
+
+    for (genvar p = 1; p < 4; p++) begin : g_rom
+      csi_twiddle_rom u_rom (
+        .k          (k[p]),
+        .cos_value  (rom_cos[p]),
+        .diff_value (rom_diff[p]),
+        .sum_value  (rom_sum[p])
+      );
+    end
+
+    always_ff @(posedge clk) begin
+      tw_cos  <= rom_cos;
+      tw_diff <= rom_diff;
+      tw_sum  <= rom_sum;
     end
 
     csi_twiddle_dot #(
       .IN_W     (D_W),
       .TERM_OUT (1'b1)
     ) u_dot (
-      .clk  (clk),
-      .a_re (op_re),
-      .a_im (op_im),
-      .k    (k),
-      .y_re (pair_re[u]),
-      .y_im (pair_im[u])
+      .clk        (clk),
+      .a_re       (op_re),
+      .a_im       (op_im),
+      .a_sum      (op_sum),
+      .negate_im0 (1'b0),
+      .tw_cos     (tw_cos),
+      .tw_diff    (tw_diff),
+      .tw_sum     (tw_sum),
+      .y_re       (pair_re[u]),
+      .y_im       (pair_im[u]),
+      .y_sum      (sum_unused)
     );
   end
 

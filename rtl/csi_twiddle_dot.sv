@@ -4,89 +4,99 @@ module csi_twiddle_dot #(
   parameter int IN_W     = 21,
   parameter int SUM_W    = IN_W + 3,
   parameter bit IN_REG   = 1'b1,
-  parameter bit TERM_OUT = 1'b0
+  parameter bit TERM_OUT = 1'b0,
+  parameter bit SUM_OUT = 1'b0
 ) (
   input  logic                                 clk,
   input  logic [3:0][IN_W-1:0]                 a_re,
   input  logic [3:0][IN_W-1:0]                 a_im,
-  input  logic [3:1][4:0]                      k,
+  input  logic [3:1][IN_W:0]                   a_sum,
+  input  logic                                 negate_im0,
+  input  logic [3:1][11:0]                     tw_cos,
+  input  logic [3:1][11:0]                     tw_diff,
+  input  logic [3:1][11:0]                     tw_sum,
   output logic [(TERM_OUT ? 16 : SUM_W)-1:0] y_re,
-  output logic [(TERM_OUT ? 16 : SUM_W)-1:0] y_im
+  output logic [(TERM_OUT ? 16 : SUM_W)-1:0] y_im,
+  output logic [SUM_W:0]                       y_sum
 );
 
-  localparam int CM_W = IN_W + 1;
+  // Bits of a_sum x cos floored by 2^10, and of the two products by factors of at most 1448
+  localparam int H1_W = IN_W + 2;
+  localparam int H_W  = IN_W + 1;
 
   logic [3:0][IN_W-1:0] op_re;
   logic [3:0][IN_W-1:0] op_im;
-  logic [3:1][11:0]     cos_value;
-  logic [3:1][11:0]     sin_value;
-  logic [3:1][11:0]     cos_q;
-  logic [3:1][11:0]     sin_q;
+  logic [3:1][IN_W:0]   op_sum;
+  logic                 op_negate;
 
-  // Look up and register the twiddles
-  for (genvar p = 1; p < 4; p++) begin : g_rom
-    csi_twiddle_rom u_rom (
-      .k         (k[p]),
-      .cos_value (cos_value[p]),
-      .sin_value (sin_value[p])
-    );
-  end
-
-  always_ff @(posedge clk) begin
-    cos_q <= cos_value;
-    sin_q <= sin_value;
-  end
-
-  // Register the operands, or take them from the caller's registers a cycle after k
+  // Register the operands, or take them from the caller's registers
   if (IN_REG) begin : g_in_reg
     always_ff @(posedge clk) begin
-      op_re <= a_re;
-      op_im <= a_im;
+      op_re     <= a_re;
+      op_im     <= a_im;
+      op_sum    <= a_sum;
+      op_negate <= negate_im0;
     end
   end else begin : g_in_direct
-    assign op_re = a_re;
-    assign op_im = a_im;
+    assign op_re     = a_re;
+    assign op_im     = a_im;
+    assign op_sum    = a_sum;
+    assign op_negate = negate_im0;
   end
 
-  // Multiply terms 1 to 3 and floor each product by 2^10
-  logic [3:1][CM_W-1:0] cm_re;
-  logic [3:1][CM_W-1:0] cm_im;
-  logic [IN_W-1:0]      a0_re;
-  logic [IN_W-1:0]      a0_im;
+  // Form k1 = a_sum c, k2 = a_re (s - c), k3 = a_im (c + s), so that re = k1 - k3 and
+  // im = k1 + k2. Keep each product's floor by 2^10 and the borrow or carry that its low
+  // ten bits give the floor of the difference or sum.
+  logic [3:1][H1_W-1:0] h1;
+  logic [3:1][H_W-1:0]  h2;
+  logic [3:1][H_W-1:0]  h3;
+  logic [3:1]           borrow_re;
+  logic [3:1]           carry_im;
 
   for (genvar p = 1; p < 4; p++) begin : g_cmul
-    // The ten bits below the shift are dropped by the floor
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic signed [IN_W+12:0] x_re;
-    logic signed [IN_W+12:0] x_im;
-    /* verilator lint_on UNUSEDSIGNAL */
+    logic signed [IN_W+11:0] k1;
+    logic signed [IN_W+10:0] k2;
+    logic signed [IN_W+10:0] k3;
 
     always_comb begin
-      x_re = $signed(op_re[p]) * $signed(cos_q[p]) - $signed(op_im[p]) * $signed(sin_q[p]);
-      x_im = $signed(op_re[p]) * $signed(sin_q[p]) + $signed(op_im[p]) * $signed(cos_q[p]);
+      k1 = $signed(op_sum[p]) * $signed(tw_cos[p]);
+      k2 = $signed(op_re[p]) * $signed(tw_diff[p]);
+      k3 = $signed(op_im[p]) * $signed(tw_sum[p]);
     end
 
     always_ff @(posedge clk) begin
-      cm_re[p] <= x_re[IN_W+10:10];
-      cm_im[p] <= x_im[IN_W+10:10];
+      h1[p]        <= k1[H1_W+9:10];
+      h2[p]        <= k2[H_W+9:10];
+      h3[p]        <= k3[H_W+9:10];
+      borrow_re[p] <= k1[9:0] < k3[9:0];
+      carry_im[p]  <= k1[9:0] > ~k2[9:0];
     end
   end
 
-  // Term 0 has twiddle index 0 and passes unchanged
+  // Term 0 has twiddle index 0 and passes unchanged, or conjugated
+  logic [IN_W-1:0] a0_re;
+  logic [IN_W-1:0] a0_im;
+  logic            a0_negate;
+
   always_ff @(posedge clk) begin
-    a0_re <= op_re[0];
-    a0_im <= op_im[0];
+    a0_re     <= op_re[0];
+    a0_im     <= op_im[0];
+    a0_negate <= op_negate;
   end
 
   // Sum the four terms
   logic signed [SUM_W-1:0] sum_re;
   logic signed [SUM_W-1:0] sum_im;
+  logic signed [SUM_W-1:0] a0_signed_im;
 
   always_comb begin
-    sum_re = SUM_W'($signed(a0_re)) + SUM_W'($signed(cm_re[1])) + SUM_W'($signed(cm_re[2]))
-           + SUM_W'($signed(cm_re[3]));
-    sum_im = SUM_W'($signed(a0_im)) + SUM_W'($signed(cm_im[1])) + SUM_W'($signed(cm_im[2]))
-           + SUM_W'($signed(cm_im[3]));
+    a0_signed_im = SUM_W'($signed(a0_im ^ {IN_W{a0_negate}})) + SUM_W'(a0_negate);
+    sum_re = SUM_W'($signed(a0_re));
+    sum_im = a0_signed_im;
+    for (int p = 1; p < 4; p++) begin
+      sum_re = sum_re + SUM_W'($signed(h1[p])) - SUM_W'($signed(h3[p])) - SUM_W'(borrow_re[p]);
+      sum_im = sum_im + SUM_W'($signed(h1[p])) + SUM_W'($signed(h2[p])) + SUM_W'(carry_im[p]);
+    end
   end
 
   if (TERM_OUT) begin : g_term
@@ -110,6 +120,15 @@ module csi_twiddle_dot #(
       y_re <= sum_re;
       y_im <= sum_im;
     end
+  end
+
+  // Give the next unit its pre-add, re + im of the result
+  if (SUM_OUT) begin : g_sum_out
+    always_ff @(posedge clk) begin
+      y_sum <= (SUM_W + 1)'(sum_re) + (SUM_W + 1)'(sum_im);
+    end
+  end else begin : g_no_sum_out
+    assign y_sum = '0;
   end
 
 endmodule

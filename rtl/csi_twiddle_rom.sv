@@ -3,8 +3,11 @@
 module csi_twiddle_rom (
   input  logic [4:0]         k,
   output logic signed [11:0] cos_value,
-  output logic signed [11:0] sin_value
+  output logic signed [11:0] diff_value,
+  output logic signed [11:0] sum_value
 );
+
+  logic signed [11:0] sin_value;
 
   // round(1024 cos(2 pi k / 32)) and round(1024 sin(2 pi k / 32))
   always_comb begin
@@ -43,5 +46,9 @@ module csi_twiddle_rom (
       5'd31: begin cos_value = 12'sd1004; sin_value = -12'sd200; end
     endcase
   end
+
+  // Give the three-multiplier product its factors, which stay within 1448
+  assign diff_value = sin_value - cos_value;
+  assign sum_value  = cos_value + sin_value;
 
 endmodule
