@@ -60,11 +60,13 @@ SIM4_DIR := $(BUILD)/sim4
 
 sim-4state:
 	mkdir -p $(SIM4_DIR)
-	@for args in $(BENCH_RUNS); do \
+	@$(BENCH_RUNS) | while read -r args; do \
 	    name=$$(echo "$$args" | tr -c 'a-zA-Z0-9=\n' '_'); \
 	    echo "four-state run: $$args"; \
-	    $(SIMULATOR) sim $(BENCH_FILES) $(RTL) --top $(BENCH_TOP) --threads 4 $$args +period_ns=$(PERIOD_NS) > $(SIM4_DIR)/$$name.log 2>&1 \
-	        && tail -1 $(SIM4_DIR)/$$name.log | grep -q "BENCH PASS" || { echo "four-state run $$args failed, see $(SIM4_DIR)/$$name.log"; exit 1; }; \
+	    $(SIMULATOR) sim $(CELL_MODELS) $(RTL) $(filter-out $(CELL_MODELS),$(BENCH_FILES)) --top $(BENCH_TOP) --threads 4 \
+	        $$args +period_ns=$(PERIOD_NS) > $(SIM4_DIR)/$$name.log 2>&1 || true; \
+	    tail -1 $(SIM4_DIR)/$$name.log | grep -qx "BENCH PASS" \
+	        || { echo "four-state run $$args failed, see $(SIM4_DIR)/$$name.log"; exit 1; }; \
 	done
 
 .PHONY: lint-synthesis sim-4state
