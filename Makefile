@@ -44,18 +44,24 @@ rtl-lint: lint-synthesis
 
 # Bench in Verilator, one run for each entry of design.json
 SIM_DIR := $(BUILD)/sim
+SIM_STAMP := $(SIM_DIR)/obj/.stamp-$(call content_hash,$(RTL) $(CELL_MODELS) $(BENCH_FILES))
 
-sim:
+$(SIM_STAMP):
+	rm -rf $(SIM_DIR)/obj
 	mkdir -p $(SIM_DIR)
+	@echo "bench: building $(BENCH_TOP), log in $(SIM_DIR)/build.log"
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
 	    --x-initial unique --x-assign unique -j 4 --top-module $(BENCH_TOP) -Mdir $(SIM_DIR)/obj -o bench \
 	    $(RTL) $(CELL_MODELS) $(filter-out $(CELL_MODELS),$(BENCH_FILES)) > $(SIM_DIR)/build.log 2>&1 \
 	    || { tail -20 $(SIM_DIR)/build.log; exit 1; }
+	touch $@
+
+sim: $(SIM_STAMP)
 	@$(BENCH_RUNS) | while read -r args; do \
 	    name=$$(echo "$$args" | tr -c 'a-zA-Z0-9=\n' '_'); \
 	    echo "bench run: $$args"; \
 	    $(SIM_DIR)/obj/bench $$args +period_ns=$(PERIOD_NS) > $(SIM_DIR)/$$name.log 2>&1 || true; \
-	    tail -1 $(SIM_DIR)/$$name.log | grep -q "BENCH PASS" \
+	    grep -v "^- " $(SIM_DIR)/$$name.log | tail -1 | grep -qx "BENCH PASS" \
 	        || { echo "bench run $$args failed, see $(SIM_DIR)/$$name.log"; exit 1; }; \
 	done
 
