@@ -349,18 +349,48 @@ module csi_beam_xform
     .y_sum      (bip_sum_unused)
   );
 
-  // Stage C, P_A, P_B of both beams and write them as one record pair
-  logic [4:0][31:0] beam_stage;
+  // Keep C, P_A, P_B of the even beam and C, P_A of the odd beam as the unit gives them.
+  // P_A and P_B are real parts, so their imaginary halves are never stored.
+  logic [31:0] c_even;
+  logic [15:0] pa_even;
+  logic [15:0] pb_even;
+  logic [31:0] c_odd;
+  logic [15:0] pa_odd;
+  logic [4:0]  record_clk;
 
-  always_ff @(posedge clk) begin
-    beam_stage <= {beam_stage[3:0], bip_im, bip_re};
+  for (genvar n = 0; n < 5; n++) begin : g_record_gate
+    csi_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (tok_work[5+n] || rst),
+      .test_enable (scan_en),
+      .gated_clk   (record_clk[n])
+    );
+  end
+
+  always_ff @(posedge record_clk[0]) begin
+    c_even <= {bip_im, bip_re};
+  end
+
+  always_ff @(posedge record_clk[1]) begin
+    pa_even <= bip_re;
+  end
+
+  always_ff @(posedge record_clk[2]) begin
+    pb_even <= bip_re;
+  end
+
+  always_ff @(posedge record_clk[3]) begin
+    c_odd <= {bip_im, bip_re};
+  end
+
+  always_ff @(posedge record_clk[4]) begin
+    pa_odd <= bip_re;
   end
 
   assign term_wr_en   = tok_work[10];
   assign term_wr_pair = tok_pair[10];
   assign term_wr_copy = tok_parity[10];
-  assign term_wr_data = {beam_stage[1], bip_re, beam_stage[0][15:0],
-                         beam_stage[4], beam_stage[2][15:0], beam_stage[3][15:0]};
+  assign term_wr_data = {c_odd, bip_re, pa_odd, c_even, pb_even, pa_even};
 
   // Pair engine program of six steps: vector (0 yD even, 1 y_AB even, 2 yD odd, 3 y_AB odd)
   // and beam offset of each unit, padded to eight steps. At six cycles a slot the next beam
