@@ -20,10 +20,6 @@ module csi_twiddle_dot #(
   output logic [SUM_W:0]                       y_sum
 );
 
-  // Bits of a_sum x cos floored by 2^10, and of the two products by factors of at most 1448
-  localparam int H1_W = IN_W + 2;
-  localparam int H_W  = IN_W + 1;
-
   logic [3:0][IN_W-1:0] op_re;
   logic [3:0][IN_W-1:0] op_im;
   logic [3:1][IN_W:0]   op_sum;
@@ -47,55 +43,68 @@ module csi_twiddle_dot #(
   // Form k1 = a_sum c, k2 = a_re (s - c), k3 = a_im (c + s), so that re = k1 - k3 and
   // im = k1 + k2. Keep each product's floor by 2^10 and the borrow or carry that its low
   // ten bits give the floor of the difference or sum.
-  logic [3:1][H1_W-1:0] h1;
-  logic [3:1][H_W-1:0]  h2;
-  logic [3:1][H_W-1:0]  h3;
-  logic [3:1]           borrow_re;
-  logic [3:1]           carry_im;
+  logic [3:1][SUM_W-1:0] h1;
+  logic [3:1][SUM_W-1:0] h2;
+  logic [3:1][SUM_W-1:0] h3;
+  logic [3:1]            borrow_re;
+  logic [3:1]            carry_im;
 
   for (genvar p = 1; p < 4; p++) begin : g_cmul
-    logic signed [IN_W+11:0] k1;
-    logic signed [IN_W+10:0] k2;
-    logic signed [IN_W+10:0] k3;
+    // Term 0 has twiddle index 0 and passes unchanged, or conjugated. Fold it into the
+    // products of term 1 above their ten floored bits, its real part out through k3 and
+    // its imaginary part through k2, so the borrow and carry are unchanged.
+    localparam bit FOLD   = p == 1;
+    localparam int PROD_W = FOLD ? IN_W + 12 : IN_W + 11;
+
+    logic signed [IN_W+11:0]   k1;
+    logic signed [PROD_W-1:0]  k2;
+    logic signed [PROD_W-1:0]  k3;
+    logic signed [PROD_W-1:0]  fold_re;
+    logic signed [PROD_W-1:0]  fold_im;
+    logic signed [PROD_W-1:0]  fold_carry;
+    logic [IN_W+1:0]           k1_floor;
+    logic [PROD_W-11:0]        k2_floor;
+    logic [PROD_W-11:0]        k3_floor;
+
+    if (FOLD) begin : g_fold
+      assign fold_re    = PROD_W'($signed(op_re[0])) <<< 10;
+      assign fold_im    = PROD_W'($signed(op_im[0] ^ {IN_W{op_negate}})) <<< 10;
+      assign fold_carry = PROD_W'(op_negate) << 10;
+    end else begin : g_no_fold
+      assign fold_re    = '0;
+      assign fold_im    = '0;
+      assign fold_carry = '0;
+    end
 
     always_comb begin
       k1 = $signed(op_sum[p]) * $signed(tw_cos[p]);
-      k2 = $signed(op_re[p]) * $signed(tw_diff[p]);
-      k3 = $signed(op_im[p]) * $signed(tw_sum[p]);
+      k2 = $signed(op_re[p]) * $signed(tw_diff[p]) + fold_im + fold_carry;
+      k3 = $signed(op_im[p]) * $signed(tw_sum[p]) - fold_re;
     end
 
     always_ff @(posedge clk) begin
-      h1[p]        <= k1[H1_W+9:10];
-      h2[p]        <= k2[H_W+9:10];
-      h3[p]        <= k3[H_W+9:10];
+      k1_floor     <= k1[IN_W+11:10];
+      k2_floor     <= k2[PROD_W-1:10];
+      k3_floor     <= k3[PROD_W-1:10];
       borrow_re[p] <= k1[9:0] < k3[9:0];
       carry_im[p]  <= k1[9:0] > ~k2[9:0];
     end
+
+    assign h1[p] = SUM_W'($signed(k1_floor));
+    assign h2[p] = SUM_W'($signed(k2_floor));
+    assign h3[p] = SUM_W'($signed(k3_floor));
   end
 
-  // Term 0 has twiddle index 0 and passes unchanged, or conjugated
-  logic [IN_W-1:0] a0_re;
-  logic [IN_W-1:0] a0_im;
-  logic            a0_negate;
-
-  always_ff @(posedge clk) begin
-    a0_re     <= op_re[0];
-    a0_im     <= op_im[0];
-    a0_negate <= op_negate;
-  end
-
-  // Sum the four terms
+  // Sum the terms
   logic signed [SUM_W-1:0] sum_re;
   logic signed [SUM_W-1:0] sum_im;
-  logic signed [SUM_W-1:0] a0_signed_im;
 
   always_comb begin
-    a0_signed_im = SUM_W'($signed(a0_im ^ {IN_W{a0_negate}})) + SUM_W'(a0_negate);
-    sum_re = SUM_W'($signed(a0_re));
-    sum_im = a0_signed_im;
+    sum_re = '0;
+    sum_im = '0;
     for (int p = 1; p < 4; p++) begin
-      sum_re = sum_re + SUM_W'($signed(h1[p])) - SUM_W'($signed(h3[p])) - SUM_W'(borrow_re[p]);
-      sum_im = sum_im + SUM_W'($signed(h1[p])) + SUM_W'($signed(h2[p])) + SUM_W'(carry_im[p]);
+      sum_re = sum_re + $signed(h1[p]) - $signed(h3[p]) - SUM_W'(borrow_re[p]);
+      sum_im = sum_im + $signed(h1[p]) + $signed(h2[p]) + SUM_W'(carry_im[p]);
     end
   end
 
