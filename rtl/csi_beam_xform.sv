@@ -325,14 +325,16 @@ module csi_beam_xform
 
   // The row units give the pre-add of rows 1 to 3, and row 0 passes unchanged
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [COL_W:0] row0_sum_unused;
-  logic [26:0]    bip_sum_unused;
+  logic [COL_W:0]   row0_sum_unused;
+  logic [COL_W+2:0] bip_sum_unused;
   /* verilator lint_on UNUSEDSIGNAL */
 
   assign row0_sum_unused = col_sum[0];
 
+  // A beam inner product stays within 13.3 million, so 25 bits hold it without wrapping
   csi_twiddle_dot #(
     .IN_W     (COL_W),
+    .SUM_W    (COL_W + 2),
     .IN_REG   (1'b0),
     .TERM_OUT (1'b1)
   ) u_beam_dot (
@@ -434,7 +436,7 @@ module csi_beam_xform
     logic [3:0][D_W-1:0] op_im;
     logic [3:1][D_W:0]   op_sum;
     /* verilator lint_off UNUSEDSIGNAL */
-    logic [D_W+3:0]      sum_unused;
+    logic [D_W+2:0]      sum_unused;
     /* verilator lint_on UNUSEDSIGNAL */
 
     assign source = (u == 0) ? SOURCE_A[pair_step] : SOURCE_B[pair_step];
@@ -484,8 +486,10 @@ module csi_beam_xform
       tw_sum  <= rom_sum;
     end
 
+    // A pair inner product stays within 26.6 million, so 26 bits hold it without wrapping
     csi_twiddle_dot #(
       .IN_W     (D_W),
+      .SUM_W    (D_W + 2),
       .TERM_OUT (1'b1)
     ) u_dot (
       .clk        (clk),
