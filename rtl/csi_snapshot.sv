@@ -39,12 +39,14 @@ module csi_snapshot
                                              scale(rd_data[64*b+8 +: 24], load_flag)};
   end
 
-  // Load one word of four entries, then copy it to the working register that the engine reads
+  // Load one word of four entries, then copy it to the working register that the engine reads.
+  // The library's flops have only an inverted output, so the working copy is kept inverted:
+  // the copy and the entries then need no inverters.
   for (genvar w = 0; w < 9; w++) begin : g_word
     logic              load_clk;
     logic              copy_clk;
     logic [WORD_W-1:0] loading;
-    logic [WORD_W-1:0] working;
+    logic [WORD_W-1:0] working_n;
 
     csi_clock_gate u_load_gate (
       .clk         (clk),
@@ -65,10 +67,10 @@ module csi_snapshot
     end
 
     always_ff @(posedge copy_clk) begin
-      working <= loading;
+      working_n <= ~loading;
     end
 
-    assign entries[w*WORD_W +: WORD_W] = working;
+    assign entries[w*WORD_W +: WORD_W] = ~working_n;
   end
 
 endmodule
