@@ -13,11 +13,13 @@ module csi_beam_terms (
   output logic [17*128-1:0] records
 );
 
-  // Record r holds beams 2r and 2r + 1; record 16 is the second copy of beams 0 and 1
+  // Record r holds beams 2r and 2r + 1; record 16 is the second copy of beams 0 and 1.
+  // Each record is kept inverted, because the library's flops have only an inverted output
+  // and the records leave the unit straight from the flops.
   for (genvar r = 0; r < 17; r++) begin : g_record
     logic         write;
     logic         record_clk;
-    logic [127:0] record;
+    logic [127:0] record_n;
 
     if (r == 0) begin : g_first
       assign write = wr_en && wr_pair == 4'd0 && !wr_copy;
@@ -35,10 +37,10 @@ module csi_beam_terms (
     );
 
     always_ff @(posedge record_clk) begin
-      record <= wr_data;
+      record_n <= ~wr_data;
     end
 
-    assign records[r*128 +: 128] = record;
+    assign records[r*128 +: 128] = ~record_n;
   end
 
 endmodule
