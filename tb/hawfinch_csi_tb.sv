@@ -899,6 +899,250 @@ module hawfinch_csi_tb;
     run_case("workload");
   endtask
 
+  // Core reset with an AXI read during it, leaving the stream's beat offered
+  task automatic core_reset_midstream(input int cycles);
+    logic [31:0] count_before;
+    count_before = reports_taken;
+    abort_stream();
+    fork
+      begin
+        logic [31:0] status;
+        logic [31:0] count;
+        bit done;
+        longint accepted;
+        axi_read(STATUS_ADDR, status, done, accepted);
+        if (!done || $isunknown(status))
+          fail($sformatf("STATUS read in the core reset gave %h", status));
+        axi_read(REPORT_COUNT_ADDR, count, done, accepted);
+        if (!done || $isunknown(count) || (count[15:0] != 0 && count[15:0] != count_before[15:0]))
+          fail($sformatf("REPORT_COUNT read in the core reset gave %h", count));
+      end
+    join_none
+    core_reset(cycles);
+    $display("core reset for %0d cycles", cycles);
+  endtask
+
+  task automatic wait_stream();
+    while (stream_running)
+      @(posedge clk);
+  endtask
+
+  task automatic test_rst_core();
+    int cut_beats;
+    int run_end;
+    int stall_word;
+    power_up(6, 3);
+    check_idle_status("after reset");
+    begin_case("workload");
+    write_cfg();
+    start_stream(0, item_count);
+
+    // Reset 1 to 15 beats into a 16-beat run of carrier 0, at a random phase of the beat slot
+    cut_beats = 16 * (1 + pick(TEST_STREAM, 11));
+    cut_beats = cut_beats + 1 + pick(TEST_STREAM, 14);
+    while (beats_accepted < cut_beats)
+      @(posedge clk);
+    repeat (pick(TEST_STREAM, 18))
+      @(posedge clk);
+    core_reset_midstream(2);
+
+    // The rest of the cut run starts in the first cycle after the reset and must leave its flag clear,
+    // so the restarted case still gives the expected reports.
+    run_end = stream_next;
+    while (run_end < item_count && !items[run_end][260] && !items[run_end - 1][262] &&
+           items[run_end][261:256] == items[stream_next - 1][261:256])
+      run_end++;
+    $display("core reset in accumulation after %0d beats, %0d beats of the cut run follow", stream_next,
+             run_end - stream_next);
+    start_stream(stream_next, run_end);
+    wait_stream();
+    check_idle_status("after the core reset in accumulation");
+    check_registers("after the core reset in accumulation");
+    start_stream(0, item_count);
+
+    // Reset while a report word is stalled
+    while (refs_accepted < 1)
+      @(posedge clk);
+    stall_word = 1 + pick(TEST_STREAM, 14);
+    while (word_index < stall_word)
+      @(posedge clk);
+    ready_mode = READY_HOLD;
+    repeat (4)
+      @(posedge clk);
+    $display("core reset in report 0 at word %0d", word_index);
+    core_reset_midstream(2 + pick(TEST_STREAM, 3));
+    start_stream(0, item_count);
+    ready_mode = READY_ALWAYS;
+    check_idle_status("after the core reset in a report");
+    check_registers("after the core reset in a report");
+
+    // Clean run of the whole case
+    finish_case();
+  endtask
+
+  // AXI reset with a read in flight, then the first access in the first cycle after it
+  bit poll_stop = 1'b0;
+
+  task automatic axi_reset_midtraffic();
+    int count_before;
+    logic [31:0] count;
+    poll_stop = 1'b0;
+    fork
+      begin
+        logic [31:0] status;
+        bit done;
+        longint accepted;
+        while (!poll_stop) begin
+          axi_read(STATUS_ADDR, status, done, accepted);
+          @(posedge aclk);
+        end
+      end
+    join_none
+    repeat (3 + pick(TEST_STREAM, 6))
+      @(posedge clk);
+    poll_stop = 1'b1;
+    count_before = reports_taken;
+    axi_reset(2);
+    $display("AXI reset with %0d beats and %0d report words taken", beats_accepted, 16 * reports_taken + word_index);
+    check_registers("after the AXI reset");
+    reg_read(REPORT_COUNT_ADDR, count);
+    if (count[15:0] != count_before[15:0] && count[15:0] != reports_taken[15:0])
+      fail($sformatf("REPORT_COUNT %0d after the AXI reset, %0d reports taken", count[15:0], reports_taken));
+    write_cfg();
+  endtask
+
+  task automatic test_rst_axi();
+    power_up(6, 3);
+    check_idle_status("after reset");
+    begin_case("workload");
+    write_cfg();
+    start_stream(0, item_count);
+
+    // While report 0 runs, which keeps the configuration it copied
+    while (refs_accepted < 1)
+      @(posedge clk);
+    repeat (100 + pick(TEST_STREAM, 1000))
+      @(posedge clk);
+    axi_reset_midtraffic();
+
+    // Between reports, where the core events must survive
+    while (reports_taken < 1)
+      @(posedge clk);
+    repeat (100 + pick(TEST_STREAM, 1000))
+      @(posedge clk);
+    axi_reset_midtraffic();
+    if (refs_accepted == reports_taken)
+      check_idle_status("after the AXI reset between reports");
+    finish_case();
+  endtask
+
+  // Both resets at exactly their minimum lengths
+  task automatic test_rst_both();
+    power_up(2, 2);
+    check_idle_status("after minimum-length resets");
+    check_registers("after minimum-length resets");
+    run_case("dr02_single_pol");
+
+    // Both resets together in mid-traffic
+    both_resets();
+    check_idle_status("after both resets");
+    begin_case("dr02_single_pol");
+    write_cfg();
+    start_stream(0, item_count);
+    while (refs_accepted < 1)
+      @(posedge clk);
+    repeat (pick(TEST_STREAM, 3000))
+      @(posedge clk);
+    $display("both resets in mid-traffic, %0d report words taken", word_index);
+    abort_stream();
+    both_resets();
+    check_idle_status("after both resets in mid-traffic");
+    check_registers("after both resets in mid-traffic");
+    write_cfg();
+    start_stream(0, item_count);
+    finish_case();
+  endtask
+
+  // One reset pulse at a given core cycle of a register write
+  task automatic xfer_reset_once(input bit clear_status, input bit axi_domain, input int phase,
+                                 output bit kept);
+    logic [31:0] data;
+    bit done;
+    longint effect;
+    if (clear_status)
+      raise_sideband_error();
+    else
+      reg_write(CTRL_ADDR, 32'h3);
+    if (aclk !== 1'b1)
+      @(posedge aclk);
+    fork
+      begin
+        if (clear_status)
+          axi_write(STATUS_ADDR, 32'h1 << SIDEBAND_ERR, 4'hF, 0, 0, done, effect);
+        else
+          axi_write(CTRL_ADDR, 32'h5, 4'hF, 0, 0, done, effect);
+      end
+      begin
+        repeat (phase)
+          @(posedge clk);
+        if (axi_domain) begin
+          next_aresetn = 1'b0;
+          repeat (4)
+            @(posedge clk);
+          next_aresetn = 1'b1;
+        end else begin
+          core_reset(2);
+        end
+      end
+    join
+    repeat (6)
+      @(posedge clk);
+
+    // Values after the reset
+    if (!axi_domain && !done)
+      fail($sformatf("write not completed across a core reset at phase %0d", phase));
+    if (clear_status) begin
+      reg_read(STATUS_ADDR, data);
+      kept = data[SIDEBAND_ERR];
+      if (!axi_domain && data[3:0] != 0)
+        fail($sformatf("STATUS events %b after a core reset at phase %0d", data[3:0], phase));
+      if (axi_domain && effect < 0 && !kept)
+        fail($sformatf("SIDEBAND_ERR cleared by a write the AXI reset cut off at phase %0d", phase));
+    end else begin
+      reg_read(CTRL_ADDR, data);
+      kept = (data & 32'h107) == 32'h5;
+      if (axi_domain && (data & 32'h107) != CTRL_RESET)
+        fail($sformatf("CTRL %h after an AXI reset at phase %0d", data, phase));
+      if (!axi_domain && !kept)
+        fail($sformatf("CTRL %h after a core reset at phase %0d, expected 5", data, phase));
+    end
+  endtask
+
+  task automatic test_xfer_reset();
+    string kept_list;
+    bit kept;
+    power_up(6, 3);
+    check_idle_status("after reset");
+    for (int clear_status = 0; clear_status < 2; clear_status++) begin
+      for (int axi_domain = 1; axi_domain >= 0; axi_domain--) begin
+        kept_list = "";
+        for (int phase = 0; phase < 14; phase++) begin
+          xfer_reset_once(clear_status[0], axi_domain[0], phase, kept);
+          kept_list = {kept_list, kept ? "1" : "0"};
+        end
+        $display("%s swept across %s, new value kept by phase: %s",
+                 clear_status ? "STATUS clear" : "CTRL write", axi_domain ? "aresetn" : "rst_n", kept_list);
+      end
+    end
+
+    // Defined state afterwards: registers, events and a whole case
+    reg_write(CTRL_ADDR, CTRL_RESET);
+    reg_write(STATUS_ADDR, 32'hF);
+    check_registers("after the reset sweeps");
+    check_idle_status("after the reset sweeps");
+    run_case("dr07_nodata");
+  endtask
+
   // Run selection
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -909,6 +1153,10 @@ module hawfinch_csi_tb;
     case (test_name)
       "workload": test_workload();
       "backpressure": test_backpressure();
+      "rst_core": test_rst_core();
+      "rst_axi": test_rst_axi();
+      "rst_both": test_rst_both();
+      "xfer_reset": test_xfer_reset();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
