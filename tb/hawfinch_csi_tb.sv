@@ -1143,6 +1143,226 @@ module hawfinch_csi_tb;
     run_case("dr07_nodata");
   endtask
 
+  // Codebook cases, each from a reset of both domains
+  task automatic test_codebook();
+    power_up(6, 3);
+    check_idle_status("after reset");
+    field_rule = "rank1";
+    run_case("dr02_single_pol");
+    both_resets();
+    check_idle_status("after both resets");
+    field_rule = "even_i1";
+    run_case("dr03_submode1");
+    both_resets();
+    check_idle_status("after both resets");
+    field_rule = "flat";
+    run_case("dr04_flat");
+    field_rule = "";
+  endtask
+
+  // Reference beat while a stalled report runs
+  task automatic test_ref_during_report();
+    logic [31:0] status;
+    logic [31:0] count;
+    power_up(6, 3);
+    check_idle_status("after reset");
+    begin_case("dr07_nodata");
+    write_cfg();
+    ready_mode = READY_HOLD;
+    start_stream(0, item_count);
+    while (refs_accepted < 2)
+      @(posedge clk);
+    repeat (50)
+      @(posedge clk);
+    reg_read(STATUS_ADDR, status);
+    reg_read(REPORT_COUNT_ADDR, count);
+    if (!status[BUSY] || !status[SWAP_PENDING] || status[SNAPSHOT_SET] == SNAPSHOT_AFTER_RESET)
+      fail($sformatf("STATUS %h with a reference beat waiting for report 0", status));
+    if (count[15:0] != 0)
+      fail($sformatf("REPORT_COUNT %0d before report 0 ends", count[15:0]));
+    $display("second reference beat waits for report 0, STATUS %h", status);
+    repeat (300)
+      @(posedge clk);
+
+    // Release with back-pressure; the swap follows report 0 at once
+    ready_mode = READY_RANDOM;
+    stall_percent = 50;
+    while (reports_taken < 1)
+      @(posedge clk);
+    repeat (100)
+      @(posedge clk);
+    reg_read(STATUS_ADDR, status);
+    if (reports_taken == 1 && refs_accepted == 2 &&
+        (!status[BUSY] || status[SWAP_PENDING] || status[SNAPSHOT_SET] != SNAPSHOT_AFTER_RESET))
+      fail($sformatf("STATUS %h after report 0, report 1 should run", status));
+    finish_case();
+  endtask
+
+  task automatic test_nodata();
+    power_up(6, 3);
+    check_idle_status("after reset");
+    run_case("dr07_nodata");
+  endtask
+
+  // The second occasion clamps one subband at both 32-bit limits.
+  task automatic test_fullscale();
+    logic [31:0] status;
+    power_up(6, 3);
+    check_idle_status("after reset");
+    run_case("dr08_fullscale");
+    reg_read(STATUS_ADDR, status);
+    if (!status[SATURATED])
+      fail($sformatf("SATURATED clear after clamping folds, STATUS %h", status));
+  endtask
+
+  // Status event raised in each core cycle around a W1C clear
+  task automatic test_status_clear();
+    logic [31:0] status;
+    bit done;
+    longint effect;
+    longint accepted;
+    int offset [20];
+    bit kept [20];
+    string line;
+    power_up(6, 3);
+    check_idle_status("after reset");
+
+    // Clears that must leave the event
+    raise_sideband_error();
+    axi_write(STATUS_ADDR, 32'hF, 4'h0, 0, 0, done, effect);
+    axi_write(STATUS_ADDR, 32'h0, 4'hF, 0, 0, done, effect);
+    axi_write(STATUS_ADDR, 32'hD, 4'hF, 0, 0, done, effect);
+    reg_read(STATUS_ADDR, status);
+    if (!status[SIDEBAND_ERR])
+      fail($sformatf("SIDEBAND_ERR lost to a write that did not clear it, STATUS %h", status));
+    reg_write(STATUS_ADDR, 32'h1 << SIDEBAND_ERR);
+    reg_read(STATUS_ADDR, status);
+    if (status[SIDEBAND_ERR])
+      fail("SIDEBAND_ERR not cleared by its W1C");
+
+    // Sweep the dropped beat across the clear
+    for (int phase = 0; phase < 20; phase++) begin
+      reg_write(STATUS_ADDR, 32'hF);
+      repeat (40)
+        @(posedge clk);
+      if (aclk !== 1'b1)
+        @(posedge aclk);
+      fork
+        begin
+          repeat (4)
+            @(posedge aclk);
+          axi_write(STATUS_ADDR, 32'h1 << SIDEBAND_ERR, 4'hF, 0, 0, done, effect);
+        end
+        begin
+          repeat (phase)
+            @(posedge clk);
+          offer_dropped_beat(accepted);
+        end
+      join
+      repeat (20)
+        @(posedge clk);
+      reg_read(STATUS_ADDR, status);
+      offset[phase] = int'(accepted - effect);
+      kept[phase] = status[SIDEBAND_ERR];
+    end
+
+    // Later events must never be lost where earlier ones survived
+    line = "";
+    for (int a = 0; a < 20; a++) begin
+      line = {line, $sformatf(" %0d:%s", offset[a], kept[a] ? "kept" : "cleared")};
+      for (int b = 0; b < 20; b++) begin
+        if (offset[b] > offset[a] && kept[a] && !kept[b])
+          fail($sformatf("event %0d cycles after the clear lost, one at %0d kept", offset[b], offset[a]));
+        if (offset[b] == offset[a] && kept[a] != kept[b])
+          fail($sformatf("two events at offset %0d from the clear ended differently", offset[a]));
+      end
+    end
+    $display("beat acceptance minus clear cycle, and the event:%s", line);
+    if (!kept[19] || kept[0])
+      fail("the sweep did not cross the clear");
+    reg_write(STATUS_ADDR, 32'hF);
+    check_idle_status("after the sweep");
+  endtask
+
+  // Register map rules and the configuration cases
+  task automatic test_config();
+    logic [31:0] data;
+    logic [31:0] old_value;
+    bit done;
+    bit read_done;
+    longint effect;
+    longint accepted;
+    int same_cycle;
+    logic [11:0] unlisted [6] = '{12'h020, 12'h03C, 12'h07C, 12'h080, 12'h800, 12'hFFC};
+    power_up(6, 3);
+    axi_response_delay = 4;
+    check_idle_status("after reset");
+    check_registers("after reset");
+
+    // Unlisted addresses read as zero and ignore writes
+    foreach (unlisted[i]) begin
+      reg_write(unlisted[i], 32'hFFFFFFFF);
+      expect_reg(unlisted[i], 32'h0, "unlisted address");
+    end
+
+    // Read-only registers and bits ignore writes
+    reg_write(ID_ADDR, 32'h0);
+    reg_write(REPORT_COUNT_ADDR, 32'hFFFF);
+    reg_write(STATUS_ADDR, 32'h700);
+    check_idle_status("after writes to read-only bits");
+
+    // Field widths
+    reg_write(CTRL_ADDR, 32'hFFFFFFFF);
+    reg_write(RANK_MASK_ADDR, 32'hFFFFFFFF);
+    reg_write(CQI_TH_ADDR, 32'hFFFFFFFF);
+    reg_write(CQI_TH_ADDR + 12'd56, 32'h0);
+    check_registers("after writes of all ones");
+
+    // Byte strobes and ignored address bits
+    axi_write(I1_MASK_ADDR, 32'h12345678, 4'b0101, 0, 0, done, effect);
+    axi_write(I1_MASK_ADDR + 12'd3, 32'hA5A5A5A5, 4'b1010, 0, 0, done, effect);
+    expect_reg(I1_MASK_ADDR + 12'd2, 32'hA534A578, "byte strobes");
+
+    // Address and data in either order
+    axi_write(I2_MASK_P1_ADDR, 32'h0F0F1234, 4'hF, 0, 3, done, effect);
+    expect_reg(I2_MASK_P1_ADDR, 32'h0F0F1234, "address before data");
+    axi_write(I2_MASK_P1_ADDR, 32'h4321F0F0, 4'hF, 3, 0, done, effect);
+    expect_reg(I2_MASK_P1_ADDR, 32'h4321F0F0, "data before address");
+
+    // A read taken with a write returns the value before it
+    same_cycle = 0;
+    for (int delay = 0; delay < 4; delay++) begin
+      old_value = mirror[I2_MASK_P2_ADDR[11:2]];
+      fork
+        axi_write(I2_MASK_P2_ADDR, 32'h00010001 << delay, 4'hF, 0, 0, done, effect);
+        begin
+          repeat (delay / 2)
+            @(posedge aclk);
+          axi_read(I2_MASK_P2_ADDR, data, read_done, accepted);
+        end
+      join
+      if (accepted == effect) begin
+        same_cycle++;
+        if (data !== old_value)
+          fail($sformatf("read taken with a write returned %h, expected the old %h", data, old_value));
+      end else if (accepted > effect && data !== (32'h00010001 << delay)) begin
+        fail($sformatf("read after a write returned %h, expected %h", data, 32'h00010001 << delay));
+      end
+    end
+    $display("register map checked, %0d reads taken in the cycle of a write", same_cycle);
+
+    // Back to reset values, then the configuration cases
+    both_resets();
+    check_registers("after both resets");
+    run_case("cfg_hold");
+    both_resets();
+    run_case("avg_k");
+    both_resets();
+    run_case("sideband");
+    both_resets();
+    run_case("masks_none");
+  endtask
+
   // Run selection
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -1157,6 +1377,12 @@ module hawfinch_csi_tb;
       "rst_axi": test_rst_axi();
       "rst_both": test_rst_both();
       "xfer_reset": test_xfer_reset();
+      "codebook": test_codebook();
+      "ref_during_report": test_ref_during_report();
+      "nodata": test_nodata();
+      "fullscale": test_fullscale();
+      "status_clear": test_status_clear();
+      "config": test_config();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
