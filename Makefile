@@ -74,40 +74,28 @@ eqcheck: $(EQ_STAMP)
 SIGNOFF_OUT := $(BUILD)/signoff_ci
 
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j 4 --out $(SIGNOFF_OUT)/function
 
 EARLY_DATABASE ?= $(PLACE_DEF)
 
 signoff-early: $(PLACE_STAMP)
-	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_DATABASE) --out $(SIGNOFF_OUT)/early
+	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_DATABASE) -j 4 --out $(SIGNOFF_OUT)/early
 
 # Model tests
 model-test:
 	python3 -m pytest -q tests/model/
 
 # CI sequence
-# Each step runs, and a step that needs the layout is counted failed without a run
-# once synthesis or placement has failed.
-CI_STEPS := signoff-function model-test synth place-ci eqcheck-placed signoff-early check-floorplan
-CI_LAYOUT_STEPS := place-ci eqcheck-placed signoff-early check-floorplan
+# The function checks need no build, so they run beside the layout chain. A step
+# behind a failed synthesis or placement is counted failed without a run.
+CI_BACKGROUND := signoff-function
+CI_STEPS := model-test synth place-ci eqcheck-placed signoff-early check-floorplan
+CI_LAYOUT := synth place-ci
+CI_AFTER_LAYOUT := place-ci eqcheck-placed signoff-early check-floorplan
 
 ci:
-	@passed=0; failed=0; layout=ok; \
-	for step in $(CI_STEPS); do \
-	    if [[ $$layout != ok && " $(CI_LAYOUT_STEPS) " == *" $$step "* ]]; then \
-	        echo "ci: $$step not run, the layout stopped before it"; failed=$$((failed + 1)); continue; \
-	    fi; \
-	    echo "ci: $$step"; \
-	    start=$$SECONDS; \
-	    if $(MAKE) $$step; then \
-	        echo "ci: $$step passed in $$((SECONDS - start)) s"; passed=$$((passed + 1)); \
-	    else \
-	        echo "ci: $$step FAILED in $$((SECONDS - start)) s"; failed=$$((failed + 1)); \
-	        [[ $$step == synth || $$step == place-ci ]] && layout=stopped; \
-	    fi; \
-	done; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	@CI_LOG_DIR=$(BUILD)/ci CI_BACKGROUND="$(CI_BACKGROUND)" CI_STEPS="$(CI_STEPS)" \
+	    CI_LAYOUT="$(CI_LAYOUT)" CI_AFTER_LAYOUT="$(CI_AFTER_LAYOUT)" MAKE="$(MAKE)" scripts/ci_steps.sh
 
 # Equivalence of the placed netlist, after scan swap and stitching
 eqcheck-placed:
