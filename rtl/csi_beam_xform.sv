@@ -107,21 +107,22 @@ module csi_beam_xform
     return 8 * low - low * (low - 1) / 2 + (high - low);
   endfunction
 
-  // Look up and register the row twiddles, shared by the four row units
+  // Look up and register the row twiddles, shared by the four row units, with s - c and
+  // c + s as halves
   logic [3:1][11:0] row_rom_cos;
-  logic [3:1][11:0] row_rom_diff;
-  logic [3:1][11:0] row_rom_sum;
+  logic [3:1][10:0] row_rom_diff;
+  logic [3:1][10:0] row_rom_sum;
   logic [3:1][11:0] row_cos;
-  logic [3:1][11:0] row_diff;
-  logic [3:1][11:0] row_sum_conj;
-  logic [2:1][11:0] row_sum_ab;
+  logic [3:1][10:0] row_diff;
+  logic [3:1][10:0] row_sum_conj;
+  logic [2:1][10:0] row_sum_ab;
 
   for (genvar p = 1; p < 4; p++) begin : g_row_rom
     csi_twiddle_rom u_rom (
       .k          (col_k[p]),
       .cos_value  (row_rom_cos[p]),
-      .diff_value (row_rom_diff[p]),
-      .sum_value  (row_rom_sum[p])
+      .diff_half  (row_rom_diff[p]),
+      .sum_half   (row_rom_sum[p])
     );
   end
 
@@ -147,7 +148,7 @@ module csi_beam_xform
     logic [3:0][SNAP_W-1:0] op_re;
     logic [3:0][SNAP_W-1:0] op_im;
     logic [3:1][SNAP_W:0]   op_sum;
-    logic [3:1][11:0]       tw_sum;
+    logic [3:1][10:0]       tw_sum;
 
     for (genvar p = 0; p < 4; p++) begin : g_col
       localparam int E_AB = entry_of(i, 4 + p);
@@ -192,17 +193,17 @@ module csi_beam_xform
       .SUM_W   (COL_W),
       .SUM_OUT (i > 0)
     ) u_dot (
-      .clk        (clk),
-      .a_re       (op_re),
-      .a_im       (op_im),
-      .a_sum      (op_sum),
-      .negate_im0 (col_ab || i == 0),
-      .tw_cos     (row_cos),
-      .tw_diff    (row_diff),
-      .tw_sum     (tw_sum),
-      .y_re       (col_re[i]),
-      .y_im       (col_im[i]),
-      .y_sum      (col_sum[i])
+      .clk          (clk),
+      .a_re         (op_re),
+      .a_im         (op_im),
+      .a_sum        (op_sum),
+      .negate_im0   (col_ab || i == 0),
+      .tw_cos       (row_cos),
+      .tw_diff_half (row_diff),
+      .tw_sum_half  (tw_sum),
+      .y_re         (col_re[i]),
+      .y_im         (col_im[i]),
+      .y_sum        (col_sum[i])
     );
   end
 
@@ -288,11 +289,11 @@ module csi_beam_xform
   logic [4:0]       bip_beam;
   logic [3:1][4:0]  bip_k;
   logic [3:1][11:0] bip_rom_cos;
-  logic [3:1][11:0] bip_rom_diff;
-  logic [3:1][11:0] bip_rom_sum;
+  logic [3:1][10:0] bip_rom_diff;
+  logic [3:1][10:0] bip_rom_sum;
   logic [3:1][11:0] bip_cos;
-  logic [3:1][11:0] bip_diff;
-  logic [3:1][11:0] bip_sum;
+  logic [3:1][10:0] bip_diff;
+  logic [3:1][10:0] bip_sum;
   logic [15:0]      bip_re;
   logic [15:0]      bip_im;
 
@@ -312,8 +313,8 @@ module csi_beam_xform
     csi_twiddle_rom u_rom (
       .k          (bip_k[p]),
       .cos_value  (bip_rom_cos[p]),
-      .diff_value (bip_rom_diff[p]),
-      .sum_value  (bip_rom_sum[p])
+      .diff_half  (bip_rom_diff[p]),
+      .sum_half   (bip_rom_sum[p])
     );
   end
 
@@ -338,17 +339,17 @@ module csi_beam_xform
     .IN_REG   (1'b0),
     .TERM_OUT (1'b1)
   ) u_beam_dot (
-    .clk        (clk),
-    .a_re       (col_re),
-    .a_im       (col_im),
-    .a_sum      (col_sum[3:1]),
-    .negate_im0 (1'b0),
-    .tw_cos     (bip_cos),
-    .tw_diff    (bip_diff),
-    .tw_sum     (bip_sum),
-    .y_re       (bip_re),
-    .y_im       (bip_im),
-    .y_sum      (bip_sum_unused)
+    .clk          (clk),
+    .a_re         (col_re),
+    .a_im         (col_im),
+    .a_sum        (col_sum[3:1]),
+    .negate_im0   (1'b0),
+    .tw_cos       (bip_cos),
+    .tw_diff_half (bip_diff),
+    .tw_sum_half  (bip_sum),
+    .y_re         (bip_re),
+    .y_im         (bip_im),
+    .y_sum        (bip_sum_unused)
   );
 
   // Keep C, P_A, P_B of the even beam and C, P_A of the odd beam as the unit gives them.
@@ -427,11 +428,11 @@ module csi_beam_xform
     logic [4:0]          beam;
     logic [3:1][4:0]     k;
     logic [3:1][11:0]    rom_cos;
-    logic [3:1][11:0]    rom_diff;
-    logic [3:1][11:0]    rom_sum;
+    logic [3:1][10:0]    rom_diff;
+    logic [3:1][10:0]    rom_sum;
     logic [3:1][11:0]    tw_cos;
-    logic [3:1][11:0]    tw_diff;
-    logic [3:1][11:0]    tw_sum;
+    logic [3:1][10:0]    tw_diff;
+    logic [3:1][10:0]    tw_sum;
     logic [3:0][D_W-1:0] op_re;
     logic [3:0][D_W-1:0] op_im;
     logic [3:1][D_W:0]   op_sum;
@@ -475,8 +476,8 @@ module csi_beam_xform
       csi_twiddle_rom u_rom (
         .k          (k[p]),
         .cos_value  (rom_cos[p]),
-        .diff_value (rom_diff[p]),
-        .sum_value  (rom_sum[p])
+        .diff_half  (rom_diff[p]),
+        .sum_half   (rom_sum[p])
       );
     end
 
@@ -492,17 +493,17 @@ module csi_beam_xform
       .SUM_W    (D_W + 2),
       .TERM_OUT (1'b1)
     ) u_dot (
-      .clk        (clk),
-      .a_re       (op_re),
-      .a_im       (op_im),
-      .a_sum      (op_sum),
-      .negate_im0 (1'b0),
-      .tw_cos     (tw_cos),
-      .tw_diff    (tw_diff),
-      .tw_sum     (tw_sum),
-      .y_re       (pair_re[u]),
-      .y_im       (pair_im[u]),
-      .y_sum      (sum_unused)
+      .clk          (clk),
+      .a_re         (op_re),
+      .a_im         (op_im),
+      .a_sum        (op_sum),
+      .negate_im0   (1'b0),
+      .tw_cos       (tw_cos),
+      .tw_diff_half (tw_diff),
+      .tw_sum_half  (tw_sum),
+      .y_re         (pair_re[u]),
+      .y_im         (pair_im[u]),
+      .y_sum        (sum_unused)
     );
   end
 

@@ -13,8 +13,8 @@ module csi_twiddle_dot #(
   input  logic [3:1][IN_W:0]                   a_sum,
   input  logic                                 negate_im0,
   input  logic [3:1][11:0]                     tw_cos,
-  input  logic [3:1][11:0]                     tw_diff,
-  input  logic [3:1][11:0]                     tw_sum,
+  input  logic [3:1][10:0]                     tw_diff_half,
+  input  logic [3:1][10:0]                     tw_sum_half,
   output logic [(TERM_OUT ? 16 : SUM_W)-1:0] y_re,
   output logic [(TERM_OUT ? 16 : SUM_W)-1:0] y_im,
   output logic [SUM_W:0]                       y_sum
@@ -78,8 +78,8 @@ module csi_twiddle_dot #(
 
     always_comb begin
       k1 = $signed(op_sum[p]) * $signed(tw_cos[p]);
-      k2 = $signed(op_re[p]) * $signed(tw_diff[p]) + fold_im + fold_carry;
-      k3 = $signed(op_im[p]) * $signed(tw_sum[p]) - fold_re;
+      k2 = ($signed(op_re[p]) * $signed(tw_diff_half[p]) <<< 1) + fold_im + fold_carry;
+      k3 = ($signed(op_im[p]) * $signed(tw_sum_half[p]) <<< 1) - fold_re;
     end
 
     always_ff @(posedge clk) begin

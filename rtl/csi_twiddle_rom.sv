@@ -3,8 +3,8 @@
 module csi_twiddle_rom (
   input  logic [4:0]         k,
   output logic signed [11:0] cos_value,
-  output logic signed [11:0] diff_value,
-  output logic signed [11:0] sum_value
+  output logic signed [10:0] diff_half,
+  output logic signed [10:0] sum_half
 );
 
   logic signed [11:0] sin_value;
@@ -47,8 +47,9 @@ module csi_twiddle_rom (
     endcase
   end
 
-  // Give the three-multiplier product its factors, which stay within 1448
-  assign diff_value = sin_value - cos_value;
-  assign sum_value  = cos_value + sin_value;
+  // Give the three-multiplier product its factors s - c and c + s, which are even and
+  // within 1448, as halves
+  assign diff_half = 11'((sin_value - cos_value) >>> 1);
+  assign sum_half  = 11'((cos_value + sin_value) >>> 1);
 
 endmodule
