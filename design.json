@@ -56,13 +56,27 @@
   "bench": {
     "top": "hawfinch_csi_tb",
     "files": [
+      "tb/csi_port_checks.sv",
       "tb/hawfinch_csi_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=backpressure",
+      "+test=rst_core",
+      "+test=rst_axi",
+      "+test=rst_both",
+      "+test=xfer_reset",
+      "+test=codebook",
+      "+test=ref_during_report",
+      "+test=nodata",
+      "+test=fullscale",
+      "+test=status_clear",
+      "+test=config"
     ]
   },
   "spec": "doc/plan.rst",
