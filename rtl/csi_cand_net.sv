@@ -86,8 +86,12 @@ module csi_cand_net
     end
   end
 
-  // Second stage: the quarter g[3:2], held with the descriptor until the next slot
-  logic second_clk;
+  // Second stage: the quarter g[3:2], held with the descriptor until the next slot. The
+  // selected beam terms are kept inverted, so the inverted outputs of the library's flops
+  // give them straight to the evaluators.
+  logic                   second_clk;
+  logic [24*TERM_W-1:0]   pair_q;
+  logic [2*128-1:0]       beams_n;
 
   csi_clock_gate u_second_gate (
     .clk         (clk),
@@ -97,8 +101,11 @@ module csi_cand_net
   );
 
   always_ff @(posedge second_clk) begin
-    ev_terms <= {pair_terms, candidate_q[1][quarter_q], candidate_q[0][quarter_q]};
+    pair_q  <= pair_terms;
+    beams_n <= ~{candidate_q[1][quarter_q], candidate_q[0][quarter_q]};
   end
+
+  assign ev_terms = {pair_q, ~beams_n};
 
   always_ff @(posedge second_clk) begin
     if (rst) begin
