@@ -340,17 +340,28 @@ foreach name $fence_layers {
   }
 }
 
-# Size the fence, as a square unless the keep-out gap limits its width
+# Size the fence for its edge tracks, or for its cells if they need more, at the set
+# ratio of width to height. The keep-out gap limits the width and the SRAM rows the height.
 set needed [expr {$crossings / $fence_track_use}]
+set fence_cell_area 0.0
+foreach inst [[block] getInsts] {
+  if {[regexp $fence_pattern [$inst getName]]} {
+    set fence_cell_area [expr {$fence_cell_area + [master_area [$inst getMaster]]}]
+  }
+}
+set inner_area [expr {$fence_cell_area / $fence_density}]
+set track_height [expr {$needed / (2 * ($across_vertical_edge + $fence_aspect * $across_horizontal_edge))}]
+set area_height [expr {$fence_channel + sqrt($inner_area / $fence_aspect)}]
 set center_x [expr {($core_x0 + $core_x1) / 2.0}]
 set center_y [expr {($core_y0 + $core_y1) / 2.0}]
 set width_limit [expr {2 * ($keepout_x0 - $fence_keepout_gap - $center_x)}]
 set height_limit [expr {$core_height - 2 * ($sram_height + $sram_halo)}]
-set fence_width [expr {$needed / (2 * ($across_vertical_edge + $across_horizontal_edge))}]
+set fence_width [expr {max($fence_aspect * $track_height, $fence_channel + sqrt($inner_area * $fence_aspect))}]
 if {$fence_width > $width_limit} {
   set fence_width $width_limit
 }
-set fence_height [expr {($needed - 2 * $fence_width * $across_horizontal_edge) / (2 * $across_vertical_edge)}]
+set fence_height [expr {max(($needed - 2 * $fence_width * $across_horizontal_edge) / (2 * $across_vertical_edge),
+  $fence_channel + $inner_area / ($fence_width - $fence_channel))}]
 set fence_width [ceil_to $fence_width [expr {2 * $site_width}]]
 if {$fence_width > $width_limit} {
   set fence_width [expr {floor($width_limit / (2 * $site_width)) * 2 * $site_width}]
@@ -367,6 +378,7 @@ set fence_x1 [expr {$fence_x0 + $fence_width}]
 set fence_y1 [expr {$fence_y0 + $fence_height}]
 puts [format "fence: %d crossing nets, %.2f tracks/um across west and east, %.2f across north and south" \
   $crossings $across_vertical_edge $across_horizontal_edge]
+puts [format "fence: height %.1f um for the edge tracks, %.1f um for %.1f um2 of cells" $track_height $area_height $fence_cell_area]
 puts [format "fence %.3f x %.3f um at %.3f %.3f, edge tracks %.0f, use %.1f %%" \
   $fence_width $fence_height $fence_x0 $fence_y0 $capacity [expr {100.0 * $crossings / $capacity}]]
 
@@ -407,6 +419,7 @@ puts $out [format "die_um %.3f %.3f" $die_width $die_height]
 puts $out [format "start_utilization %.4f" $utilization]
 puts $out [format "keepout_um %.3f %.3f %.3f %.3f" $keepout_x0 $keepout_y0 $keepout_x1 $keepout_y1]
 puts $out [format "fence_crossings %d" $crossings]
+puts $out [format "fence_cell_area_um2 %.2f" $fence_cell_area]
 puts $out [format "fence_tracks_per_um %.3f %.3f" $across_vertical_edge $across_horizontal_edge]
 puts $out [format "fence_um %.3f %.3f %.3f %.3f" $fence_x0 $fence_y0 $fence_x1 $fence_y1]
 puts $out [format "fence_edge_use %.4f" [expr {double($crossings) / $capacity}]]

@@ -48,9 +48,10 @@ foreach out [list stdout $summary] {
   puts $out [format "slvt_share %.4f" [expr {double($slvt) / $cells}]]
   puts $out [format "wns_ps %.1f" [sta::worst_slack -max -corner slow]]
   puts $out [format "tns_ps %.1f" [sta::total_negative_slack -max -corner slow]]
+  puts $out [format "hold_fast_ps %.1f" [sta::worst_slack -min -corner fast]]
 }
 close $summary
-report_checks -path_delay max -corner slow -group_path_count 10 -fields {slew capacitance fanout} \
+report_checks -path_delay max -corner slow -group_path_count 10 -sort_by_slack -fields {slew capacitance fanout} \
   > $report_dir/5_place_paths.txt
 
 run_hook post_place

@@ -84,6 +84,8 @@ set keepout_layers {M1 M2 M3 M4 M5}
 # Candidate-network fence
 set fence_pattern {u_sweep[./]u_cand_net[./]}
 set fence_track_use 0.85
+set fence_density 0.35
+set fence_aspect 1.0
 set fence_layers {M4 M5 M6}
 set fence_keepout_gap 10.0
 set fence_channel 4.32
