@@ -361,9 +361,9 @@ south edges of its west half, the candidate network is fenced at the core
 center, and the monitor keep-out sits in the northeast quadrant. The layout
 scripts in ``flow/`` derive every size below from the synthesized netlist and
 from ``flow/settings.tcl``. ``make floorplan`` prints the figures and writes
-them to ``build/pnr/reports/floorplan.txt``. The figures in this section are
-worked from the cell budget (about 14,000 um² of cells after scan insertion)
-and are replaced by the measured ones when the outline is frozen.
+them to ``build/pnr/reports/floorplan.txt``. The figures in this section come
+from the first synthesis of the integrated RTL (102,963 cells, 18,648 flops)
+and are taken again when the outline is frozen.
 
 Outline and utilization
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -385,14 +385,17 @@ utilization at 46.0% and moves the core's aspect ratio by at most 1.3%. The
 side margins are then widened until the die itself is exactly 3:2.
 
 =============================  ==========================================
-quantity                       value (cell budget)
+quantity                       value
 =============================  ==========================================
-cells after scan               14,000 um²
+netlist cells                  15,255.0 um²
+scan swap, 18,648 flops        1,359.4 um²
+``scan_en`` tree, lockup       100.0 um²
+cells after scan               16,714.5 um²
 SRAMs                          8 x 16.72 x 42.00 um = 5,617.9 um²
-core area                      (14,000 + 5,617.9) / 0.46 = 42,648 um²
-ideal core height              sqrt(42,648 / 1.5) = 168.62 um
-core                           251.532 x 169.56 um, at (5.508, 3.240)
-die                            262.548 x 175.032 um
+core area                      (16,714.5 + 5,617.9) / 0.46 = 48,549 um²
+ideal core height              sqrt(48,549 / 1.5) = 179.90 um
+core                           269.190 x 180.360 um (1.493:1), at (4.752, 3.240)
+die                            278.694 x 185.796 um
 =============================  ==========================================
 
 SRAM rows and channels
@@ -415,7 +418,7 @@ slot      west edge       set A        set B
 ========  ==============  ===========  ===================================
 
 Offsets are from the west edge of the core in um, and the sets end
-86.88 um east of it. A channel is 10 um wide. Rows keep 2 um from each macro
+86.88 um east of it, at x = 91.632 um. A channel is 10 um wide. Rows keep 2 um from each macro
 (6 um of rows across the channel) and the macro grid 1 um, so the last rail
 beside a macro still meets a core strap. A channel holds its pair's request
 registers, 2 x 74 flops (54 um²), and room for the hold buffers that the
@@ -442,7 +445,7 @@ ports                                 edge   span                               
 ====================================  =====  ======================================  =====  =========
 
 The ``ce_*`` span is the core height less two SRAM rows with their halos and
-2 um of clearance: 169.56 - 2 x 46 = 77.56 um, or 0.293 um a pin, rounded
+2 um of clearance: 180.36 - 2 x 46 = 88.36 um, or 0.333 um a pin, rounded
 down to six M4 tracks.
 
 Keep-out
@@ -450,9 +453,8 @@ Keep-out
 
 The keep-out's lower-left corner is at (0.70 W, 0.56 H) of the core, rounded
 to the nearest site (0.054 um) and row (0.27 um). Its size is rounded up to
-whole sites and rows, 297 sites by 60 rows, so it is 16.038 x 16.2 um. With
-the budget's core this gives (181.602, 98.280) to (197.640, 114.480) in die
-coordinates. The floorplan sets a hard placement blockage and routing
+whole sites and rows, 297 sites by 60 rows, so it is 16.038 x 16.2 um. This
+gives (193.212, 104.220) to (209.250, 120.420) in die coordinates. The floorplan sets a hard placement blockage and routing
 blockages on M1 to M5 over it, and removes the rows inside it and the rows
 just below and above it, because their rails would lie on its edges. The
 grid builder keeps its M1 to M5 shapes out of the blockages, and the power
@@ -462,11 +464,10 @@ Candidate-network fence
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The instances under ``u_sweep/u_cand_net`` form an exclusive region centered
-in the core. Its size follows from the nets that cross its boundary, which
-the floorplan counts from the netlist: every net with a pin inside and a pin
-or port outside. The RTL's ports give about 3,230: the records of all beams
-(17 x 128 bits), the group's pair terms (24 x 16), the evaluators' 640 term
-bits and the slot descriptor.
+in the core. The floorplan counts the nets that cross its boundary, every net
+with a pin inside and a pin or port outside, and finds 3,234: the records of
+all beams (17 x 128 bits), the group's pair terms (24 x 16), the evaluators'
+640 term bits and the slot descriptor.
 
 A net crosses a west or east edge on a horizontal layer (M4, M6) and a north
 or south edge on a vertical one (M5). After the straps, whose tracks are
@@ -482,12 +483,18 @@ M6     0.064 um   2 x 0.288 um every 5.4 um, 13.0% lost         13.59 /um
 
 For a fence of width w and height h, the edges carry
 2 h (20.83 + 13.59) + 2 w 19.54 tracks, and the crossings may use 85% of
-them. A square of side 3,230 / 0.85 / (2 x 53.96) = 35.2 um meets that. The
-width is rounded up to two sites and the height to two rows, giving
-35.316 x 35.640 um and 84% of the edge tracks. The fence is held to a width
-that ends 10 um west of the keep-out and to a height between the SRAM rows;
-if the crossings need more, the floorplan widens it no further and warns.
-At the budget's core its east edge is 32.7 um west of the keep-out.
+them. A square of side 3,234 / 0.85 / (2 x 53.96) = 35.3 um would meet that,
+but its rows could not hold the network's 1,025 um² of cells (after the scan
+swap). The fence is therefore also sized for its cells at 35% density, with
+the buffer cross described below left out: 4.32 + sqrt(1,025 / 0.35) =
+58.4 um. The larger of the two sides is taken and rounded up to two sites
+and two rows, giving 58.536 x 58.860 um at (110.106, 63.990), with 51% of
+its edge tracks used. A density of 50% gave a 49.68 um fence that the
+global router found twice as crowded over the block, and a fence twice as
+wide as high did no better (see runs/). The fence is held to a width that
+ends 10 um west of the keep-out and to a height between the SRAM rows, and
+the floorplan warns if the crossings or cells need more. Its east edge is
+24.6 um west of the keep-out.
 
 The fence is split into four boxes by a 4.32 um cross of open rows, so that
 repair and clock buffers, which join no region, are placed within a few
@@ -517,9 +524,10 @@ M6 straps. M8 and M9 are wider than 1 um and so need 1 um of spacing over
 their length.
 
 The grid is sized for 3% static drop on each rail (21 mV of 0.7 V) with the
-block fed along its M9 pins. The logic is budgeted at 150 mW, 2 uW a cell for
-75,000 cells at 1.0625 GHz, spread over the 34,400 um² outside the SRAMs
-(6.2 uA/um²). Each SRAM is taken at 4 mW over 702 um² (8.1 uA/um²).
+block fed along its M9 pins. The placed logic reports 138 mW at the fast
+corner with an activity of 0.1 and ideal clocks, so it is budgeted at 180 mW
+with the clock tree, spread over the 42,930 um² outside the SRAMs
+(6.0 uA/um²). Each SRAM is taken at 4 mW over 702 um² (8.1 uA/um²).
 Resistances are the platform's layer values. A strap of resistance r per
 micron that collects a current i per micron and is fed at both ends of a
 span L drops i r L² / 8.
@@ -531,17 +539,17 @@ M1 and M2 rails                   5.4 um       27.9 ohm/um     0.3 mV
 M2 to M5 via stacks               at 5.4 um    52 ohm          0.9 mV
 M5 straps                         5.4 um       3.86 ohm/um     0.5 mV
 M5 to M6 vias                     at 5.4 um    1.5 ohm         0.3 mV
-M6 straps                         21.6 um      1.32 ohm/um     2.6 mV
+M6 straps                         21.6 um      1.32 ohm/um     2.5 mV
 M6 to M7 vias                     at 21.6 um   0.46 ohm        0.3 mV
-M7 straps                         21.6 um      0.74 ohm/um     5.8 mV
+M7 straps                         21.6 um      0.74 ohm/um     5.6 mV
 M7 to M8 and M8 to M9 vias                                     0.3 mV
 M8 straps                         21.6 um      0.21 ohm/um     1.6 mV
-total over logic                                               12.6 mV
+total over logic                                               12.3 mV
 ================================  ===========  ==============  =========
 
-Over an SRAM the current is 1.3 times as dense, so the M6 to M8 part grows to
-about 13 mV and the total to about 15 mV, or 2.2%. That leaves 6 to 8 mV of
-the budget for power above the estimate. The drop inside the SRAM is not
+Over an SRAM the current is 1.35 times as dense, so the M6 to M8 part grows
+to about 14 mV and the total to about 15 mV, or 2.1%. That leaves 6 to 9 mV
+of the budget for power above the estimate. The drop inside the SRAM is not
 modelled, because its abstract has none, so the SRAM figure is an estimate.
 Sign-off measures the drop on the routed block with the workload's power.
 
@@ -554,7 +562,8 @@ ordered along bands 5.4 um high, west to east and back, from the south edge
 up. Chain 7 takes every ``aclk`` flop, then the lockup latch (DLLx1 on the
 last AXI flop's clock), then the first core flops of that order. The other
 core flops are shared evenly over chains 0 to 6, so all eight chains differ
-by at most one flop in length. Each chain runs from ``scan_in[i]`` to
+by at most one flop in length. The 18,648 flops make eight chains of 2,331,
+and chain 7 starts with the 413 AXI flops. Each chain runs from ``scan_in[i]`` to
 ``scan_out[i]``, QN to SI, so each stage inverts. ``scan_en`` drives a tree
 of BUFx12f over BUFx4f with a fanout of 24, grouped along the same bands.
 ``build/pnr/reports/scan_chains.txt`` lists every chain in order.
