@@ -1,0 +1,20 @@
+Runs
+====
+
+Each row is one run of the layout flow on the synthesized netlist of the
+integrated RTL (102,963 cells, 18,648 flops), started with ``make place``
+and ``make congestion``. Setup figures are at the slow corner in ``func`` on
+placement estimates with ideal clocks, hold is at the fast corner with ideal
+clocks, and the area is the standard-cell area. Overflow counts the tracks
+by which global-route edges exceed the router's derated capacity, which holds
+a quarter of each layer back; no run had an edge over its full capacity.
+DRC is not counted before detailed routing.
+
+===  ===================  ================  ========  ========  =========  ========  ===  ==========
+run  record               stage reached     WNS (ps)  TNS (ps)  hold (ps)  overflow  DRC  area (um²)
+===  ===================  ================  ========  ========  =========  ========  ===  ==========
+1    fence_cell_area.rst  global placement  stopped   stopped   stopped    not run   -    15,255.0
+2    first_placement.rst  placement         +17.4     0.0       -14.7      10,300    -    17,432.7
+3    fence_density.rst    placement         +14.6     0.0       -14.8      5,636     -    17,445.0
+4    fence_aspect.rst     placement         +17.7     0.0       -14.5      10,412    -    17,519.7
+===  ===================  ================  ========  ========  =========  ========  ===  ==========
