@@ -58,15 +58,6 @@ set core_margin 2.16
 set signal_layers {M1 M7}
 set supply_layers {M8 M9}
 
-# Scan
-set scan_chains 8
-set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
-set lockup_master DLLx1_ASAP7_75t_L
-set scan_en_fanout 24
-set scan_band_height 5.4
-set scan_en_buffer BUFx4f_ASAP7_75t_L
-set scan_en_trunk_buffer BUFx12f_ASAP7_75t_L
-
 # SRAM rows
 set sram_channel 10.0
 set sram_halo 2.0
@@ -81,6 +72,14 @@ set keepout_fraction {0.70 0.56}
 set keepout_size 16.0
 set keepout_layers {M1 M2 M3 M4 M5}
 
+# Pins
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set pin_length 0.192
+set pin_edge_gap 2.0
+set max_pin_pitch 1.0
+set clock_pin_gap 3.0
+
 # Candidate-network fence
 set fence_pattern {u_sweep[./]u_cand_net[./]}
 set fence_track_use 0.85
@@ -89,14 +88,6 @@ set fence_aspect 1.0
 set fence_layers {M4 M5 M6}
 set fence_keepout_gap 10.0
 set fence_channel 4.32
-
-# Pins
-set pin_layer_horizontal M4
-set pin_layer_vertical M5
-set pin_length 0.192
-set pin_edge_gap 2.0
-set max_pin_pitch 1.0
-set clock_pin_gap 3.0
 
 # Power grid
 set tap_master TAPCELL_ASAP7_75t_L
@@ -112,13 +103,22 @@ set sram_strap_m5 {width 0.12 spacing 0.072 pitch 2.16 offset 0.6}
 set cut_pitch_m6_m7 {0.078 0.078}
 set cut_pitch_m8_m9 {0.114 0.114}
 
-# Floorplan check
-set utilization_tolerance 0.01
-set repair_growth 0.05
-set slvt_max_share 0.32
-
 # Placement
 set place_density 0.60
 set min_routing_layer M2
 set max_routing_layer M7
 set routing_adjustment 0.25
+
+# Scan
+set scan_chains 8
+set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set lockup_master DLLx1_ASAP7_75t_L
+set scan_en_fanout 24
+set scan_band_height 5.4
+set scan_en_buffer BUFx4f_ASAP7_75t_L
+set scan_en_trunk_buffer BUFx12f_ASAP7_75t_L
+
+# Floorplan check
+set utilization_tolerance 0.01
+set repair_growth 0.05
+set slvt_max_share 0.32

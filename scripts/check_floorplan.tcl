@@ -309,7 +309,8 @@ foreach net [$block getNets] {
     incr high_wires
   }
 }
-check signal_layers [expr {$high_wires == 0}] "$high_wires signal shapes above [lindex $signal_layers 1]"
+check signal_layers [expr {$high_wires == 0 && $max_routing_layer eq [lindex $signal_layers 1]}] \
+  "$high_wires signal shapes above [lindex $signal_layers 1], the router's top layer $max_routing_layer"
 
 set errors {}
 foreach name {VDD VSS} {
