@@ -74,7 +74,7 @@ eqcheck: $(EQ_STAMP)
 SIGNOFF_OUT := $(BUILD)/signoff_ci
 
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j 4 --out $(SIGNOFF_OUT)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 6 --out $(SIGNOFF_OUT)/function
 
 EARLY_DATABASE ?= $(PLACE_DEF)
 
