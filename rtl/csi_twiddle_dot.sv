@@ -5,7 +5,7 @@ module csi_twiddle_dot #(
   parameter int SUM_W    = IN_W + 3,
   parameter bit IN_REG   = 1'b1,
   parameter bit TERM_OUT = 1'b0,
-  parameter bit SUM_OUT = 1'b0
+  parameter bit SUM_OUT  = 1'b0
 ) (
   input  logic                                 clk,
   input  logic [3:0][IN_W-1:0]                 a_re,
@@ -41,8 +41,8 @@ module csi_twiddle_dot #(
   end
 
   // Form k1 = a_sum c, k2 = a_re (s - c), k3 = a_im (c + s), so that re = k1 - k3 and
-  // im = k1 + k2. Keep each product's floor by 2^10 and the borrow or carry that its low
-  // ten bits give the floor of the difference or sum.
+  // im = k1 + k2; s - c and c + s arrive as halves. Keep each product's floor by 2^10 and
+  // the borrow or carry that its low ten bits give the floor of the difference or sum.
   logic [3:1][SUM_W-1:0] h1;
   logic [3:1][SUM_W-1:0] h2;
   logic [3:1][SUM_W-1:0] h3;
