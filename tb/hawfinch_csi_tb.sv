@@ -1318,6 +1318,16 @@ module hawfinch_csi_tb;
     reg_write(CQI_TH_ADDR + 12'd56, 32'h0);
     check_registers("after writes of all ones");
 
+    // Byte strobes on every writable register
+    for (logic [11:0] addr = CTRL_ADDR; addr < CQI_TH_ADDR + 60; addr += 4) begin
+      if (writable(addr)) begin
+        axi_write(addr, 32'h0, 4'b0001, 0, 0, done, effect);
+        axi_write(addr, 32'hFFFFFFFF, 4'b1110, 0, 0, done, effect);
+        axi_write(addr, 32'h5A5A5A5A, 4'b0000, 0, 0, done, effect);
+      end
+    end
+    check_registers("after writes with byte strobes");
+
     // Byte strobes and ignored address bits
     axi_write(I1_MASK_ADDR, 32'h12345678, 4'b0101, 0, 0, done, effect);
     axi_write(I1_MASK_ADDR + 12'd3, 32'hA5A5A5A5, 4'b1010, 0, 0, done, effect);
