@@ -22,3 +22,11 @@ The larger fence halved the crowding that the router sees over the whole
 block for 3 ps of setup slack, so the flow keeps 35%. It left the fence's
 own M5 use nearly as it was, because the network's vertical wiring grows
 with the fence. M5 in the fence stays above the 85% target and is open.
+
+The flow as kept was run again from the same netlist and gave the same
+figures. On its scan stage's output, the floorplan check passed all 13 items,
+the equivalence check proved the stitched netlist equal to the RTL with
+``scan_en`` held at 0, using the reference that was written with the
+synthesis, and the early sign-off run passed lock, placement (taps),
+exceptions, constrained and sdc (SIGNOFF PARTIAL, its best verdict, in
+7 minutes).
