@@ -454,9 +454,10 @@ Keep-out
 The keep-out's lower-left corner is at (0.70 W, 0.56 H) of the core, rounded
 to the nearest site (0.054 um) and row (0.27 um). Its size is rounded up to
 whole sites and rows, 297 sites by 60 rows, so it is 16.038 x 16.2 um. This
-gives (193.212, 104.220) to (209.250, 120.420) in die coordinates. The floorplan sets a hard placement blockage and routing
-blockages on M1 to M5 over it, and removes the rows inside it and the rows
-just below and above it, because their rails would lie on its edges. The
+gives (193.212, 104.220) to (209.250, 120.420) in die coordinates. The
+floorplan sets a hard placement blockage and routing blockages on M1 to M5
+over it, and removes the rows inside it and the rows just below and above
+it, because their rails would lie on its edges. The
 grid builder keeps its M1 to M5 shapes out of the blockages, and the power
 stage stops if any remain. M6 and higher layers may cross it.
 
@@ -491,14 +492,14 @@ the buffer cross described below left out: 4.32 + sqrt(1,025 / 0.35) =
 and two rows, giving 58.536 x 58.860 um at (110.106, 63.990), with 51% of
 its edge tracks used. A density of 50% gave a 49.68 um fence that the
 global router found twice as crowded over the block, and a fence twice as
-wide as high did no better (see runs/). The fence is held to a width that
+wide as high did no better, as the run records show. The fence is held to a width that
 ends 10 um west of the keep-out and to a height between the SRAM rows, and
 the floorplan warns if the crossings or cells need more. Its east edge is
 24.6 um west of the keep-out.
 
-The fence is split into four boxes by a 4.32 um cross of open rows, so that
-repair and clock buffers, which join no region, are placed within a few
-microns of the nets that they serve.
+The fence is split into four boxes by a 4.32 um cross of rows that belong
+to no region, so that clock and hold buffers that join no region still find
+sites within a few microns of the network's registers.
 
 Power grid
 ~~~~~~~~~~

@@ -30,3 +30,16 @@ the equivalence check proved the stitched netlist equal to the RTL with
 synthesis, and the early sign-off run passed lock, placement (taps),
 exceptions, constrained and sdc (SIGNOFF PARTIAL, its best verdict, in
 7 minutes).
+
+Each stage ran with four threads, one stage at a time:
+
+===================  ========
+stage                time (s)
+===================  ========
+floorplan            3
+power grid           4
+global placement     40
+scan chains          7
+placement repair     72
+congestion estimate  45
+===================  ========
