@@ -23,7 +23,7 @@ worst hold (fast, ideal clocks)    -14.7 ps
 
 Every stage passed its own checks, and the floorplan check passed all 13
 items. Setup does not close at placement. The ten worst paths run through
-the twiddle products of the beam transform and the accumulator's lanes:
+the twiddle products of the beam transform and the accumulator's lanes::
 
     Startpoint: u_sweep/u_beam_xform/g_row[2].u_dot.g_cmul[1].k1_floor[5]$_DFF_P_
     Endpoint: u_sweep/u_beam_xform/g_row[2].u_dot.y_sum[22]$_DFF_P_
