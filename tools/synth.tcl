@@ -27,9 +27,10 @@ read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 read_lef $platform/lef/fakeram_256x64.lef
 flow_source $platform/setRC.tcl
 
-# Bar cells the layout must not meet
-# Every flop must have a rising-edge scan twin (SDFH) for the swap after the floorplan,
-# so Q-output, falling-edge and asynchronous flops are barred, and scan cells come in only then.
+# Bar cells
+# Every flop needs a rising-edge scan twin (SDFH) for the swap after the floorplan, so flops
+# with Q, a falling edge or an asynchronous pin are barred, scan cells and latches come in
+# only with the chains, and flops stay LVT. The RVT cells serve the port driver alone.
 set_dont_use {
     *x1p*_ASAP7* *xp*_ASAP7*
     SDF* ICG* DHL* DLL*
