@@ -5,6 +5,7 @@ module csi_evaluation
 (
   input  logic                    clk,
   input  logic                    rst,
+  input  logic                    port_rst,
   input  logic                    scan_en,
 
   // Slots from the sweep engine
@@ -303,6 +304,7 @@ module csi_evaluation
   csi_report u_report (
     .clk           (clk),
     .rst           (rst),
+    .port_rst      (port_rst),
     .scan_en       (scan_en),
     .report_start  (report_start),
     .report_seq    (report_seq),

@@ -3,6 +3,7 @@
 module csi_front (
   input  logic         clk,
   input  logic         rst,
+  input  logic         port_rst,
   input  logic         scan_en,
 
   // Channel estimates
@@ -62,6 +63,7 @@ module csi_front (
   csi_ingress u_ingress (
     .clk            (clk),
     .rst            (rst),
+    .port_rst       (port_rst),
     .scan_en        (scan_en),
     .ce_valid       (ce_valid),
     .ce_ready       (ce_ready),

@@ -3,6 +3,7 @@
 module csi_ingress (
   input  logic         clk,
   input  logic         rst,
+  input  logic         port_rst,
   input  logic         scan_en,
 
   // Channel-estimate pins
@@ -58,7 +59,7 @@ module csi_ingress (
   end
 
   // Take a beat, drop it on a bad subband
-  assign ce_ready  = ready_q & ~rst;
+  assign ce_ready  = ready_q & ~port_rst;
   assign handshake = ce_valid & ce_ready;
   assign drop      = beat_subband > 4'd12;
 

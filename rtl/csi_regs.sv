@@ -7,6 +7,7 @@ module csi_regs
   input  logic          aclk,
   input  logic          rst,
   input  logic          arst,
+  input  logic          port_arst,
   input  logic          scan_en,
 
   // AXI4-Lite slave on aclk
@@ -109,11 +110,11 @@ module csi_regs
   logic        rvalid_next;
 
   // Hold the handshakes low while the slave is in reset
-  assign s_axi_awready = awready_q & ~arst;
-  assign s_axi_wready  = wready_q & ~arst;
-  assign s_axi_arready = arready_q & ~arst;
-  assign s_axi_bvalid  = bvalid_q & ~arst;
-  assign s_axi_rvalid  = rvalid_q & ~arst;
+  assign s_axi_awready = awready_q & ~port_arst;
+  assign s_axi_wready  = wready_q & ~port_arst;
+  assign s_axi_arready = arready_q & ~port_arst;
+  assign s_axi_bvalid  = bvalid_q & ~port_arst;
+  assign s_axi_rvalid  = rvalid_q & ~port_arst;
   assign s_axi_bresp   = 2'b00;
   assign s_axi_rresp   = 2'b00;
   assign s_axi_rdata   = rdata_q;

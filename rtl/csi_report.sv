@@ -3,6 +3,7 @@
 module csi_report (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  port_rst,
   /* verilator lint_off UNUSEDSIGNAL */
   // The report has no clock gate of its own.
   input  logic                  scan_en,
@@ -110,8 +111,8 @@ module csi_report (
   end
 
   // Drop the handshake in the first cycle of reset, as the stream's reset timing asks
-  assign rpt_valid = valid_q && !rst;
-  assign rpt_last = last_q && !rst;
+  assign rpt_valid = valid_q && !port_rst;
+  assign rpt_last = last_q && !port_rst;
 
   always_ff @(posedge clk) begin
     if (rst)

@@ -63,6 +63,19 @@ module hawfinch_csi (
     arst <= ~aresetn;
   end
 
+  // Duplicate the resets for the handshake outputs. A copy of their own keeps the
+  // ports off the reset trees, which would not fit the output budgets.
+  logic port_rst;
+  logic port_arst;
+
+  always_ff @(posedge clk) begin
+    port_rst <= ~rst_n;
+  end
+
+  always_ff @(posedge aclk) begin
+    port_arst <= ~aresetn;
+  end
+
   // Snapshot read port
   logic         snap_rd_req;
   logic [7:0]   snap_rd_addr;
@@ -111,6 +124,7 @@ module hawfinch_csi (
   csi_front u_front (
     .clk              (clk),
     .rst              (rst),
+    .port_rst         (port_rst),
     .scan_en          (scan_en),
     .ce_valid         (ce_valid),
     .ce_ready         (ce_ready),
@@ -165,6 +179,7 @@ module hawfinch_csi (
   csi_evaluation u_evaluation (
     .clk                (clk),
     .rst                (rst),
+    .port_rst           (port_rst),
     .scan_en            (scan_en),
     .ev_start           (ev_start),
     .ev_pass            (ev_pass),
@@ -201,6 +216,7 @@ module hawfinch_csi (
     .aclk               (aclk),
     .rst                (rst),
     .arst               (arst),
+    .port_arst          (port_arst),
     .scan_en            (scan_en),
     .s_axi_awvalid      (s_axi_awvalid),
     .s_axi_awready      (s_axi_awready),

@@ -95,6 +95,7 @@ module csi_front_tb;
   csi_front u_front (
     .clk              (clk),
     .rst              (rst),
+    .port_rst         (rst),
     .scan_en          (scan_en),
     .ce_valid         (ce_valid),
     .ce_ready         (ce_ready),
@@ -123,6 +124,7 @@ module csi_front_tb;
     .aclk               (aclk),
     .rst                (rst),
     .arst               (arst),
+    .port_arst          (arst),
     .scan_en            (scan_en),
     .s_axi_awvalid      (s_axi_awvalid),
     .s_axi_awready      (s_axi_awready),

@@ -11,6 +11,9 @@ module tb_csi_evaluation;
 
   logic clk = 1'b0;
   logic rst = 1'b1;
+  logic port_rst;
+
+  assign port_rst = rst;
   logic scan_en = 1'b0;
 
   logic                    ev_start = 1'b0;
