@@ -697,10 +697,8 @@ module hawfinch_csi_tb;
       reg_write(addr, data);
   endtask
 
-  task automatic play_items(input int first, input int stop);
+  task automatic play_items(input int stop);
     bit taken;
-    stream_running = 1'b1;
-    stream_next = first;
     while (stream_next < stop && !stream_abort) begin
       if (items[stream_next][260]) begin
         next_ce_valid = 1'b0;
@@ -722,10 +720,16 @@ module hawfinch_csi_tb;
     stream_running = 1'b0;
   endtask
 
+  // Mark the driver running before the fork, because the forked task starts only when the
+  // caller waits, and a wait_stream in the same time step would otherwise return at once.
   task automatic start_stream(input int first, input int stop);
+    if (stream_running)
+      fail($sformatf("stream from item %0d started while item %0d is playing", first, stream_next));
     stream_abort = 1'b0;
+    stream_running = 1'b1;
+    stream_next = first;
     fork
-      play_items(first, stop);
+      play_items(stop);
     join_none
   endtask
 
