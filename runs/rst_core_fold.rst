@@ -29,9 +29,9 @@ items, showed what the bench really played::
 The cut run stopped after 9 of its 11 beats, and from the restart on only
 every other item reached the port, up to item 98. The accumulator took every
 beat that the port accepted (2,250 of 2,250), each with the run state that
-the specification gives. Subbands 0 to 6 of the restarted first occasion got 8 to 15 beats, so
-their flags stayed clear, and the second occasion stored them in FIRST mode
-instead of averaging. The model, fed with the beats that the accumulator
+the specification gives. Subbands 0 to 6 of the restarted first occasion got
+8 to 15 beats, so their flags stayed clear, and the second occasion stored
+them in FIRST mode instead of averaging. The model, fed with the beats that the accumulator
 took and with the reset where it fell, gives exactly the words that the RTL
 sent (860f8e0b 86078f08 850a850b). The RTL and the model agree, and the bench
 did not play the sequence that its expected words belong to.
