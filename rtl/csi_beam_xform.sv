@@ -396,26 +396,31 @@ module csi_beam_xform
   assign term_wr_data = {c_odd, bip_re, pa_odd, c_even, pb_even, pa_even};
 
   // Pair engine program of six steps: vector (0 yD even, 1 y_AB even, 2 yD odd, 3 y_AB odd)
-  // and beam offset of each unit, padded to eight steps. At six cycles a slot the next beam
-  // pair rewrites these vectors while the program runs, so each step reads its vector
-  // before that vector's rewrite; keep this order when the table changes.
+  // and beam offset of each unit. At six cycles a slot the next beam pair rewrites these
+  // vectors while the program runs, so each step reads its vector before that vector's
+  // rewrite; keep this order when the table changes.
   // Steps 0, 1 and 3 finish the group that ends on this pair (T1, T2 of pairs (1,2), (0,3),
   // (1,3)); steps 2, 4 and 5 start the next group (pair (0,1) and the T3 terms).
-  localparam logic [7:0][1:0] SOURCE_A = {2'd0, 2'd0, 2'd3, 2'd3, 2'd2, 2'd1, 2'd3, 2'd1};
-  localparam logic [7:0][1:0] SOURCE_B = {2'd0, 2'd0, 2'd2, 2'd3, 2'd2, 2'd1, 2'd3, 2'd0};
-  localparam logic [7:0][4:0] OFFSET_A = {5'd0, 5'd0, 5'd3, 5'd0, 5'd30, 5'd1, 5'd30, 5'd31};
-  localparam logic [7:0][4:0] OFFSET_B = {5'd0, 5'd0, 5'd0, 5'd2, 5'd31, 5'd3, 5'd31, 5'd31};
+  localparam logic [5:0][1:0] SOURCE_A = {2'd3, 2'd3, 2'd2, 2'd1, 2'd3, 2'd1};
+  localparam logic [5:0][1:0] SOURCE_B = {2'd2, 2'd3, 2'd2, 2'd1, 2'd3, 2'd0};
+  localparam logic [5:0][4:0] OFFSET_A = {5'd3, 5'd0, 5'd30, 5'd1, 5'd30, 5'd31};
+  localparam logic [5:0][4:0] OFFSET_B = {5'd0, 5'd2, 5'd31, 5'd3, 5'd31, 5'd31};
 
-  logic [2:0] pair_step;
-  logic [3:0] pair_index;
+  // Read the tables at constant indices only, so that no read can pass their six entries.
+  // Cycles without a step run step 0.
+  logic [1:0][1:0] pair_source;
+  logic [1:0][4:0] pair_offset;
+  logic [3:0]      pair_index;
 
   always_comb begin
-    pair_step  = '0;
-    pair_index = '0;
+    pair_source = {SOURCE_B[0], SOURCE_A[0]};
+    pair_offset = {OFFSET_B[0], OFFSET_A[0]};
+    pair_index  = '0;
     for (int n = 0; n < 6; n++) begin
       if (tok_work[6+n]) begin
-        pair_step  = 3'(n);
-        pair_index = tok_pair[6+n];
+        pair_source = {SOURCE_B[n], SOURCE_A[n]};
+        pair_offset = {OFFSET_B[n], OFFSET_A[n]};
+        pair_index  = tok_pair[6+n];
       end
     end
   end
@@ -440,8 +445,8 @@ module csi_beam_xform
     logic [D_W+2:0]      sum_unused;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    assign source = (u == 0) ? SOURCE_A[pair_step] : SOURCE_B[pair_step];
-    assign beam   = {pair_index, 1'b0} + ((u == 0) ? OFFSET_A[pair_step] : OFFSET_B[pair_step]);
+    assign source = pair_source[u];
+    assign beam   = {pair_index, 1'b0} + pair_offset[u];
 
     always_comb begin
       for (int p = 1; p < 4; p++) begin

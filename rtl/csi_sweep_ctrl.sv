@@ -141,7 +141,9 @@ module csi_sweep_ctrl
           x_sub <= x_sub + 5'd1;
         end
       end
-    end else if (fire && x_state == X_PASS2) begin
+    end else if (fire) begin
+      // A slot fires only in pass 1 or pass 2, so this is pass 2. Testing the state again
+      // here made synthesis leave the registers' next value open in the other states.
       x_half  <= !x_half;
       x_timer <= 4'd5;
       if (x_half) begin
