@@ -220,14 +220,14 @@ SLOT = ceil(16 / N_R2) cycles (8 at N_R2 = 2, 6 at N_R2 = 3).
   each. The transform makes beams in order, two per slot. In the slot after
   a beam pair, the pair engine finishes the pair terms of the group that ends
   on that pair and starts those of the next group, which it carries for one
-  slot. A group's terms reach the evaluators 13 cycles after the first beam
+  slot. A group's terms reach the evaluators 15 cycles after the first beam
   cycle of the slot that makes its last two beams, so the next subband
   rewrites a beam term long after the last group that reads it. Beams 0 and
   1 are the exception, because group 15 reads them after the next subband has
   rewritten them. They are kept in two copies selected by subband parity,
   and the pair engine holds group 15's T1 and T2 terms on them until beams 30
   and 31 follow. The first slot of a report completes no group and takes
-  6 cycles, so the first slot reaches the evaluators 30 cycles after
+  6 cycles, so the first slot reaches the evaluators 32 cycles after
   ``report_start``.
 - The beam engine takes 3 cycles a beam. In pass 2 it makes the four beams of
   the chosen group in two slots of 6 cycles and the pair engine follows, so

@@ -37,10 +37,10 @@ module csi_beam_xform
   localparam int D_W   = 24;
 
   // Delay the slot token, each field as far as it is read
-  logic [14:0]      tok_work;
-  logic [12:0]      tok_hold;
-  logic [10:0]      tok_parity;
-  logic [11:0][3:0] tok_pair;
+  logic [16:0]      tok_work;
+  logic [14:0]      tok_hold;
+  logic [12:0]      tok_parity;
+  logic [13:0][3:0] tok_pair;
 
   always_ff @(posedge clk) begin
     if (rst || flush) begin
@@ -49,10 +49,10 @@ module csi_beam_xform
       tok_parity <= '0;
       tok_pair   <= '0;
     end else begin
-      tok_work   <= {tok_work[13:0], slot_start && slot_work};
-      tok_hold   <= {tok_hold[11:0], slot_start && slot_hold};
-      tok_parity <= {tok_parity[9:0], slot_parity};
-      tok_pair   <= {tok_pair[10:0], slot_pair};
+      tok_work   <= {tok_work[15:0], slot_start && slot_work};
+      tok_hold   <= {tok_hold[13:0], slot_start && slot_hold};
+      tok_parity <= {tok_parity[11:0], slot_parity};
+      tok_pair   <= {tok_pair[12:0], slot_pair};
     end
   end
 
@@ -239,28 +239,28 @@ module csi_beam_xform
 
   csi_clock_gate u_yab_even_gate (
     .clk         (clk),
-    .enable      (tok_work[3] || rst),
+    .enable      (tok_work[4] || rst),
     .test_enable (scan_en),
     .gated_clk   (yab_even_clk)
   );
 
   csi_clock_gate u_yd_even_gate (
     .clk         (clk),
-    .enable      (tok_work[5] || rst),
+    .enable      (tok_work[6] || rst),
     .test_enable (scan_en),
     .gated_clk   (yd_even_clk)
   );
 
   csi_clock_gate u_yab_odd_gate (
     .clk         (clk),
-    .enable      (tok_work[6] || rst),
+    .enable      (tok_work[7] || rst),
     .test_enable (scan_en),
     .gated_clk   (yab_odd_clk)
   );
 
   csi_clock_gate u_yd_odd_gate (
     .clk         (clk),
-    .enable      (tok_work[8] || rst),
+    .enable      (tok_work[9] || rst),
     .test_enable (scan_en),
     .gated_clk   (yd_odd_clk)
   );
@@ -300,8 +300,8 @@ module csi_beam_xform
   always_comb begin
     bip_beam = '0;
     for (int n = 0; n < 6; n++) begin
-      if (tok_work[2+n]) begin
-        bip_beam = {tok_pair[2+n], n >= 3};
+      if (tok_work[3+n]) begin
+        bip_beam = {tok_pair[3+n], n >= 3};
       end
     end
     for (int p = 1; p < 4; p++) begin
@@ -364,7 +364,7 @@ module csi_beam_xform
   for (genvar n = 0; n < 5; n++) begin : g_record_gate
     csi_clock_gate u_gate (
       .clk         (clk),
-      .enable      (tok_work[5+n] || rst),
+      .enable      (tok_work[7+n] || rst),
       .test_enable (scan_en),
       .gated_clk   (record_clk[n])
     );
@@ -390,9 +390,9 @@ module csi_beam_xform
     pa_odd <= bip_re;
   end
 
-  assign term_wr_en   = tok_work[10];
-  assign term_wr_pair = tok_pair[10];
-  assign term_wr_copy = tok_parity[10];
+  assign term_wr_en   = tok_work[12];
+  assign term_wr_pair = tok_pair[12];
+  assign term_wr_copy = tok_parity[12];
   assign term_wr_data = {c_odd, bip_re, pa_odd, c_even, pb_even, pa_even};
 
   // Pair engine program of six steps: vector (0 yD even, 1 y_AB even, 2 yD odd, 3 y_AB odd)
@@ -417,10 +417,10 @@ module csi_beam_xform
     pair_offset = {OFFSET_B[0], OFFSET_A[0]};
     pair_index  = '0;
     for (int n = 0; n < 6; n++) begin
-      if (tok_work[6+n]) begin
+      if (tok_work[7+n]) begin
         pair_source = {SOURCE_B[n], SOURCE_A[n]};
         pair_offset = {OFFSET_B[n], OFFSET_A[n]};
-        pair_index  = tok_pair[6+n];
+        pair_index  = tok_pair[7+n];
       end
     end
   end
@@ -539,21 +539,21 @@ module csi_beam_xform
 
   csi_clock_gate u_carry0_gate (
     .clk         (clk),
-    .enable      (tok_work[12] || rst),
+    .enable      (tok_work[14] || rst),
     .test_enable (scan_en),
     .gated_clk   (carry0_clk)
   );
 
   csi_clock_gate u_carry1_gate (
     .clk         (clk),
-    .enable      (tok_work[13] || rst),
+    .enable      (tok_work[15] || rst),
     .test_enable (scan_en),
     .gated_clk   (carry1_clk)
   );
 
   csi_clock_gate u_carry2_gate (
     .clk         (clk),
-    .enable      (tok_work[14] || rst),
+    .enable      (tok_work[16] || rst),
     .test_enable (scan_en),
     .gated_clk   (carry2_clk)
   );
@@ -583,7 +583,7 @@ module csi_beam_xform
 
   csi_clock_gate u_hold_gate (
     .clk         (clk),
-    .enable      (tok_work[12] && tok_hold[12] || rst),
+    .enable      (tok_work[14] && tok_hold[14] || rst),
     .test_enable (scan_en),
     .gated_clk   (hold_clk)
   );
@@ -592,7 +592,7 @@ module csi_beam_xform
     lo_held <= lo_now;
   end
 
-  assign lo = tok_hold[12] ? lo_held : lo_now;
+  assign lo = tok_hold[14] ? lo_held : lo_now;
 
   // Order T1, T2, T3 of pairs (0,1), (1,2), (0,3), (1,3)
   assign pair_terms = {hi12, lo[5], lo[4], hi4, lo[3], lo[2], hi11, lo[1], lo[0], hi3, hi10, hi7};

@@ -65,8 +65,8 @@ module csi_sweep_ctrl
   assign flags = 32'(snap_flags);
 
   // Network capture and load, counted from the fire two cycles ahead of the first beam cycle
-  localparam int CAPTURE_DELAY = 13;
-  localparam int LOAD_DELAY    = 14;
+  localparam int CAPTURE_DELAY = 15;
+  localparam int LOAD_DELAY    = 16;
 
   localparam logic [1:0] X_IDLE  = 2'd0;
   localparam logic [1:0] X_PASS1 = 2'd1;

@@ -43,11 +43,13 @@ module csi_twiddle_dot #(
   // Form k1 = a_sum c, k2 = a_re (s - c), k3 = a_im (c + s), so that re = k1 - k3 and
   // im = k1 + k2; s - c and c + s arrive as halves. Keep each product's floor by 2^10 and
   // the borrow or carry that its low ten bits give the floor of the difference or sum.
-  logic [3:1][SUM_W-1:0] h1;
-  logic [3:1][SUM_W-1:0] h2;
-  logic [3:1][SUM_W-1:0] h3;
-  logic [3:1]            borrow_re;
-  logic [3:1]            carry_im;
+  localparam int PART_W = SUM_OUT ? SUM_W + 1 : SUM_W;
+
+  logic [3:1][PART_W-1:0] h1;
+  logic [3:1][PART_W-1:0] h2;
+  logic [3:1][PART_W-1:0] h3;
+  logic [3:1]             borrow_re;
+  logic [3:1]             carry_im;
 
   for (genvar p = 1; p < 4; p++) begin : g_cmul
     // Term 0 has twiddle index 0 and passes unchanged, or conjugated. Fold it into the
@@ -90,23 +92,29 @@ module csi_twiddle_dot #(
       carry_im[p]  <= k1[9:0] > ~k2[9:0];
     end
 
-    assign h1[p] = SUM_W'($signed(k1_floor));
-    assign h2[p] = SUM_W'($signed(k2_floor));
-    assign h3[p] = SUM_W'($signed(k3_floor));
+    assign h1[p] = PART_W'($signed(k1_floor));
+    assign h2[p] = PART_W'($signed(k2_floor));
+    assign h3[p] = PART_W'($signed(k3_floor));
+  end
+
+  // Add the floors of each product kind, the borrows with k3 and the carries with k2. The
+  // difference and the sum follow a cycle later, so no stage holds more than one wide add.
+  logic [PART_W-1:0] part_k1;
+  logic [PART_W-1:0] part_k2;
+  logic [PART_W-1:0] part_k3;
+
+  always_ff @(posedge clk) begin
+    part_k1 <= h1[1] + h1[2] + h1[3];
+    part_k2 <= h2[1] + h2[2] + h2[3] + PART_W'(carry_im[1]) + PART_W'(carry_im[2]) + PART_W'(carry_im[3]);
+    part_k3 <= h3[1] + h3[2] + h3[3] + PART_W'(borrow_re[1]) + PART_W'(borrow_re[2]) + PART_W'(borrow_re[3]);
   end
 
   // Sum the terms
-  logic signed [SUM_W-1:0] sum_re;
-  logic signed [SUM_W-1:0] sum_im;
+  logic [SUM_W-1:0] sum_re;
+  logic [SUM_W-1:0] sum_im;
 
-  always_comb begin
-    sum_re = '0;
-    sum_im = '0;
-    for (int p = 1; p < 4; p++) begin
-      sum_re = sum_re + $signed(h1[p]) - $signed(h3[p]) - SUM_W'(borrow_re[p]);
-      sum_im = sum_im + $signed(h1[p]) + $signed(h2[p]) + SUM_W'(carry_im[p]);
-    end
-  end
+  assign sum_re = SUM_W'(part_k1 - part_k3);
+  assign sum_im = SUM_W'(part_k1 + part_k2);
 
   if (TERM_OUT) begin : g_term
     // Form sat16(sum >>> 2)
@@ -131,10 +139,11 @@ module csi_twiddle_dot #(
     end
   end
 
-  // Give the next unit its pre-add, re + im of the result
+  // Give the next unit its pre-add, re + im of the result, straight from the parts. The real
+  // and imaginary sums stay within SUM_W bits, so the parts' extra bit holds it exactly.
   if (SUM_OUT) begin : g_sum_out
     always_ff @(posedge clk) begin
-      y_sum <= (SUM_W + 1)'(sum_re) + (SUM_W + 1)'(sum_im);
+      y_sum <= (part_k1 << 1) + part_k2 - part_k3;
     end
   end else begin : g_no_sum_out
     assign y_sum = '0;
