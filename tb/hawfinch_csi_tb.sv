@@ -1228,6 +1228,7 @@ module hawfinch_csi_tb;
     int offset [20];
     bit kept [20];
     string line;
+    logic [11:0] other_addresses [5] = '{ID_ADDR, REPORT_COUNT_ADDR, RANK_MASK_ADDR, I1_MASK_ADDR, 12'h020};
     power_up(6, 3);
     check_idle_status("after reset");
 
@@ -1239,6 +1240,16 @@ module hawfinch_csi_tb;
     reg_read(STATUS_ADDR, status);
     if (!status[SIDEBAND_ERR])
       fail($sformatf("SIDEBAND_ERR lost to a write that did not clear it, STATUS %h", status));
+
+    // Write ones elsewhere right after a STATUS write, data ahead of the address, so the
+    // data is held while the last address taken is still STATUS
+    foreach (other_addresses[i]) begin
+      axi_write(STATUS_ADDR, 32'h0, 4'hF, 0, 0, done, effect);
+      axi_write(other_addresses[i], 32'hFFFFFFFF, 4'hF, 3, 0, done, effect);
+      reg_read(STATUS_ADDR, status);
+      if (!status[SIDEBAND_ERR])
+        fail($sformatf("SIDEBAND_ERR cleared by a write to %h, STATUS %h", other_addresses[i], status));
+    end
     reg_write(STATUS_ADDR, 32'h1 << SIDEBAND_ERR);
     reg_read(STATUS_ADDR, status);
     if (status[SIDEBAND_ERR])
