@@ -136,8 +136,10 @@ def dr07_nodata(rng):
 def dr08_fullscale(rng):
     # First report: I = Q = -32768 on every port of every beat, which must
     # store 2^30 without wrapping. Second report: -6 dBFS beats (I and Q of
-    # +-16384), except carrier 1 subband 0, which gets a 40-beat full-scale
-    # run with opposite polarizations that clamps at both 32-bit limits.
+    # +-16384), except for two 40-beat full-scale runs on carrier 1. Subband
+    # 0 has opposite polarizations and clamps real parts at both 32-bit
+    # limits. Subband 1 alternates -32768 - 32768j and -32768 + 32767j from
+    # port to port, which clamps imaginary parts at both limits.
     stream = Stream()
     full = (-32768, -32768)
     stream.occasion({(c, s): constant_beats(2 * rbs(s), full) for c, s in all_subbands()}, ref=True)
@@ -148,6 +150,7 @@ def dr08_fullscale(rng):
 
     second = {(c, s): half_scale(2 * rbs(s)) for c, s in all_subbands()}
     second[(1, 0)] = [[full] * 4 + [(32767, 32767)] * 4 for _ in range(40)]
+    second[(1, 1)] = [[full, (-32768, 32767)] * 4 for _ in range(40)]
     stream.occasion(second, ref=True)
     return [], stream
 
