@@ -11,7 +11,8 @@ import numpy as np
 from model import regs
 from model.channel import Path, channel, constant_beats, subband_beats
 from model.core import Core
-from model.frontend import beats_in_subband
+from model.frontend import CovarianceStore, beats_in_subband
+from model.transform import BeamTerms, load_snapshot
 from model.vectors import Stream, case_files, render, write_case
 
 CASE_DIR = FilePath(__file__).resolve().parent.parent / "tests" / "cases"
@@ -40,6 +41,14 @@ def all_subbands(carriers=(0, 1)):
 
 def occasion_of(paths_of, keys, rng, **options):
     return {(c, s): beats_for(paths_of(c, s), s, rng, **options) for c, s in keys}
+
+
+def beam_terms(beats, subband, beam):
+    """P_A, P_B, C_I and C_Q of one beam after a FIRST run of carrier 0."""
+    store = CovarianceStore()
+    for ports in beats:
+        store.fold(ports, 0, subband, 0)
+    return BeamTerms(load_snapshot(store.entries[0][subband], True)).beam(beam)
 
 
 @case(seed=101)
@@ -247,6 +256,25 @@ def sideband(rng):
                 stream.beat(junk, 1, 15, last=True, ref=True)
             last = final and b == len(beats[key]) - 1
             stream.beat(ports, *key, last=last, ref=last or (key == (0, 7) and b == 2))
+    return [], stream
+
+
+@case(seed=111)
+def cophase_ties(rng):
+    # One noiseless path on beam 11, co-phased 0.13 mrad short of -45 degrees
+    # in subband 0 and of +45 degrees in subband 1, where the quantized terms
+    # of beam 11 give C_I = C_Q and C_I = -C_Q. Two rank-1 co-phases of the
+    # beam then tie, the lower i2 wins, and a term that is one LSB off moves
+    # the reported i2. Beam 11 takes twiddles 10 and 31 at ports 2 and 3.
+    angle = np.pi / 4 - 1.3e-4
+    occasion = {}
+    for subband, sign in ((0, -1), (1, 1)):
+        h = channel([Path(11.0, 1500.0, cophase=np.exp(1j * sign * angle))])
+        occasion[(0, subband)] = subband_beats(h, rbs(subband))
+        _, _, c_i, c_q = beam_terms(occasion[(0, subband)], subband, 11)
+        assert c_i == -sign * c_q, f"subband {subband}: C = {c_i} + {c_q}j does not tie"
+    stream = Stream()
+    stream.occasion(occasion, ref=True)
     return [], stream
 
 

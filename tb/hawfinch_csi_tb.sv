@@ -1162,6 +1162,9 @@ module hawfinch_csi_tb;
     field_rule = "flat";
     run_case("dr04_flat");
     field_rule = "";
+    both_resets();
+    check_idle_status("after both resets");
+    run_case("cophase_ties");
   endtask
 
   // Reference beat while a stalled report runs
