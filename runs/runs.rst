@@ -2,9 +2,9 @@ Runs
 ====
 
 Runs 1 to 4 are runs of the layout flow on the first synthesized netlist of
-the integrated RTL (102,963 cells, 18,648 flops), and run 5 on a later
-synthesis of the RTL. Each was started with ``make place`` and, but for
-run 5, ``make congestion``. Setup figures are at the slow corner in ``func`` on
+the integrated RTL (102,963 cells, 18,648 flops), and runs 5 and 6 on later
+syntheses of the RTL. Each was started with ``make place`` and, but for
+runs 5 and 6, ``make congestion``. Setup figures are at the slow corner in ``func`` on
 placement estimates with ideal clocks, hold is at the fast corner with ideal
 clocks, and the area is the standard-cell area. Overflow counts the tracks
 by which global-route edges exceed the router's derated capacity, which holds
@@ -19,4 +19,5 @@ run  record               stage reached     WNS (ps)  TNS (ps)  hold (ps)  overf
 3    fence_density.rst    placement         +14.6     0.0       -14.8      5,636     -    17,445.0
 4    fence_aspect.rst     placement         +17.7     0.0       -14.5      10,412    -    17,519.7
 5    rtl_trial.rst        placement         -84.2     -2,724.9  -14.7      not run   -    16,494.5
+6    xform_timing.rst     placement         +1.2      0.0       -14.7      not run   -    17,102.7
 ===  ===================  ================  ========  ========  =========  ========  ===  ==========
