@@ -17,9 +17,9 @@ SNAPSHOT_LOAD = 1       # pre-scale and sat20 into the snapshot register
 
 # Transform
 BEAM_CYCLES = 3         # beam engine issue time per beam
-BEAM_VECTOR_DEPTH = 3   # twiddle multiply (2) and four-term sum, from a beam's last issue cycle to its column vectors
-BEAM_TERM_DEPTH = 8     # column vectors (3), inner product (3), shift and sat16 (1), term-file write (1)
-PAIR_TERM_DEPTH = 5     # inner product on held column vectors (3), shift and sat16 (1), term-file write (1)
+BEAM_VECTOR_DEPTH = 4   # twiddle multiply (2) and the four-term sum in two stages, from a beam's last issue cycle to its column vectors
+BEAM_TERM_DEPTH = 10    # column vectors (4), inner product (4), shift and sat16 (1), term-file write (1)
+PAIR_TERM_DEPTH = 6     # inner product on held column vectors (4), shift and sat16 (1), term-file write (1)
 LAG_SLOTS = 2           # evaluators run at least two slots behind the slot that completes a group's beams
 PASS2_BEAMS = 4         # group mode makes the chosen group's four beams
 
