@@ -110,6 +110,10 @@ module hawfinch_csi_tb;
   logic [11:0]  next_s_axi_araddr = '0;
   logic         next_s_axi_rready = 1'b0;
 
+  // Hold the last word of a report on the stream when asked, judged at the falling edge
+  // where the report outputs are settled
+  bit hold_last_word = 1'b0;
+
   always @(negedge clk) begin
     rst_n = next_rst_n;
     aresetn = next_aresetn;
@@ -119,7 +123,7 @@ module hawfinch_csi_tb;
     ce_subband = next_ce_subband;
     ce_last = next_ce_last;
     ce_ref = next_ce_ref;
-    rpt_ready = next_rpt_ready;
+    rpt_ready = next_rpt_ready && !(hold_last_word && rpt_valid === 1'b1 && rpt_last === 1'b1);
     s_axi_awvalid = next_s_axi_awvalid;
     s_axi_awaddr = next_s_axi_awaddr;
     s_axi_wvalid = next_s_axi_wvalid;
@@ -1063,6 +1067,26 @@ module hawfinch_csi_tb;
     check_idle_status("after both resets in mid-traffic");
     check_registers("after both resets in mid-traffic");
     write_cfg();
+    start_stream(0, item_count);
+    finish_case();
+
+    // Core reset alone at its minimum length while the last word of a report is stalled
+    both_resets();
+    begin_case("dr02_single_pol");
+    write_cfg();
+    hold_last_word = 1'b1;
+    start_stream(0, item_count);
+    while (word_index < 15)
+      @(posedge clk);
+    repeat (4)
+      @(posedge clk);
+    if (rpt_valid !== 1'b1 || rpt_last !== 1'b1)
+      fail($sformatf("last word of report 0 not held: rpt_valid %b rpt_last %b", rpt_valid, rpt_last));
+    $display("core reset with the last word of report 0 stalled");
+    abort_stream();
+    core_reset(2);
+    hold_last_word = 1'b0;
+    check_idle_status("after the core reset on the last word");
     start_stream(0, item_count);
     finish_case();
   endtask
