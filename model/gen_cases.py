@@ -278,6 +278,20 @@ def cophase_ties(rng):
     return [], stream
 
 
+@case(seed=112)
+def noise_scale(rng):
+    # The channel of the noise-scale review case, along beam 6, noiseless:
+    # a rank-1 gain of 4 against rank-2 gains of 2 and 0.4. Carrier 0 gets it
+    # at the specified noise scale and must report rank 1. Carrier 1 gets the
+    # same channel at twice the receiver gain, which the input scale excludes,
+    # and reports rank 2, so the metric's "1" is seen to set the rank.
+    h = {0: channel([Path(6, 4.0), Path(6, 0.8, cophase=-1)]),
+         1: 2.0 * channel([Path(6, 4.0), Path(6, 0.8, cophase=-1)])}
+    stream = Stream()
+    stream.occasion({(c, s): subband_beats(h[c], rbs(s)) for c, s in all_subbands()}, ref=True)
+    return [], stream
+
+
 def build(name):
     seed, function = CASES[name]
     cfg, stream = function(np.random.default_rng(seed))

@@ -333,6 +333,9 @@ module hawfinch_csi_tb;
       if (field_rule == "even_i1" && (mirror[I1_MASK_ADDR[11:2]] & 32'hAAAAAAAA) == 0 && header[24])
         fail($sformatf("report %0d carrier %0d: odd i1 %0d under the submode 1 mask",
                        reports_taken, c, header[27:24]));
+      if (field_rule == "noise_scale" && header[30] && header[28] != c)
+        fail($sformatf("report %0d carrier %0d: rank %0d where the noise scale gives rank %0d",
+                       reports_taken, c, header[28] + 1, c + 1));
       if (field_rule == "flat") begin
         for (int s = 1; s < 13; s++) begin
           field = report_words[8 * c + 1 + s / 2][16 * (s % 2) +: 16];
@@ -1189,6 +1192,11 @@ module hawfinch_csi_tb;
     both_resets();
     check_idle_status("after both resets");
     run_case("cophase_ties");
+    both_resets();
+    check_idle_status("after both resets");
+    field_rule = "noise_scale";
+    run_case("noise_scale");
+    field_rule = "";
   endtask
 
   // Reference beat while a stalled report runs
