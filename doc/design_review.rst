@@ -57,8 +57,8 @@ Second review of the specification
 =====  ===========================================  ========  ===========================================  ==================================
 ID     failing case                                 severity  fix                                          covered by
 =====  ===========================================  ========  ===========================================  ==================================
-DR-14  The "1" in the capacity metric had no noise  serious   The input is specified with a noise          ``test_second_review.py``
-       scale: doubling the estimator's gain turned            variance of 2^14 LSB^2 per receive           (receiver gain)
+DR-14  The "1" in the capacity metric had no noise  serious   The input is specified with a noise          ``test_second_review.py``; bench
+       scale: doubling the estimator's gain turned            variance of 2^14 LSB^2 per receive           ``codebook`` (noise_scale)
        a rank-1 channel (5 against 4.2) into                  antenna, which fixes the weight of the "1"
        rank 2 (17 against 23.4)                               at 32 LSB (rank 1) and 64 LSB (rank 2)
 DR-15  A core reset after 7 of 16 beats left 9      serious   A run's mode is chosen from the flag at its  ``test_second_review.py``; bench
