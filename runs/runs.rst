@@ -3,21 +3,23 @@ Runs
 
 Runs 1 to 4 are runs of the layout flow on the first synthesized netlist of
 the integrated RTL (102,963 cells, 18,648 flops), and runs 5 and 6 on later
-syntheses of the RTL. Each was started with ``make place`` and, but for
-runs 5 and 6, ``make congestion``. Setup figures are at the slow corner in ``func`` on
-placement estimates with ideal clocks, hold is at the fast corner with ideal
-clocks, and the area is the standard-cell area. Overflow counts the tracks
-by which global-route edges exceed the router's derated capacity, which holds
-a quarter of each layer back; no run had an edge over its full capacity.
-DRC is not counted before detailed routing.
+syntheses of the RTL. The commit column names the RTL that was run. Runs 1
+to 4 tried floorplan settings that their records describe, and the chosen
+ones were committed after them. Each was started with ``make place`` and,
+but for runs 5 and 6, ``make congestion``. Setup figures are at the slow
+corner in ``func`` on placement estimates with ideal clocks, hold is at the
+fast corner with ideal clocks, and the area is the standard-cell area.
+Overflow counts the tracks by which global-route edges exceed the router's
+derated capacity, which holds a quarter of each layer back; no run had an
+edge over its full capacity. DRC is not counted before detailed routing.
 
-===  ===================  ================  ========  ========  =========  ========  ===  ==========
-run  record               stage reached     WNS (ps)  TNS (ps)  hold (ps)  overflow  DRC  area (um²)
-===  ===================  ================  ========  ========  =========  ========  ===  ==========
-1    fence_cell_area.rst  global placement  stopped   stopped   stopped    not run   -    15,255.0
-2    first_placement.rst  placement         +17.4     0.0       -14.7      10,300    -    17,432.7
-3    fence_density.rst    placement         +14.6     0.0       -14.8      5,636     -    17,445.0
-4    fence_aspect.rst     placement         +17.7     0.0       -14.5      10,412    -    17,519.7
-5    rtl_trial.rst        placement         -84.2     -2,724.9  -14.7      not run   -    16,494.5
-6    xform_timing.rst     placement         +1.2      0.0       -14.7      not run   -    17,102.7
-===  ===================  ================  ========  ========  =========  ========  ===  ==========
+===  =======  ===================  ================  ========  ========  =========  ========  ===  ==========
+run  commit   record               stage reached     WNS (ps)  TNS (ps)  hold (ps)  overflow  DRC  area (um²)
+===  =======  ===================  ================  ========  ========  =========  ========  ===  ==========
+1    18d7546  fence_cell_area.rst  global placement  stopped   stopped   stopped    not run   -    15,255.0
+2    18d7546  first_placement.rst  placement         +17.4     0.0       -14.7      10,300    -    17,432.7
+3    18d7546  fence_density.rst    placement         +14.6     0.0       -14.8      5,636     -    17,445.0
+4    18d7546  fence_aspect.rst     placement         +17.7     0.0       -14.5      10,412    -    17,519.7
+5    3b52b6d  rtl_trial.rst        placement         -84.2     -2,724.9  -14.7      not run   -    16,494.5
+6    a2e2855  xform_timing.rst     placement         +1.2      0.0       -14.7      not run   -    17,102.7
+===  =======  ===================  ================  ========  ========  =========  ========  ===  ==========
