@@ -70,3 +70,61 @@ sim-4state:
 	done
 
 .PHONY: lint-synthesis sim-4state
+
+# Gate-level runs of the final netlist
+# The cell models are written from the Liberty, without delays. The Liberty gives the clock
+# gates none, so each clock gate that the netlist names gets a copy of the project's model,
+# which serves every drive and Vt because all of them are the same precontrol latch cell.
+FINAL_NETLIST ?= $(PNR_DIR)/9_final.v
+SCAN_CHAIN_LIST ?= $(PNR_DIR)/reports/scan_chains.txt
+SCAN_DIR := $(BUILD)/scan_shift
+RESET_DIR := $(BUILD)/reset_4state
+RESET_SEEDS ?= 1 2 3
+RESET_ARGS ?=
+NETLIST_SIM_FLAGS := --timescale 1ns/1ps -nospecify --threads 4
+SIM_PROGRESS := grep --line-buffered -v -e ': warning:'
+
+define netlist_models
+	@test -f $(FINAL_NETLIST) || { echo "$(2): no netlist $(FINAL_NETLIST)"; exit 1; }
+	rm -rf $(1)/models
+	mkdir -p $(1)/models
+	$(SYNTHESIS) models $(foreach lib,$(CELL_LIBS),--lib $(lib)) -o $(1)/models/cells.v > $(1)/models.log 2>&1 \
+	    || { cat $(1)/models.log; exit 1; }
+	for cell in $$(grep -ohE '\bICG[A-Za-z0-9]*_ASAP7_75t_(L|SL|R)\b' $(FINAL_NETLIST) | sort -u); do \
+	    sed "s/\bICGx1_ASAP7_75t_L\b/$$cell/" tb/models/ICGx1_ASAP7_75t_L.v > $(1)/models/$$cell.v; \
+	done
+	ls $(1)/models/*.v tb/models/fakeram_256x64.v > $(1)/models.f
+endef
+
+# Flush every scan chain of the final netlist
+scan-shift:
+	@test -f $(SCAN_CHAIN_LIST) || { echo "scan shift: no chain list $(SCAN_CHAIN_LIST)"; exit 1; }
+	$(call netlist_models,$(SCAN_DIR),scan shift)
+	@echo "scan shift: $(FINAL_NETLIST), chains from $(SCAN_CHAIN_LIST), log in $(SCAN_DIR)/scan_shift.log"
+	$(SIMULATOR) sim -f $(SCAN_DIR)/models.f $(FINAL_NETLIST) tests/scan/scan_shift_tb.sv --top scan_shift_tb \
+	    $(NETLIST_SIM_FLAGS) +chains=$(SCAN_CHAIN_LIST) 2>&1 | tee $(SCAN_DIR)/scan_shift.log | $(SIM_PROGRESS)
+	@grep -qx "SCAN SHIFT PASS" $(SCAN_DIR)/scan_shift.log
+
+# Reset the final netlist from an unknown start and from random starts. A random start runs
+# the whole netlist in two states, so those runs check the values that reset gives, and the
+# run from the unknown start checks that no control output stays unknown.
+reset-4state:
+	$(call netlist_models,$(RESET_DIR),four-state reset)
+	@failed=0; \
+	for start in unknown $(RESET_SEEDS); do \
+	    if [[ $$start == unknown ]]; then \
+	        echo "four-state reset: unknown start, log in $(RESET_DIR)/reset_unknown.log"; \
+	        options=""; \
+	    else \
+	        echo "four-state reset: random start, seed $$start, log in $(RESET_DIR)/reset_$$start.log"; \
+	        options="--seed $$start --two-state=random:$$start --two-state-module $(TOP)"; \
+	    fi; \
+	    $(SIMULATOR) sim -f $(RESET_DIR)/models.f $(FINAL_NETLIST) tests/reset/reset_4state_tb.sv \
+	        --top reset_4state_tb $(NETLIST_SIM_FLAGS) $$options $(RESET_ARGS) 2>&1 \
+	        | tee $(RESET_DIR)/reset_$$start.log | $(SIM_PROGRESS) || true; \
+	    grep -qx "RESET 4STATE PASS" $(RESET_DIR)/reset_$$start.log || failed=$$((failed + 1)); \
+	done; \
+	echo "four-state reset: $$failed of $(words unknown $(RESET_SEEDS)) starts failed"; \
+	test $$failed -eq 0
+
+.PHONY: scan-shift reset-4state
