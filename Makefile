@@ -37,6 +37,7 @@ include tools/tools.mk
 help:
 	@echo "targets: rtl-lint sim synth eqcheck eqcheck-placed model-test signoff-function signoff-early ci"
 	@echo "layout: floorplan power global-place scan place-ci place check-floorplan"
+	@echo "sign-off: signoff scan-shift reset-4state check-floorplan-final route-congestion"
 
 # RTL checks
 rtl-lint: lint-synthesis
@@ -81,6 +82,27 @@ EARLY_DATABASE ?= $(PLACE_DEF)
 signoff-early: $(PLACE_STAMP)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_DATABASE) -j 4 --out $(SIGNOFF_OUT)/early
 
+# Whole sign-off of the final layout
+# The build routes in detail even where the global route overflows, so that every check
+# runs on a whole layout, and the congestion step then judges the overflow.
+SIGNOFF_STEPS := signoff-run scan-shift reset-4state check-floorplan-final route-congestion
+ROUTE_REPORT ?= $(PNR_DIR)/reports/7_global_route.txt
+
+signoff:
+	@STEP_LOG_DIR=$(BUILD)/signoff_steps BUILD_STEP=finish BUILD_ARGS="ROUTE_ANYWAY=1" STEPS="$(SIGNOFF_STEPS)" \
+	    SIGNOFF_STEP=signoff-run MAKE="$(MAKE)" scripts/signoff_steps.sh
+
+signoff-run:
+	signoff run $(SIGNOFF_CONFIG) -j 4
+
+# The final layout may exceed the starting utilization by the repair allowance
+check-floorplan-final:
+	@test -n "$(FINAL_DEF)" || { echo "check-floorplan-final: the layout stages after placement are missing"; exit 1; }
+	CHECK_REPAIRED=1 $(MAKE) check-floorplan PLACE_DEF=$(FINAL_DEF)
+
+route-congestion:
+	tclsh scripts/route_congestion.tcl $(ROUTE_REPORT)
+
 # Model tests
 model-test:
 	python3 -m pytest -q tests/model/
@@ -103,3 +125,4 @@ eqcheck-placed:
 	$(MAKE) eqcheck EQ_NETLIST=$(PLACE_NETLIST) EQ_AFTER=$(PLACE_STAMP) EQ_NAME=place
 
 .PHONY: help rtl-lint sim synth eqcheck signoff-function signoff-early model-test ci eqcheck-placed
+.PHONY: signoff signoff-run check-floorplan-final route-congestion
