@@ -294,16 +294,15 @@ foreach net [$block getNets] {
   }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    foreach shape [odb::dbWire_getShapes $wire] {
-      if {[$shape isVia]} {
-        set layer [[$shape getTechVia] getTopLayer]
-      } else {
-        set layer [$shape getTechLayer]
-      }
-      if {[$layer getRoutingLevel] > $top_signal} {
+    set decoder [odb::new_dbWireDecoder]
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+      set layer [$decoder getLayer]
+      if {$layer ne "NULL" && $layer ne "" && [$layer getRoutingLevel] > $top_signal} {
         incr high_wires
       }
     }
+    odb::delete_dbWireDecoder $decoder
   }
   if {[llength [$net getSWires]] > 0} {
     incr high_wires
@@ -392,7 +391,7 @@ proc next_stage {net} {
         lappend found [list flop $inst]
       } elseif {[string match DLL* $master] && $pin eq "D"} {
         lappend found [list lockup $inst]
-      } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
         foreach out [$inst getITerms] {
           if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
             lappend nets [$out getNet]
