@@ -569,7 +569,10 @@ and chain 7 starts with the 413 AXI flops. Each chain runs from ``scan_in[i]`` t
 of BUFx12f over BUFx4f with a fanout of 24, grouped along the same bands.
 ``build/pnr/reports/scan_chains.txt`` lists every chain in order.
 
-Placement runs for timing and routability at a target density of 0.60.
+Placement runs for timing and routability at a target density of 0.50. At
+0.60 the placer packed the band between the SRAM rows and left the strips
+north and south of it half empty, and the global route of that band
+overflowed by half as much again, as the run records show.
 Repair then fixes slew, load and fanout, and setup at the slow corner
 (SS, 0.63 V, 100 C) with the constraints' 5% derate and uncertainty, before
 detailed placement. ``build/pnr/reports/5_place.txt`` gives the cell count,

@@ -104,7 +104,7 @@ set cut_pitch_m6_m7 {0.078 0.078}
 set cut_pitch_m8_m9 {0.114 0.114}
 
 # Placement
-set place_density 0.60
+set place_density 0.50
 set min_routing_layer M2
 set max_routing_layer M7
 set routing_adjustment 0.25
