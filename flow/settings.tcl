@@ -118,6 +118,36 @@ set scan_band_height 5.4
 set scan_en_buffer BUFx4f_ASAP7_75t_L
 set scan_en_trunk_buffer BUFx12f_ASAP7_75t_L
 
+# Clock tree
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_trunk_buffer BUFx24_ASAP7_75t_L
+set clock_trunk_spacing 45.0
+set clock_cluster_size 24
+set clock_cluster_diameter 40.0
+set clock_buffer_distance 60.0
+# A skew limit of 0 builds no skew on purpose and keeps the tree through timing repair.
+set clock_max_skew 0
+set sram_clock_buffer BUFx6f_ASAP7_75t_L
+set sram_clock_level 2
+set clock_balance_buffer BUFx2_ASAP7_75t_L
+set clock_balance_tolerance 10
+set clock_balance_max 16
+set cts_setup_margin 0
+set hold_margin 5
+
+# Routing
+set route_setup_margin 0
+set route_setup_reach 20.0
+set route_threads 8
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+  FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+
+# ECO and hand-off
+set eco_setup_margin 0
+set physical_only_cells [concat $tap_master $fill_cells]
+set upper_layer_resistance {M8 8.4e-3 M9 8.9e-3}
+
 # Floorplan check
 set utilization_tolerance 0.01
 set repair_growth 0.05

@@ -1,0 +1,32 @@
+# Layout picture
+
+source [file join [file dirname [info script]] .. flow settings.tcl]
+set def_file $::env(PICTURE_DEF)
+set image_file $::env(PICTURE_FILE)
+set image_width [env_or PICTURE_WIDTH 900]
+set heat_map [env_or PICTURE_HEAT_MAP ""]
+
+puts "picture: reading $def_file"
+read_lef $tech_lef
+foreach lef $cell_lefs {
+  read_lef $lef
+}
+read_lef $sram_lef
+read_def $def_file
+
+# Draw the cells, macros and blockages in a window of its own, with the wires and the fill left out
+proc draw_picture {} {
+  gui::fit
+  gui::set_display_controls "Shape Types/Routing/*" visible false
+  gui::set_display_controls "Shape Types/Special Routing/*" visible false
+  gui::set_display_controls "Instances/Physical/Fill cell" visible false
+  gui::set_display_controls "Misc/Instances/Names" visible false
+  gui::set_display_controls "Misc/Instances/Blockages" visible true
+  gui::set_display_controls "Misc/Detailed view" visible true
+  if {$::heat_map ne ""} {
+    gui::set_display_controls "Heat Maps/$::heat_map" visible true
+  }
+  puts "picture: writing $::image_file"
+  save_image -width $::image_width $::image_file
+}
+gui::show draw_picture false
