@@ -1,0 +1,3 @@
+# Run checks after the clock tree
+
+check_run {placement power_grid clocked timed limits}
