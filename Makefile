@@ -33,6 +33,7 @@ NETLIST := $(SYNTH_DIR)/$(TOP).v
 
 include tools/tools.mk
 -include tools/pnr.mk
+-include tools/pnr_route.mk
 
 help:
 	@echo "targets: rtl-lint sim synth eqcheck eqcheck-placed model-test signoff-function signoff-early ci"
