@@ -3,6 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/syn/hawfinch_csi.v"
+def = "build/pnr/9_final.def"
+gds = "build/pnr/9_final.gds"
 
 # Modes
 [[mode]]
