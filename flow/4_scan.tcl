@@ -198,7 +198,7 @@ while {[llength $loads] > $scan_en_fanout || $level == 0} {
   for {set first 0} {$first < [llength $ordered]} {incr first $scan_en_fanout} {
     set group [lrange $ordered $first [expr {$first + $scan_en_fanout - 1}]]
     set name scan_en_l${level}_[llength $drivers]
-    set buffer [odb::dbInst_create [block] $buffer_master $name]
+    set buffer [odb::dbInst_create [block] $buffer_master ${name}_buffer]
     set net [odb::dbNet_create [block] $name]
     [$buffer findITerm Y] connect $net
     set sum_x 0

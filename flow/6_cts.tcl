@@ -130,7 +130,7 @@ foreach sram $srams {
     }
   }
   regsub -all {[^A-Za-z0-9]+} $prefix _ name
-  set buffer [odb::dbInst_create [block] $sram_buffer_master ${name}clock]
+  set buffer [odb::dbInst_create [block] $sram_buffer_master ${name}clock_buffer]
   set sram_net [odb::dbNet_create [block] ${name}clock]
   $sram_net setSigType CLOCK
   [$buffer findITerm A] connect $net
@@ -157,7 +157,7 @@ for {set added 0} {$added < $clock_balance_max} {incr added} {
     break
   }
   insert_buffer -buffer_cell $clock_balance_buffer -net aclk -location $axi_location \
-    -buffer_name axi_clk_delay -net_name axi_clk_delay
+    -buffer_name axi_clk_delay_buffer -net_name axi_clk_delay
   estimate_parasitics -placement
 }
 puts "aclk delayed by $added buffers"
