@@ -400,6 +400,10 @@ module hawfinch_csi_tb;
     refs_accepted++;
   endfunction
 
+  // Judge no core output before the first clock edge with rst_n low, because a netlist
+  // starts from random flop values and its pin reset registers act only at that edge.
+  bit core_reset_acted = 1'b0;
+
   // Passive monitor of the core ports
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -407,11 +411,11 @@ module hawfinch_csi_tb;
       ready_low_count++;
 
     // Reference beat waiting for the running report
-    if (ce_ready === 1'b1 && reports_taken < block_until)
+    if (core_reset_acted && ce_ready === 1'b1 && reports_taken < block_until)
       fail($sformatf("ce_ready high while a reference beat waits for report %0d", reports_taken));
 
     // Accepted beat
-    if (ce_valid === 1'b1 && ce_ready === 1'b1) begin
+    if (core_reset_acted && ce_valid === 1'b1 && ce_ready === 1'b1) begin
       progress_cycle = cycle;
       beats_accepted++;
       if (ce_subband > 12 || (ce_ref && !ce_last))
@@ -424,7 +428,7 @@ module hawfinch_csi_tb;
     end
 
     // Accepted report word
-    if (rpt_valid === 1'b1 && rpt_ready === 1'b1) begin
+    if (core_reset_acted && rpt_valid === 1'b1 && rpt_ready === 1'b1) begin
       progress_cycle = cycle;
       take_word(rpt_data, rpt_last);
     end
@@ -435,6 +439,7 @@ module hawfinch_csi_tb;
 
     // Core reset abandons the report and clears every flag and event
     if (rst_n !== 1'b1) begin
+      core_reset_acted = 1'b1;
       if (word_index != 0)
         $display("report %0d abandoned after %0d words", reports_taken, word_index);
       word_index = 0;
