@@ -29,3 +29,19 @@ reason = "scan flops are swapped in and stitched into chains after placement, so
 
 [power]
 workload = "test=workload"
+
+# Structure of the final netlist
+[[allow]]
+what = "latch"
+names = ["scan_lockup_7"]
+reason = "the lockup latch of chain 7 between its AXI-clock flops and its core-clock flops"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp", "s_axi_rresp"]
+reason = "every AXI4-Lite response is OKAY, as the register interface specifies"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "the registers are whole words, so the byte address bits [1:0] are ignored"
