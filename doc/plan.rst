@@ -587,3 +587,108 @@ chains with every flop on one, and the SLVT share of at most 32%. With
 ``FAULT=keepout`` it first moves a cell into the keep-out, and with
 ``FAULT=pin`` it moves ``ce_data[0]`` to the east edge, so you can see it
 fail.
+
+Clock tree
+~~~~~~~~~~
+
+``core_clk`` enters at the ``clk`` pin in the middle of the south edge. The
+tree builder's root buffer stands at the pin, and a trunk of BUFx24 buffers,
+at most 45 um apart, runs north from it to the center of the core, which is
+the open cross of the fence. A balanced tree of BUFx4 to BUFx24 grows from
+the end of the trunk, with clusters of at most 24 sinks within 40 um and
+clock wires estimated on M5 (19 ohm/um, against the platform's default of
+51). The tree is built with no skew on purpose, which also keeps it
+unchanged through the timing repairs that follow.
+
+Before the tree is built, each of the 75 clock gates is moved to the middle
+of its own loads, the inner gates first and the gate of the whole sweep
+engine after them, so that every gated branch starts beside its registers.
+The SRAM clock pins are taken off the clock net at the same time, because
+the tree builder would otherwise give the macros a tree of their own. Once
+the tree stands, each SRAM gets a BUFx6f beside its ``clk`` pin. Its input
+joins the register tree two levels above the leaf that clocks the bank's
+request registers, so the macro is clocked at about the time of those
+registers and its 25 fF pin does not load a shared leaf.
+
+``axi_clk`` has its own tree from ``aclk``. Its root is delayed by a chain
+of BUFx2 buffers until its mean latency is within 10 ps of the core tree's
+at the slow corner, so that the paths between the two clocks are timed as
+if both trees had one root. Without the chain the AXI registers were
+clocked about 220 ps before the core registers, and every path from an AXI
+register to a core register would have needed that much hold padding.
+
+After the tree, the constraints are read again with ``clock_tree_built``
+set, so that the port delays count from the mean clock arrival at the
+registers. Repair then fixes slew and load, setup at the slow corner and
+hold at both corners with a margin of 5 ps, before detailed placement.
+``scripts/clock_report.tcl`` writes the insertion delay and skew of every
+clock, at each corner, over all registers and over the registers on port
+paths, and the largest slew at any pin of the clock networks
+(``build/pnr/reports/6_cts_clock.txt``, and ``9_final_clock.txt`` on the
+extracted layout).
+
+The routed layout of the integrated RTL, extracted, gives these figures:
+
+==========================================  ==============  ==============
+figure                                      slow            fast
+==========================================  ==============  ==============
+core_clk insertion delay, mean              323.4 ps        194.7 ps
+core_clk skew over all registers            38.6 ps         27.4 ps
+core_clk port registers, most from mean     11.1 ps         6.9 ps
+axi_clk insertion delay, mean               324.4 ps        183.4 ps
+axi_clk port registers, most from mean      1.5 ps          1.5 ps
+largest slew on a clock net                 71.6 ps         59.8 ps
+==========================================  ==============  ==============
+
+The largest slews are at the inputs of leaf buffers behind the term file's
+clock gates. At the register clock pins sign-off reads at most 34 ps at the
+typical corner, against its limit of 60 ps.
+
+Routing
+~~~~~~~
+
+Signals route on M2 to M7 and the supplies alone use M8 and M9. The global
+route holds a quarter of each layer back from the router's capacity. Its
+result is judged before any detailed routing: the route must have no gcell
+edge over that capacity, and setup at the slow corner must be within 20 ps
+of closing after repair on the global routes. ``make route`` stops there
+otherwise, and ``build/pnr/reports/7_global_route.txt`` gives the overflow,
+the slack and the track use in the fence. The fence figure counts, in every
+gcell of the fence, the tracks that the route guides take on M4, M5 and M6
+against the tracks left after the straps, as the fence was sized, and the
+specification allows at most 85% in any gcell.
+
+The detailed route follows, then the antenna check, which finds nothing
+because the kit's LEF states no antenna rules, and filler cells in every row
+so that the wells stay continuous. The ECO stage times the routed block on
+extracted wires and repairs only what misses (slew and load, setup, or
+hold), then routes again only the nets whose pins changed or moved.
+
+Hand-off
+~~~~~~~~
+
+``make finish views`` writes these files into ``build/pnr``:
+
+=================================  ===============================================
+file                               content
+=================================  ===============================================
+``9_final.odb``, ``.def``          the final layout
+``9_final.v``                      the final netlist, without taps and fillers
+``9_final.gds``                    the layout with the cells as instances; the
+                                   SRAM is a black box, as the platform has no
+                                   layout of it
+``9_final.lef``                    the abstract, every layer closed over the block
+                                   but for the keep-out, which is open on M1 to M5
+``9_final.spef``                   the extracted parasitics
+``views/hawfinch_csi_slow.lib``    the timing model at SS, 0.63 V, 100 C
+``views/hawfinch_csi_fast.lib``    the timing model at FF
+``views/hawfinch_csi_func.sdc``    the constraints of ``func`` as the block applies
+                                   them, with the port delays' reference pins
+``views/hawfinch_csi_shift.sdc``   the constraints of ``shift``
+=================================  ===============================================
+
+Each timing model is written in a session that loads that corner alone, from
+the functional constraints without ``set_driving_cell``, because the model
+would otherwise count the driver of the clock port into every arc. The SRAM's
+Liberty is typical only, so the figures of paths through it are estimates.
+``make layout-picture`` draws ``runs/layout.png`` from the final DEF.
