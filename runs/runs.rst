@@ -13,13 +13,25 @@ Overflow counts the tracks by which global-route edges exceed the router's
 derated capacity, which holds a quarter of each layer back; no run had an
 edge over its full capacity. DRC is not counted before detailed routing.
 
-===  =======  ===================  ================  ========  ========  =========  ========  ===  ==========
-run  commit   record               stage reached     WNS (ps)  TNS (ps)  hold (ps)  overflow  DRC  area (um²)
-===  =======  ===================  ================  ========  ========  =========  ========  ===  ==========
-1    18d7546  fence_cell_area.rst  global placement  stopped   stopped   stopped    not run   -    15,255.0
-2    18d7546  first_placement.rst  placement         +17.4     0.0       -14.7      10,300    -    17,432.7
-3    18d7546  fence_density.rst    placement         +14.6     0.0       -14.8      5,636     -    17,445.0
-4    18d7546  fence_aspect.rst     placement         +17.7     0.0       -14.5      10,412    -    17,519.7
-5    3b52b6d  rtl_trial.rst        placement         -84.2     -2,724.9  -14.7      not run   -    16,494.5
-6    a2e2855  xform_timing.rst     placement         +1.2      0.0       -14.7      not run   -    17,102.7
-===  =======  ===================  ================  ========  ========  =========  ========  ===  ==========
+Runs 7 to 9 tried the clock tree and the placement density on the netlist of
+run 5, and runs 10 and 11 took a later RTL through every stage to the final
+database. From run 7 on, setup and hold are on the propagated clocks, hold at
+the fast corner, and the figures of runs 10 and 11 are on extracted wires.
+Overflow there is the router's count after the repair on global routes. Two
+of the trials kept no area figure.
+
+===  =======  ===================  ================  ========  =========  =========  ========  ===  ==========
+run  commit   record               stage reached     WNS (ps)  TNS (ps)   hold (ps)  overflow  DRC  area (um²)
+===  =======  ===================  ================  ========  =========  =========  ========  ===  ==========
+1    18d7546  fence_cell_area.rst  global placement  stopped   stopped    stopped    not run   -    15,255.0
+2    18d7546  first_placement.rst  placement         +17.4     0.0        -14.7      10,300    -    17,432.7
+3    18d7546  fence_density.rst    placement         +14.6     0.0        -14.8      5,636     -    17,445.0
+4    18d7546  fence_aspect.rst     placement         +17.7     0.0        -14.5      10,412    -    17,519.7
+5    3b52b6d  rtl_trial.rst        placement         -84.2     -2,724.9   -14.7      not run   -    16,494.5
+6    a2e2855  xform_timing.rst     placement         +1.2      0.0        -14.7      not run   -    17,102.7
+7    3b52b6d  clock_tree.rst       clock tree        +6.2      0.0        +10.0      not run   -    not kept
+8    3b52b6d  place_density.rst    global route      -113.9    -17,002.5  -36.6      39,434    -    not kept
+9    3b52b6d  place_density.rst    placement         +0.9      0.0        -14.6      18,088    -    16,570.3
+10   30255e4  first_route.rst      routed, ECO       +5.6      0.0        +5.7       24,740    0    17,998.6
+11   30255e4  first_route.rst      final database    +0.6      0.0        +5.4       18,559    0    18,041.3
+===  =======  ===================  ================  ========  =========  =========  ========  ===  ==========
