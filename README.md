@@ -17,24 +17,30 @@ are in [doc/interface.rst](doc/interface.rst), and the design review is
 
 ## Targets
 
-The block is not signed off. Every figure below names the run and commit
-that measured it; figures from placement use ideal clocks and placement
-wire estimates.
+The block is not signed off. The last whole sign-off run (`signoff run
+signoff/hawfinch_csi.toml`) read the routed layout of run 11 in
+[runs/runs.rst](runs/runs.rst), built from the RTL of commit a2e2855 with the
+flow of commit bfe6a0d. Its netlist had buffers named like their nets, which
+stopped the netlist-based checks; after the renaming fix (commit 70740ab) the
+same layout was built again and those checks were run on it alone (run 11r).
+The misses are listed in [signoff/pending](signoff/pending).
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| core clock, setup at SS with 5% OCV | 941 ps, WNS >= 0 | WNS +1.2 ps at placement | runs/xform_timing.rst | a2e2855 |
-| hold at FF | >= 0 | -14.7 ps at placement, ideal clocks | runs/xform_timing.rst | a2e2855 |
-| two-carrier report | <= 3,800 cycles | 3,714 (bench `workload`) | bench | a2e2855 |
-| SLVT share | <= 32% of cells | 20.8% at placement | runs/xform_timing.rst | a2e2855 |
-| starting utilization | 46% | 46.0% planned, 48.5% after repair | runs/xform_timing.rst | a2e2855 |
-| outline | 3:2 | 278.694 x 185.796 um die | runs/first_placement.rst | 4e316b2 |
-| keep-out | 16 x 16 um at (0.70 W, 0.56 H), no cell, no M1 to M5 | 16.038 x 16.2 um at (193.212, 104.220), floorplan check passes | runs/first_placement.rst | 4e316b2 |
-| cells | about 50,000 (ceiling 100,000) | 94,071 synthesized, 107,274 placed | runs/first_synthesis.rst, runs/xform_timing.rst | f3c6708, a2e2855 |
-| fence congestion, M4 to M6 | <= 85% in every gcell | M5 up to 108% (estimate at placement) | runs/fence_density.rst | 4e316b2 |
-| global-route overflow | 0 | not routed yet | | |
-| static IR drop | <= 3% per rail | not analysed | | |
-| clock, I/O budgets, DRC, LVS, antennas | sign-off | not run | | |
+| core clock, setup at SS, 5% OCV, both modes | 941 ps, slack >= 0 | sign-off slack 36 of 36 items pass | 11, sign-off | bfe6a0d |
+| hold at SS and FF, both modes | slack >= 0 | +5.5 ps worst (FF) | 11, sign-off | bfe6a0d |
+| two-carrier report | <= 3,800 cycles | 3,714 (bench `workload`) | bench | e6b329c |
+| SLVT share | <= 32% of cells | 12.6% | 11 | 70740ab |
+| starting utilization | 46% | 46.0%, 50.5% after routing | 11 | 70740ab |
+| outline | 3:2 | 272.160 x 181.440 um die | 11 | 70740ab |
+| keep-out | 16 x 16 um at (0.70 W, 0.56 H), no cell, no M1 to M5 | (189.324, 101.790) to (205.362, 117.990), floorplan check passes | 11r | 70740ab |
+| signal and power layers | M1 to M7, M8 and M9 | floorplan check passes | 11r | 70740ab |
+| global-route overflow | 0 | 17,355 tracks over the derated capacity; detailed route with no violation | 11 | 70740ab |
+| fence track use, M4 to M6 | <= 85% in every gcell | worst gcell M4 117.9%, M5 125.7%, M6 129.1% | 11 | 70740ab |
+| DRC, LVS | no marker | pass | 11, sign-off | bfe6a0d |
+| static IR drop | <= 3% per rail | see signoff/pending | 11r | 70740ab |
+| cells | about 50,000 (ceiling 100,000) | 95,212 synthesized, 121,262 placed and routed | 11 | 70740ab |
+| scan | 8 chains, every flop | 8 chains of 2,462 to 2,463 flops, flush passes | 10 | d807dd1 |
 
 ## Building
 
@@ -59,6 +65,9 @@ and the floorplan check. Other targets:
 | `make sim-4state` | the same runs in the four-state simulator |
 | `make synth` | synthesis into `build/syn/` |
 | `make place` | the layout flow through placement repair, into `build/pnr/` |
+| `make finish ROUTE_ANYWAY=1` | clock tree, routing, ECO, GDS and the final netlist (routing waits for a clean global route unless told) |
+| `make views` | LEF abstract, Liberty at SS and FF, SPEF and SDC for hand-off |
+| `make signoff` | every stage to GDS, the whole sign-off command, the scan flush, the four-state reset check, the floorplan check on the final DEF and the fence congestion figure |
 | `make eqcheck`, `make eqcheck-placed` | equivalence of the synthesized or placed netlist with the RTL |
 | `make check-floorplan` | the floorplan and scan check on the placed DEF |
 | `make model-test` | the reference model's tests |
@@ -69,9 +78,11 @@ first build. Each stage is redone when the content of its inputs changes.
 ## Status
 
 Closed: the specification, the reference model with its vectors, the full
-RTL at N_R2 = 2, the self-checking bench (twelve runs, with mutants), the
-constraints of both modes, synthesis, and the layout flow through placement
-with WNS within 5% of the period. Open: the clock tree, routing, the
-hand-off views and the whole sign-off run; the fence congestion estimate
-above the 85% target; the cell count, which is 1.9 times the requirements'
-estimate.
+RTL at N_R2 = 2, the self-checking bench (twelve runs, mutants and 100%
+line and branch coverage), the constraints of both modes, synthesis, and the
+layout flow from the floorplan to a routed, streamed layout with its
+hand-off views. Open: global-route overflow and track use in the
+candidate-network fence, which miss their targets although the detailed
+router finishes clean; a whole sign-off run on one layout with every check
+passing; the cell count, which is 1.9 times the requirements' estimate. RTL
+freeze is not declared yet.
