@@ -3,7 +3,8 @@ First whole sign-off run
 
 The sign-off command was run whole (``signoff run signoff/hawfinch_csi.toml
 -j 8``) on the final DEF and GDS of run 11, with the synthesized netlist of
-the same RTL (commit a2e2855, 95,212 cells) and the flow of commit bfe6a0d.
+the same RTL (commit a2e2855, 95,212 cells) and the flow as committed in
+2419e59.
 
 Results
 -------

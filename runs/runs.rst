@@ -18,7 +18,8 @@ run 5, and runs 10 and 11 took a later RTL through every stage to the final
 database. From run 7 on, setup and hold are on the propagated clocks, hold at
 the fast corner, and the figures of runs 10 and 11 are on extracted wires.
 Overflow there is the router's count after the repair on global routes. Two
-of the trials kept no area figure.
+of the trials kept no area figure. Run 11r is run 11 built again with the
+buffers of the scan and clock stages renamed, which changed no figure.
 
 ===  =======  ===================  ================  ========  =========  =========  ========  ===  ==========
 run  commit   record               stage reached     WNS (ps)  TNS (ps)   hold (ps)  overflow  DRC  area (um²)
@@ -34,4 +35,5 @@ run  commit   record               stage reached     WNS (ps)  TNS (ps)   hold (
 9    3b52b6d  place_density.rst    placement         +0.9      0.0        -14.6      18,088    -    16,570.3
 10   30255e4  first_route.rst      routed, ECO       +5.6      0.0        +5.7       24,740    0    17,998.6
 11   30255e4  first_route.rst      final database    +0.6      0.0        +5.4       18,559    0    18,041.3
+11r  70740ab  first_signoff.rst    final database    +0.6      0.0        +5.4       18,559    0    18,041.3
 ===  =======  ===================  ================  ========  =========  =========  ========  ===  ==========

@@ -20,24 +20,24 @@ are in [doc/interface.rst](doc/interface.rst), and the design review is
 The block is not signed off. The last whole sign-off run (`signoff run
 signoff/hawfinch_csi.toml`) read the routed layout of run 11 in
 [runs/runs.rst](runs/runs.rst), built from the RTL of commit a2e2855 with the
-flow of commit bfe6a0d. Its netlist had buffers named like their nets, which
+flow as committed in 2419e59. Its netlist had buffers named like their nets, which
 stopped the netlist-based checks; after the renaming fix (commit 70740ab) the
 same layout was built again and those checks were run on it alone (run 11r).
 The misses are listed in [signoff/pending](signoff/pending).
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| core clock, setup at SS, 5% OCV, both modes | 941 ps, slack >= 0 | sign-off slack 36 of 36 items pass | 11, sign-off | bfe6a0d |
-| hold at SS and FF, both modes | slack >= 0 | +5.5 ps worst (FF) | 11, sign-off | bfe6a0d |
+| core clock, setup at SS, 5% OCV, both modes | 941 ps, slack >= 0 | sign-off slack 36 of 36 items pass | 11, sign-off | 2419e59 |
+| hold at SS and FF, both modes | slack >= 0 | +5.5 ps worst (FF) | 11, sign-off | 2419e59 |
 | two-carrier report | <= 3,800 cycles | 3,714 (bench `workload`) | bench | e6b329c |
 | SLVT share | <= 32% of cells | 12.6% | 11 | 70740ab |
 | starting utilization | 46% | 46.0%, 50.5% after routing | 11 | 70740ab |
 | outline | 3:2 | 272.160 x 181.440 um die | 11 | 70740ab |
 | keep-out | 16 x 16 um at (0.70 W, 0.56 H), no cell, no M1 to M5 | (189.324, 101.790) to (205.362, 117.990), floorplan check passes | 11r | 70740ab |
 | signal and power layers | M1 to M7, M8 and M9 | floorplan check passes | 11r | 70740ab |
-| global-route overflow | 0 | 17,355 tracks over the derated capacity; detailed route with no violation | 11 | 70740ab |
+| global-route overflow | 0 | 18,559 tracks over the derated capacity; detailed route with no violation | 11 | 70740ab |
 | fence track use, M4 to M6 | <= 85% in every gcell | worst gcell M4 117.9%, M5 125.7%, M6 129.1% | 11 | 70740ab |
-| DRC, LVS | no marker | pass | 11, sign-off | bfe6a0d |
+| DRC, LVS | no marker | pass | 11, sign-off | 2419e59 |
 | static IR drop | <= 3% per rail | see signoff/pending | 11r | 70740ab |
 | cells | about 50,000 (ceiling 100,000) | 95,212 synthesized, 121,262 placed and routed | 11 | 70740ab |
 | scan | 8 chains, every flop | 8 chains of 2,462 to 2,463 flops, flush passes | 10 | d807dd1 |
