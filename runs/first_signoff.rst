@@ -78,9 +78,14 @@ structure    error                       7 of 7 passed, with three allowances
 crossings    error                       2 of 2 passed
 equiv        error                       6 of 6 passed
 gatesim      0 of 13 passed              24 of 24 passed
+power        error                       4 of 4 passed
+ir           error                       not finished when this was written
 ===========  ==========================  ==========================
 
 The allowances (commit 29cc188) are the lockup latch of chain 7, the
 constant OKAY responses and the ignored byte address bits of AXI4-Lite. The
-parasitics, power and IR drop checks were not run whole on the renamed
-layout in this session, and stay in ``signoff/pending``.
+power check read the workload's activity on the renamed netlist; its
+instance list sums to about 52 mW at the typical corner, an estimate because
+the SRAM has a typical view only. The IR drop run on the renamed layout had
+not finished, and the extraction was not repeated, so parasitics and IR drop
+stay unjudged and in ``signoff/pending``.

@@ -38,7 +38,7 @@ The misses are listed in [signoff/pending](signoff/pending).
 | global-route overflow | 0 | 18,559 tracks over the derated capacity; detailed route with no violation | 11 | 70740ab |
 | fence track use, M4 to M6 | <= 85% in every gcell | worst gcell M4 117.9%, M5 125.7%, M6 129.1% | 11 | 70740ab |
 | DRC, LVS | no marker | pass | 11, sign-off | 2419e59 |
-| static IR drop | <= 3% per rail | see signoff/pending | 11r | 70740ab |
+| static IR drop | <= 3% per rail | not judged yet (signoff/pending) | 11r | 70740ab |
 | cells | about 50,000 (ceiling 100,000) | 95,212 synthesized, 121,262 placed and routed | 11 | 70740ab |
 | scan | 8 chains, every flop | 8 chains of 2,462 to 2,463 flops, flush passes | 10 | d807dd1 |
 
