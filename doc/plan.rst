@@ -641,7 +641,7 @@ largest slew on a clock net                 71.6 ps         59.8 ps
 ==========================================  ==============  ==============
 
 The largest slews are at the inputs of leaf buffers behind the term file's
-clock gates. At the register clock pins sign-off reads at most 34 ps at the
+clock gates. At the register clock pins sign-off reads at most 36 ps at the
 typical corner, against its limit of 60 ps.
 
 Routing

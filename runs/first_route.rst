@@ -75,6 +75,18 @@ cell area                              17,998.6 um²        18,041.3 um²
 utilization                            50.4%               50.5%
 =====================================  ==================  ==================
 
+Sign-off on the second run passed all three checks::
+
+    PASS  electrical   13 of 13 items passed, 2126 s
+    PASS  slack        36 of 36 items passed, 2130 s
+    PASS  clocks       16 of 16 items passed, 3888 s
+    figures: period_ns=0.941 setup_slack_ns=0.010429 hold_slack_ns=0.005513
+
+Its worst setup path now runs inside the beam transform, from ``bip_cos`` to a
+twiddle product, and its worst hold path from ``s_axi_wstrb[3]`` to its input
+register. Clock skew was 34.4 ps, port skew 21.2 ps and the clock slew at the
+register pins 36.0 ps (typical corner).
+
 Stage times and peak memory of the second run, with four threads and eight
 for detailed routing:
 
