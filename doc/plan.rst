@@ -600,15 +600,16 @@ clock wires estimated on M5 (19 ohm/um, against the platform's default of
 51). The tree is built with no skew on purpose, which also keeps it
 unchanged through the timing repairs that follow.
 
-Before the tree is built, each of the 75 clock gates is moved to the middle
-of its own loads, the inner gates first and the gate of the whole sweep
-engine after them, so that every gated branch starts beside its registers.
-The SRAM clock pins are taken off the clock net at the same time, because
-the tree builder would otherwise give the macros a tree of their own. Once
-the tree stands, each SRAM gets a BUFx6f beside its ``clk`` pin. Its input
-joins the register tree two levels above the leaf that clocks the bank's
-request registers, so the macro is clocked at about the time of those
-registers and its 25 fF pin does not load a shared leaf.
+The stage first puts a buffer between every switching port and its logic, as
+the block boundary needs. Before the tree is built, each of the 75 clock
+gates is moved to the middle of its own loads, the inner gates first and the
+gate of the whole sweep engine after them, so that every gated branch starts
+beside its registers. The SRAM clock pins are taken off the clock net at the
+same time, because the tree builder would otherwise give the macros a tree
+of their own. Once the tree stands, each SRAM gets a BUFx6f beside its
+``clk`` pin. Its input joins the register tree two levels above the leaf
+that clocks the bank's request registers, so the macro is clocked at about
+the time of those registers and its 25 fF pin does not load a shared leaf.
 
 ``axi_clk`` has its own tree from ``aclk``. Its root is delayed by a chain
 of BUFx2 buffers until its mean latency is within 10 ps of the core tree's
