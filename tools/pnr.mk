@@ -57,7 +57,7 @@ place: $(REPAIR_STAMP)
 def: $(PLACE_DEF) $(PNR_DIR)/5_place.def
 
 # Track use of the fence's gcells on a global route of the placed design
-CONGESTION_STAMP := $(PNR_DIR)/.stamp-congestion-$(call chain_hash,$(PNR_COMMON) flow/congestion.tcl,$(REPAIR_STAMP))
+CONGESTION_STAMP := $(PNR_DIR)/.stamp-congestion-$(call chain_hash,$(PNR_COMMON) flow/congestion.tcl flow/fence_use.tcl,$(REPAIR_STAMP))
 $(eval $(call layout_stage,$(CONGESTION_STAMP),$(REPAIR_STAMP),congestion,congestion))
 congestion: $(CONGESTION_STAMP)
 
