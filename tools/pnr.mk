@@ -21,7 +21,7 @@ FLOORPLAN_STAMP := $(PNR_DIR)/.stamp-1-$(call chain_hash,$(PNR_COMMON) flow/1_fl
 POWER_STAMP := $(PNR_DIR)/.stamp-2-$(call chain_hash,$(PNR_COMMON) flow/2_power.tcl,$(FLOORPLAN_STAMP))
 GLOBAL_PLACE_STAMP := $(PNR_DIR)/.stamp-3-$(call chain_hash,$(PNR_COMMON) flow/3_global_place.tcl,$(POWER_STAMP))
 SCAN_STAMP := $(PNR_DIR)/.stamp-4-$(call chain_hash,$(PNR_COMMON) flow/4_scan.tcl,$(GLOBAL_PLACE_STAMP))
-REPAIR_STAMP := $(PNR_DIR)/.stamp-5-$(call chain_hash,$(PNR_COMMON) flow/5_place.tcl,$(SCAN_STAMP))
+REPAIR_STAMP := $(PNR_DIR)/.stamp-5-$(call chain_hash,$(PNR_COMMON) flow/5_place.tcl flow/stage_report.tcl,$(SCAN_STAMP))
 
 # CI signs off early, checks the floorplan and proves equivalence on the scan stage's output
 PLACE_STAMP := $(SCAN_STAMP)
