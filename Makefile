@@ -93,8 +93,11 @@ signoff:
 	@STEP_LOG_DIR=$(BUILD)/signoff_steps BUILD_STEP=finish BUILD_ARGS="ROUTE_ANYWAY=1" STEPS="$(SIGNOFF_STEPS)" \
 	    SIGNOFF_STEP=signoff-run MAKE="$(MAKE)" scripts/signoff_steps.sh
 
+# Give SIGNOFF_FLAGS=--record to renew runs/signoff.csv
+SIGNOFF_FLAGS ?=
+
 signoff-run:
-	signoff run $(SIGNOFF_CONFIG) -j 4
+	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_FLAGS)
 
 # The final layout may exceed the starting utilization by the repair allowance
 check-floorplan-final:
