@@ -82,6 +82,7 @@ RESET_DIR := $(BUILD)/reset_4state
 RESET_SEEDS ?= 1 2 3
 RESET_ARGS ?=
 NETLIST_SIM_FLAGS := --timescale 1ns/1ps -nospecify --threads 4
+NETLIST_HARNESS := tests/csi_netlist_harness.sv
 SIM_PROGRESS := grep --line-buffered -v -e ': warning:'
 
 define netlist_models
@@ -101,8 +102,8 @@ scan-shift:
 	@test -f $(SCAN_CHAIN_LIST) || { echo "scan shift: no chain list $(SCAN_CHAIN_LIST)"; exit 1; }
 	$(call netlist_models,$(SCAN_DIR),scan shift)
 	@echo "scan shift: $(FINAL_NETLIST), chains from $(SCAN_CHAIN_LIST), log in $(SCAN_DIR)/scan_shift.log"
-	$(SIMULATOR) sim -f $(SCAN_DIR)/models.f $(FINAL_NETLIST) tests/scan/scan_shift_tb.sv --top scan_shift_tb \
-	    $(NETLIST_SIM_FLAGS) +chains=$(SCAN_CHAIN_LIST) 2>&1 | tee $(SCAN_DIR)/scan_shift.log | $(SIM_PROGRESS)
+	$(SIMULATOR) sim -f $(SCAN_DIR)/models.f $(FINAL_NETLIST) $(NETLIST_HARNESS) tests/scan/scan_shift_tb.sv \
+	    --top scan_shift_tb $(NETLIST_SIM_FLAGS) +chains=$(SCAN_CHAIN_LIST) 2>&1 | tee $(SCAN_DIR)/scan_shift.log | $(SIM_PROGRESS)
 	@grep -qx "SCAN SHIFT PASS" $(SCAN_DIR)/scan_shift.log
 
 # Reset the final netlist from an unknown start and from random starts. A random start runs
@@ -119,7 +120,7 @@ reset-4state:
 	        echo "four-state reset: random start, seed $$start, log in $(RESET_DIR)/reset_$$start.log"; \
 	        options="--seed $$start --two-state=random:$$start --two-state-module $(TOP)"; \
 	    fi; \
-	    $(SIMULATOR) sim -f $(RESET_DIR)/models.f $(FINAL_NETLIST) tests/reset/reset_4state_tb.sv \
+	    $(SIMULATOR) sim -f $(RESET_DIR)/models.f $(FINAL_NETLIST) $(NETLIST_HARNESS) tests/reset/reset_4state_tb.sv \
 	        --top reset_4state_tb $(NETLIST_SIM_FLAGS) $$options $(RESET_ARGS) 2>&1 \
 	        | tee $(RESET_DIR)/reset_$$start.log | $(SIM_PROGRESS) || true; \
 	    grep -qx "RESET 4STATE PASS" $(RESET_DIR)/reset_$$start.log || failed=$$((failed + 1)); \
