@@ -4,8 +4,6 @@
 
 module reset_4state_tb;
 
-  localparam real HALF_PERIOD = 0.4705;
-  localparam real INPUT_DELAY = 0.1;
   localparam int OUTPUTS = 8;
   localparam int CORE_OUTPUTS = 3;
   localparam int RPT_VALID = 1;
@@ -17,65 +15,45 @@ module reset_4state_tb;
   localparam int AFTER_READ = 50;
   localparam logic [31:0] ID_VALUE = 32'h48435349;
 
-  // DUT ports
-  logic         clk = 1'b0;
-  logic         aclk = 1'b0;
-  logic         rst_n = 1'b1;
-  logic         aresetn = 1'b1;
   logic         s_axi_arvalid = 1'b0;
   logic [11:0]  s_axi_araddr = '0;
   logic         s_axi_rready = 1'b0;
 
+  wire          clk;
+  wire          aclk;
   wire          ce_ready;
   wire          rpt_valid;
-  wire  [31:0]  rpt_data;
   wire          rpt_last;
   wire          s_axi_awready;
   wire          s_axi_wready;
   wire          s_axi_bvalid;
-  wire  [1:0]   s_axi_bresp;
   wire          s_axi_arready;
   wire          s_axi_rvalid;
   wire  [31:0]  s_axi_rdata;
-  wire  [1:0]   s_axi_rresp;
-  wire  [7:0]   scan_out;
 
-  hawfinch_csi dut (
+  csi_netlist_harness harness (
     .clk           (clk),
     .aclk          (aclk),
-    .rst_n         (rst_n),
-    .aresetn       (aresetn),
-    .ce_valid      (1'b0),
-    .ce_ready      (ce_ready),
-    .ce_data       (256'd0),
-    .ce_carrier    (1'b0),
-    .ce_subband    (4'd0),
-    .ce_last       (1'b0),
-    .ce_ref        (1'b0),
-    .rpt_valid     (rpt_valid),
     .rpt_ready     (1'b1),
-    .rpt_data      (rpt_data),
-    .rpt_last      (rpt_last),
-    .s_axi_awvalid (1'b0),
-    .s_axi_awready (s_axi_awready),
-    .s_axi_awaddr  (12'd0),
-    .s_axi_wvalid  (1'b0),
-    .s_axi_wready  (s_axi_wready),
-    .s_axi_wdata   (32'd0),
-    .s_axi_wstrb   (4'd0),
-    .s_axi_bvalid  (s_axi_bvalid),
     .s_axi_bready  (1'b1),
-    .s_axi_bresp   (s_axi_bresp),
     .s_axi_arvalid (s_axi_arvalid),
-    .s_axi_arready (s_axi_arready),
     .s_axi_araddr  (s_axi_araddr),
-    .s_axi_rvalid  (s_axi_rvalid),
     .s_axi_rready  (s_axi_rready),
-    .s_axi_rdata   (s_axi_rdata),
-    .s_axi_rresp   (s_axi_rresp),
     .scan_en       (1'b0),
     .scan_in       (8'd0),
-    .scan_out      (scan_out)
+    .ce_ready      (ce_ready),
+    .rpt_valid     (rpt_valid),
+    .rpt_data      (),
+    .rpt_last      (rpt_last),
+    .s_axi_awready (s_axi_awready),
+    .s_axi_wready  (s_axi_wready),
+    .s_axi_bvalid  (s_axi_bvalid),
+    .s_axi_bresp   (),
+    .s_axi_arready (s_axi_arready),
+    .s_axi_rvalid  (s_axi_rvalid),
+    .s_axi_rdata   (s_axi_rdata),
+    .s_axi_rresp   (),
+    .scan_out      ()
   );
 
   // Core outputs first, then the AXI4-Lite outputs
@@ -83,15 +61,6 @@ module reset_4state_tb;
                                  s_axi_awready, rpt_last, rpt_valid, ce_ready};
   string names [OUTPUTS] = '{"ce_ready", "rpt_valid", "rpt_last", "s_axi_awready",
                              "s_axi_wready", "s_axi_bvalid", "s_axi_arready", "s_axi_rvalid"};
-
-  // Both clocks change in one step, so that aclk rises with every second clk edge
-  always begin
-    #(HALF_PERIOD);
-    clk = 1'b1;
-    aclk = ~aclk;
-    #(HALF_PERIOD);
-    clk = 1'b0;
-  end
 
   int rst_cycles = 2;
   int arst_cycles = 2;
@@ -154,23 +123,6 @@ module reset_4state_tb;
     cycle++;
   end
 
-  task automatic wait_cycles(int count);
-    repeat (count) begin
-      @(negedge clk);
-    end
-    #(INPUT_DELAY);
-  endtask
-
-  // Wait for the falling edge of clk that ends a low aclk phase, which is the
-  // last input change before an aclk rising edge
-  task automatic wait_axi_cycle();
-    @(negedge clk);
-    while (aclk) begin
-      @(negedge clk);
-    end
-    #(INPUT_DELAY);
-  endtask
-
   initial begin
     logic [31:0] read_data;
     int waited;
@@ -190,9 +142,9 @@ module reset_4state_tb;
     // same aclk edge. Outputs are checked from the falling edge after that edge,
     // whether or not a reset was applied.
     $display("reset: %0d clk cycles idle from the start state", BEFORE_RESET);
-    wait_cycles(BEFORE_RESET);
+    harness.wait_cycles(BEFORE_RESET);
     while (aclk) begin
-      wait_cycles(1);
+      harness.wait_cycles(1);
     end
     start_values = "";
     for (int index = 0; index < OUTPUTS; index++) begin
@@ -204,36 +156,18 @@ module reset_4state_tb;
     axi_reset_end = check_from + 2 * arst_cycles + 1;
     $display("reset: rst_n low for %0d clk cycles, aresetn low for %0d aclk cycles, outputs checked from clk cycle %0d",
              rst_cycles, arst_cycles, check_from);
-    rst_n = rst_cycles == 0;
-    aresetn = arst_cycles == 0;
-    @(posedge clk);
-    #(INPUT_DELAY);
+    harness.assert_resets(rst_cycles, arst_cycles);
     checking = 1'b1;
-    fork
-      begin
-        if (rst_cycles > 0) begin
-          wait_cycles(rst_cycles);
-          rst_n = 1'b1;
-        end
-      end
-      begin
-        if (arst_cycles > 0) begin
-          repeat (arst_cycles) begin
-            wait_axi_cycle();
-          end
-          aresetn = 1'b1;
-        end
-      end
-    join
+    harness.release_resets(rst_cycles, arst_cycles);
 
     // Idle inputs
     for (int done = 0; done < idle_cycles; done += 100) begin
-      wait_cycles(idle_cycles - done < 100 ? idle_cycles - done : 100);
+      harness.wait_cycles(idle_cycles - done < 100 ? idle_cycles - done : 100);
       $display("idle: clk cycle %0d, %0d samples", cycle, samples);
     end
 
     // One AXI4-Lite read of ID
-    wait_axi_cycle();
+    harness.wait_axi_cycle();
     reading = 1'b1;
     s_axi_arvalid = 1'b1;
     s_axi_araddr = 12'h000;
@@ -243,7 +177,7 @@ module reset_4state_tb;
       @(posedge aclk);
       waited++;
     end while (s_axi_arready !== 1'b1 && waited < READ_LIMIT);
-    wait_axi_cycle();
+    harness.wait_axi_cycle();
     s_axi_arvalid = 1'b0;
     while (s_axi_rvalid !== 1'b1 && waited < READ_LIMIT) begin
       @(posedge aclk);
@@ -251,7 +185,7 @@ module reset_4state_tb;
     end
     read_data = s_axi_rdata;
     @(posedge aclk);
-    wait_axi_cycle();
+    harness.wait_axi_cycle();
     s_axi_rready = 1'b0;
     reading = 1'b0;
     if (waited >= READ_LIMIT) begin
@@ -263,7 +197,7 @@ module reset_4state_tb;
     end else begin
       $display("read of ID: 0x%h after %0d aclk cycles", read_data, waited);
     end
-    wait_cycles(AFTER_READ);
+    harness.wait_cycles(AFTER_READ);
     checking = 1'b0;
 
     // One line an output

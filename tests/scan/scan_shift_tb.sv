@@ -6,7 +6,6 @@ module scan_shift_tb;
 
   localparam int CHAINS = 8;
   localparam int MAX_FLOPS = 65536;
-  localparam real HALF_PERIOD = 2.5;
   localparam int PROGRESS_EVERY = 1000;
 
   // Each chain starts the pattern at its own phase and turns to the complement a few
@@ -15,63 +14,36 @@ module scan_shift_tb;
   localparam int STAGGER = 5;
   localparam int TAIL = 16;
 
-  // DUT ports
-  logic         clk = 1'b0;
-  logic         aclk = 1'b0;
-  logic         rst_n = 1'b0;
-  logic         aresetn = 1'b0;
-  logic         scan_en;
+  // Hold scan_en high from the start, so that every clock gate latches it open
+  logic              scan_en = 1'b1;
   logic [CHAINS-1:0] scan_in = '0;
+  wire               clk;
   wire  [CHAINS-1:0] scan_out;
 
-  wire          ce_ready;
-  wire          rpt_valid;
-  wire  [31:0]  rpt_data;
-  wire          rpt_last;
-  wire          s_axi_awready;
-  wire          s_axi_wready;
-  wire          s_axi_bvalid;
-  wire  [1:0]   s_axi_bresp;
-  wire          s_axi_arready;
-  wire          s_axi_rvalid;
-  wire  [31:0]  s_axi_rdata;
-  wire  [1:0]   s_axi_rresp;
-
-  hawfinch_csi dut (
+  csi_netlist_harness #(
+    .SHIFT_MODE (1'b1)
+  ) harness (
     .clk           (clk),
-    .aclk          (aclk),
-    .rst_n         (rst_n),
-    .aresetn       (aresetn),
-    .ce_valid      (1'b0),
-    .ce_ready      (ce_ready),
-    .ce_data       (256'd0),
-    .ce_carrier    (1'b0),
-    .ce_subband    (4'd0),
-    .ce_last       (1'b0),
-    .ce_ref        (1'b0),
-    .rpt_valid     (rpt_valid),
+    .aclk          (),
     .rpt_ready     (1'b0),
-    .rpt_data      (rpt_data),
-    .rpt_last      (rpt_last),
-    .s_axi_awvalid (1'b0),
-    .s_axi_awready (s_axi_awready),
-    .s_axi_awaddr  (12'd0),
-    .s_axi_wvalid  (1'b0),
-    .s_axi_wready  (s_axi_wready),
-    .s_axi_wdata   (32'd0),
-    .s_axi_wstrb   (4'd0),
-    .s_axi_bvalid  (s_axi_bvalid),
     .s_axi_bready  (1'b0),
-    .s_axi_bresp   (s_axi_bresp),
     .s_axi_arvalid (1'b0),
-    .s_axi_arready (s_axi_arready),
     .s_axi_araddr  (12'd0),
-    .s_axi_rvalid  (s_axi_rvalid),
     .s_axi_rready  (1'b0),
-    .s_axi_rdata   (s_axi_rdata),
-    .s_axi_rresp   (s_axi_rresp),
     .scan_en       (scan_en),
     .scan_in       (scan_in),
+    .ce_ready      (),
+    .rpt_valid     (),
+    .rpt_data      (),
+    .rpt_last      (),
+    .s_axi_awready (),
+    .s_axi_wready  (),
+    .s_axi_bvalid  (),
+    .s_axi_bresp   (),
+    .s_axi_arready (),
+    .s_axi_rvalid  (),
+    .s_axi_rdata   (),
+    .s_axi_rresp   (),
     .scan_out      (scan_out)
   );
 
@@ -150,12 +122,11 @@ module scan_shift_tb;
     $display("scan shift: %0d chains from %s, longest %0d flops, %0d shift cycles at 200 MHz",
              CHAINS, chain_list, longest, cycles);
 
-    // Raise scan_en with both clocks low, so that every clock gate latches it open
-    #(HALF_PERIOD);
-    scan_en = 1'b1;
-    #(HALF_PERIOD);
+    // Hold both resets through the flush
+    harness.assert_resets(1, 1);
 
-    // Compare and drive while both clocks are low, then give both a rising edge
+    // Compare and drive at each falling edge, while both clocks are low
+    @(negedge clk);
     for (int cycle = 0; cycle < cycles; cycle++) begin
       for (int chain = 0; chain < CHAINS; chain++) begin
         if (cycle >= length[chain]) begin
@@ -173,12 +144,7 @@ module scan_shift_tb;
       if (cycle % PROGRESS_EVERY == 0) begin
         $display("scan shift: cycle %0d of %0d", cycle, cycles);
       end
-      #(HALF_PERIOD);
-      clk = 1'b1;
-      aclk = 1'b1;
-      #(HALF_PERIOD);
-      clk = 1'b0;
-      aclk = 1'b0;
+      @(negedge clk);
     end
 
     // One line a chain
