@@ -25,6 +25,8 @@ $(SYNTH_STAMP):
 # Equivalence of EQ_NETLIST with the RTL, scan held off
 # The checker refuses inputs in its own folder and paths through links, so it runs in
 # the real folder with copies one level below, and the scan outputs leave both sides.
+# An x of the reference is never relaxed to a don't-care, so a netlist that relies on a
+# value the RTL leaves open fails the proof instead of passing it.
 EQ_NETLIST ?= $(NETLIST)
 EQ_AFTER ?= $(SYNTH_STAMP)
 EQ_NAME ?= syn
@@ -43,9 +45,8 @@ $(EQ_STAMP): $(EQ_AFTER)
 	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
 	@sed "s|@LIBERTY@|$(EQ_LIBERTY)|; s|@TOP@|$(TOP)|g" tools/eqcheck.yaml > $(EQ_DIR)/job.yaml
 	@if grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQ_DIR)/in/ref.findings; then \
-	    echo "equivalence: the RTL leaves values open, so each may take any value"; \
+	    echo "equivalence: the reference leaves these values open, and the netlist must agree whatever they hold"; \
 	    grep -E '^(x|undriven|full_case|parallel_case) ' $(EQ_DIR)/in/ref.findings | head -5; \
-	    sed -i 's/^golden_x: free/golden_x: dont_care/' $(EQ_DIR)/job.yaml; \
 	fi
 	@cd $$(realpath $(EQ_DIR)) && $(EQUIVALENCE) --config job.yaml > eqcheck.log 2>&1; \
 	    status=$$?; grep -h "Verdict" eqcheck.log; echo "equivalence: exit $$status"; test $$status -eq 0
