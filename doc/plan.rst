@@ -362,8 +362,8 @@ center, and the monitor keep-out sits in the northeast quadrant. The layout
 scripts in ``flow/`` derive every size below from the synthesized netlist and
 from ``flow/settings.tcl``. ``make floorplan`` prints the figures and writes
 them to ``build/pnr/reports/floorplan.txt``. The figures in this section come
-from the first synthesis of the integrated RTL (102,963 cells, 18,648 flops)
-and are taken again when the outline is frozen.
+from the netlist of the frozen RTL (95,212 cells, 19,702 flops) and from its
+layout.
 
 Outline and utilization
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -373,7 +373,8 @@ swapping every flop for its scan twin, the ``scan_en`` buffer tree and the
 lockup latch, and the eight SRAMs, over the core area. Taps are not counted.
 The swap adds 0.0729 um² a flop (DFFHQNx1 at 0.2916 um² becomes SDFHx1 at
 0.3645 um²), and the tree adds one BUFx4f for every 24 flops and one BUFx12f
-for every 24 of those.
+for every 24 of those, level by level until a level has at most 24 buffers
+(821 BUFx4f and 35 + 2 BUFx12f here).
 
 The core height is a whole number of row pairs (0.54 um), chosen so that
 both flush SRAM rows keep their M4 pins on the M4 tracks (48 nm pitch). A
@@ -387,16 +388,31 @@ side margins are then widened until the die itself is exactly 3:2.
 =============================  ==========================================
 quantity                       value
 =============================  ==========================================
-netlist cells                  15,255.0 um²
-scan swap, 18,648 flops        1,359.4 um²
-``scan_en`` tree, lockup       100.0 um²
-cells after scan               16,714.5 um²
+netlist cells                  14,407.7 um²
+scan swap, 19,702 flops        1,436.3 um²
+``scan_en`` tree, lockup       105.7 um²
+cells after scan               15,949.7 um²
 SRAMs                          8 x 16.72 x 42.00 um = 5,617.9 um²
-core area                      (16,714.5 + 5,617.9) / 0.46 = 48,549 um²
-ideal core height              sqrt(48,549 / 1.5) = 179.90 um
-core                           269.190 x 180.360 um (1.493:1), at (4.752, 3.240)
-die                            278.694 x 185.796 um
+target core area               (15,949.7 + 5,617.9) / 0.46 = 46,886 um²
+ideal core height              sqrt(46,886 / 1.5) = 176.80 um
+core                           266.328 x 176.040 um (1.513:1), at (2.916, 3.240)
+die                            272.160 x 181.440 um
 =============================  ==========================================
+
+The outline is fixed at RTL freeze. The floorplan of the frozen netlist gives
+the figures below, and the final layout keeps them.
+
+===========================  ===============================================
+figure                       value
+===========================  ===============================================
+die                          272.160 x 181.440 um
+die area                     49,380.7 um²
+core                         266.328 x 176.040 um, at (2.916, 3.240)
+core area                    46,884.4 um²
+starting utilization         46.00% (measured)
+keep-out                     (189.324, 101.790) to (205.362, 117.990),
+                             16.038 x 16.2 um
+===========================  ===============================================
 
 SRAM rows and channels
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -418,14 +434,15 @@ slot      west edge       set A        set B
 ========  ==============  ===========  ===================================
 
 Offsets are from the west edge of the core in um, and the sets end
-86.88 um east of it, at x = 91.632 um. A channel is 10 um wide. Rows keep 2 um from each macro
-(6 um of rows across the channel) and the macro grid 1 um, so the last rail
-beside a macro still meets a core strap. A channel holds its pair's request
-registers, 2 x 74 flops (54 um²), and room for the hold buffers that the
-SRAM inputs need: about five BUFx2 an input (50 ps at every corner), or
-65 um². Together that is 47% of the 252 um² of rows in a channel, so no
-placement blockage is set there. You should add a partial blockage if the
-channels fill beyond that before the clock tree.
+86.88 um east of it, at x = 89.796 um. A channel is 10 um wide. Rows keep
+2 um from each macro (6 um of rows across the channel) and the macro grid
+1 um, so the last rail beside a macro still meets a core strap. A channel
+holds its pair's request registers, 2 x 74 flops (54 um²), and room for the
+hold buffers that the SRAM inputs need: about five BUFx2 an input (50 ps at
+every corner), or 148 x 5 x 0.0729 = 54 um². Together that is 43% of the
+252 um² of rows in a channel, so no placement blockage is set there. You
+should add a partial blockage if the channels fill beyond that before the
+clock tree.
 
 Pins
 ~~~~
@@ -445,7 +462,7 @@ ports                                 edge   span                               
 ====================================  =====  ======================================  =====  =========
 
 The ``ce_*`` span is the core height less two SRAM rows with their halos and
-2 um of clearance: 180.36 - 2 x 46 = 88.36 um, or 0.333 um a pin, rounded
+2 um of clearance: 176.04 - 2 x 46 = 84.04 um, or 0.317 um a pin, rounded
 down to six M4 tracks.
 
 Keep-out
@@ -454,7 +471,7 @@ Keep-out
 The keep-out's lower-left corner is at (0.70 W, 0.56 H) of the core, rounded
 to the nearest site (0.054 um) and row (0.27 um). Its size is rounded up to
 whole sites and rows, 297 sites by 60 rows, so it is 16.038 x 16.2 um. This
-gives (193.212, 104.220) to (209.250, 120.420) in die coordinates. The
+gives (189.324, 101.790) to (205.362, 117.990) in die coordinates. The
 floorplan sets a hard placement blockage and routing blockages on M1 to M5
 over it, and removes the rows inside it and the rows just below and above
 it, because their rails would lie on its edges. The
@@ -485,17 +502,18 @@ M6     0.064 um   2 x 0.288 um every 5.4 um, 13.0% lost         13.59 /um
 For a fence of width w and height h, the edges carry
 2 h (20.83 + 13.59) + 2 w 19.54 tracks, and the crossings may use 85% of
 them. A square of side 3,234 / 0.85 / (2 x 53.96) = 35.3 um would meet that,
-but its rows could not hold the network's 1,025 um² of cells (after the scan
-swap). The fence is therefore also sized for its cells at 35% density, with
-the buffer cross described below left out: 4.32 + sqrt(1,025 / 0.35) =
-58.4 um. The larger of the two sides is taken and rounded up to two sites
-and two rows, giving 58.536 x 58.860 um at (110.106, 63.990), with 51% of
-its edge tracks used. A density of 50% gave a 49.68 um fence that the
-global router found twice as crowded over the block, and a fence twice as
-wide as high did no better, as the run records show. The fence is held to a width that
-ends 10 um west of the keep-out and to a height between the SRAM rows, and
-the floorplan warns if the crossings or cells need more. Its east edge is
-24.6 um west of the keep-out.
+but its rows could not hold the network's 1,002.6 um² of cells (after the
+scan swap). The fence is therefore also sized for its cells at 35% density,
+with the buffer cross described below left out: 4.32 + sqrt(1,002.6 / 0.35)
+= 57.8 um. The larger of the two sides is taken and rounded up to two sites
+and two rows, giving 57.888 x 58.320 um at (107.136, 62.100), with 51.5% of
+its 6,277 edge tracks used. On the first netlist of the integrated RTL, a
+density of 50% gave a 49.68 um fence that the global router found twice as
+crowded over the block, and a fence twice as wide as high did no better, as
+the run records show. The fence is held to a width that ends 10 um west of
+the keep-out and to a height between the SRAM rows, and the floorplan warns
+if the crossings or cells need more. Its east edge is 24.3 um west of the
+keep-out.
 
 The fence is split into four boxes by a 4.32 um cross of rows that belong
 to no region, so that clock and hold buffers that join no region still find
@@ -525,13 +543,13 @@ M6 straps. M8 and M9 are wider than 1 um and so need 1 um of spacing over
 their length.
 
 The grid is sized for 3% static drop on each rail (21 mV of 0.7 V) with the
-block fed along its M9 pins. The placed logic reports 138 mW at the fast
-corner with an activity of 0.1 and ideal clocks, so it is budgeted at 180 mW
-with the clock tree, spread over the 42,930 um² outside the SRAMs
-(6.0 uA/um²). Each SRAM is taken at 4 mW over 702 um² (8.1 uA/um²).
-Resistances are the platform's layer values. A strap of resistance r per
-micron that collects a current i per micron and is fed at both ends of a
-span L drops i r L² / 8.
+block fed along its M9 pins. The placed logic of an earlier netlist
+reported 138 mW at the fast corner with an activity of 0.1 and ideal clocks,
+so the logic is budgeted at 180 mW with the clock tree, spread over the
+46,884.4 - 5,617.9 = 41,266 um² outside the SRAMs (6.2 uA/um²). Each SRAM is
+taken at 4 mW over 702 um² (8.1 uA/um²). Resistances are the platform's
+layer values. A strap of resistance r per micron that collects a current i
+per micron and is fed at both ends of a span L drops i r L² / 8.
 
 ================================  ===========  ==============  =========
 part                              span         resistance      drop
@@ -540,16 +558,16 @@ M1 and M2 rails                   5.4 um       27.9 ohm/um     0.3 mV
 M2 to M5 via stacks               at 5.4 um    52 ohm          0.9 mV
 M5 straps                         5.4 um       3.86 ohm/um     0.5 mV
 M5 to M6 vias                     at 5.4 um    1.5 ohm         0.3 mV
-M6 straps                         21.6 um      1.32 ohm/um     2.5 mV
+M6 straps                         21.6 um      1.32 ohm/um     2.6 mV
 M6 to M7 vias                     at 21.6 um   0.46 ohm        0.3 mV
-M7 straps                         21.6 um      0.74 ohm/um     5.6 mV
+M7 straps                         21.6 um      0.74 ohm/um     5.8 mV
 M7 to M8 and M8 to M9 vias                                     0.3 mV
 M8 straps                         21.6 um      0.21 ohm/um     1.6 mV
-total over logic                                               12.3 mV
+total over logic                                               12.6 mV
 ================================  ===========  ==============  =========
 
-Over an SRAM the current is 1.35 times as dense, so the M6 to M8 part grows
-to about 14 mV and the total to about 15 mV, or 2.1%. That leaves 6 to 9 mV
+Over an SRAM the current is 1.31 times as dense, so the M6 to M8 part grows
+to about 14 mV and the total to about 15 mV, or 2.1%. That leaves 6 to 8 mV
 of the budget for power above the estimate. The drop inside the SRAM is not
 modelled, because its abstract has none, so the SRAM figure is an estimate.
 Sign-off measures the drop on the routed block with the workload's power.
@@ -563,10 +581,11 @@ ordered along bands 5.4 um high, west to east and back, from the south edge
 up. Chain 7 takes every ``aclk`` flop, then the lockup latch (DLLx1 on the
 last AXI flop's clock), then the first core flops of that order. The other
 core flops are shared evenly over chains 0 to 6, so all eight chains differ
-by at most one flop in length. The 18,648 flops make eight chains of 2,331,
-and chain 7 starts with the 413 AXI flops. Each chain runs from ``scan_in[i]`` to
-``scan_out[i]``, QN to SI, so each stage inverts. ``scan_en`` drives a tree
-of BUFx12f over BUFx4f with a fanout of 24, grouped along the same bands.
+by at most one flop in length. The 19,702 flops make two chains of 2,462
+(chains 0 and 1) and six of 2,463, and chain 7 starts with the 414 AXI flops.
+Each chain runs from ``scan_in[i]`` to ``scan_out[i]``, QN to SI, so each
+stage inverts. ``scan_en`` drives a tree of BUFx12f over BUFx4f with a
+fanout of 24, grouped along the same bands.
 ``build/pnr/reports/scan_chains.txt`` lists every chain in order.
 
 Placement runs for timing and routability at a target density of 0.50. At
@@ -628,7 +647,7 @@ paths, and the largest slew at any pin of the clock networks
 (``build/pnr/reports/6_cts_clock.txt``, and ``9_final_clock.txt`` on the
 extracted layout).
 
-The routed layout of the integrated RTL, extracted, gives these figures:
+The routed layout of the frozen RTL, extracted, gives these figures:
 
 ==========================================  ==============  ==============
 figure                                      slow            fast
@@ -664,6 +683,10 @@ because the kit's LEF states no antenna rules, and filler cells in every row
 so that the wells stay continuous. The ECO stage times the routed block on
 extracted wires and repairs only what misses (slew and load, setup, or
 hold), then routes again only the nets whose pins changed or moved.
+
+The block is one flat level with no hardened partition inside it. Sign-off
+timing on the extracted block therefore already covers every path flat, and
+no separate flat timing run is needed.
 
 Hand-off
 ~~~~~~~~
