@@ -75,8 +75,9 @@ eqcheck: $(EQ_STAMP)
 # Sign-off
 SIGNOFF_OUT := $(BUILD)/signoff_ci
 
+# Coverage joined the function checks at RTL freeze
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 6 --out $(SIGNOFF_OUT)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 6 --out $(SIGNOFF_OUT)/function
 
 EARLY_DATABASE ?= $(PLACE_DEF)
 
