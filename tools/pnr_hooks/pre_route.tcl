@@ -8,3 +8,6 @@ check_run -allow DRT-9890
 
 # The kit's LEF states no antenna rules, so the antenna check has nothing to hold the nets to (ANT-9700).
 check_run -allow ANT-9700
+
+# Let setup repair spend more area for slack, because the outline is fixed and the core has room
+set_opt_config -area_per_period 10
