@@ -71,3 +71,24 @@ DR-16  The averaging factor k was copied at the     moderate  k is copied at eac
 DR-17  A report could start between two register    moderate  ``CFG_HOLD`` keeps the previous copy while   ``test_second_review.py``; bench
        writes and mix two codebook configurations             software rewrites the masks                  ``config`` (cfg_hold)
 =====  ===========================================  ========  ===========================================  ==================================
+
+Review of the shared fence
+--------------------------
+
+The term file was moved into the network's fence after the runs of the
+first full pass (see the specification, Candidate-network fence). The change
+was reviewed in the same way before it was kept.
+
+=====  ===========================================  ========  ===========================================  ==================================
+ID     failing case                                 severity  fix                                          covered by
+=====  ===========================================  ========  ===========================================  ==================================
+DR-18  The shared fence lowers the overflow but     serious   None to the floorplan. Both congestion       ``make signoff`` (route-congestion
+       not the fence's own figure: its worst M5               targets stay listed as misses with the       step); ``signoff/pending``
+       gcell went from 125.7% to 134.7% and its               figures of the whole sign-off run, and the
+       M5 gcells over 85% from 6,145 to 7,164,                records give the region's size with them
+       while the mean fell only because the
+       region grew from 10,712 to 18,360 gcells
+DR-19  The fence's buffer cross holds 22.5% of the  moderate  None. A cross of 7.56 um instead of 4.32 um  run 24 (runs/fence_term_file.rst)
+       fence's overflow on 11% of its area, as                raised the overflow from 10,763 to 11,943
+       buffers that join no region crowd into it              tracks, so the cross stays as it was
+=====  ===========================================  ========  ===========================================  ==================================

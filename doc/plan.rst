@@ -357,12 +357,13 @@ Floorplan
 ---------
 
 The block is one 3:2 rectangle, landscape. The SRAM sets line the north and
-south edges of its west half, the candidate network is fenced at the core
-center, and the monitor keep-out sits in the northeast quadrant. The layout
-scripts in ``flow/`` derive every size below from the synthesized netlist and
-from ``flow/settings.tcl``. ``make floorplan`` prints the figures and writes
-them to ``build/pnr/reports/floorplan.txt``. The figures in this section come
-from the netlist of the frozen RTL (95,212 cells, 19,702 flops) and from its
+south edges of its west half, the candidate network and the beam-term file
+share a fence at the core center, and the monitor keep-out sits in the
+northeast quadrant. The layout scripts in ``flow/`` derive every size below
+from the synthesized netlist and from ``flow/settings.tcl``.
+``make floorplan`` prints the figures and writes them to
+``build/pnr/reports/floorplan.txt``. The figures in this section come from
+the netlist of the frozen RTL (95,212 cells, 19,702 flops) and from its
 layout.
 
 Outline and utilization
@@ -399,8 +400,12 @@ core                           266.328 x 176.040 um (1.513:1), at (2.916, 3.240)
 die                            272.160 x 181.440 um
 =============================  ==========================================
 
-The outline is fixed at RTL freeze. The floorplan of the frozen netlist gives
-the figures below, and the final layout keeps them.
+The RTL is frozen at the content of commit a2e2855, and no file under
+``rtl/`` changes after it. A later change to the logic is made as an ECO on
+the frozen design's database, with its RTL change as a patch, so that make
+still rebuilds the frozen layout. The outline is fixed at RTL freeze. The
+floorplan of the frozen netlist gives the figures below, and the final
+layout keeps them.
 
 ===========================  ===============================================
 figure                       value
@@ -451,19 +456,26 @@ Pins are spread about the middle of their span at a whole number of tracks,
 at most 1 um apart. Pins on the west and east edges are on M4 and pins on
 the south edge on M5, and each is 0.192 um long.
 
-====================================  =====  ======================================  =====  =========
-ports                                 edge   span                                    count  pitch
-====================================  =====  ======================================  =====  =========
-``ce_*``                              west   between the SRAM rows, 2 um clear       265    0.288 um
-``rpt_*``                             east   whole edge, 2 um clear                  35     0.960 um
-``scan_*``, ``rst_n``                 south  from set B's east end + 4 um to clk     18     0.960 um
-``clk``                               south  the middle of the die                   1
-``aclk``, ``aresetn``, ``s_axi_*``    south  from clk + 3 um to the core's east end  108    0.960 um
-====================================  =====  ======================================  =====  =========
+======================================  =====  ==========================================  =====  ========
+ports                                   edge   span                                        count  pitch
+======================================  =====  ==========================================  =====  ========
+``ce_*``                                west   between the SRAM rows, 2 um clear           265    0.288 um
+``rpt_*``                               east   whole edge, 2 um clear                      35     0.960 um
+``scan_in*``, ``scan_out*``, ``rst_n``  south  from set B's east end + 4 um to clk - 6 um  17     0.960 um
+``scan_en``                             south  3 um west of clk                            1
+``clk``                                 south  the middle of the die                       1
+``aclk``, ``aresetn``, ``s_axi_*``      south  from clk + 3 um to the core's east end      108    0.960 um
+======================================  =====  ==========================================  =====  ========
 
 The ``ce_*`` span is the core height less two SRAM rows with their halos and
 2 um of clearance: 176.04 - 2 x 46 = 84.04 um, or 0.317 um a pin, rounded
 down to six M4 tracks.
+
+``scan_en`` stands beside ``clk`` because it reaches the test enable of
+every clock gate, and the gate of the whole sweep engine sits at the end of
+the clock trunk, where its clock arrives about 270 ps before the registers'.
+From the west end of its group the path to that gate missed setup by
+32.1 ps.
 
 Keep-out
 ~~~~~~~~
@@ -481,11 +493,19 @@ stage stops if any remain. M6 and higher layers may cross it.
 Candidate-network fence
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The instances under ``u_sweep/u_cand_net`` form an exclusive region centered
-in the core. The floorplan counts the nets that cross its boundary, every net
-with a pin inside and a pin or port outside, and finds 3,234: the records of
-all beams (17 x 128 bits), the group's pair terms (24 x 16), the evaluators'
-640 term bits and the slot descriptor.
+The instances under ``u_sweep/u_cand_net`` and ``u_sweep/u_beam_terms`` form
+one exclusive region centered in the core. The term file shares the fence
+because every one of its 2,176 record bits feeds the network's first stage.
+With the term file packed around a fence of the network alone, those bits
+converged from all sides onto multiplexers at the center, and more than half
+of the block's global-route overflow lay inside the fence. In one fence the
+placer lays the 17 flops of each record bit beside the multiplexers that read
+them, within about 3 x 7 um, as the run records show.
+
+The floorplan counts the nets that cross the fence's boundary, every net with
+a pin inside and a pin or port outside, and finds 1,192: the term file's
+128-bit write data, the group's pair terms (24 x 16), the evaluators' 640 term
+bits and 40 control and descriptor nets.
 
 A net crosses a west or east edge on a horizontal layer (M4, M6) and a north
 or south edge on a vertical one (M5). After the straps, whose tracks are
@@ -501,19 +521,15 @@ M6     0.064 um   2 x 0.288 um every 5.4 um, 13.0% lost         13.59 /um
 
 For a fence of width w and height h, the edges carry
 2 h (20.83 + 13.59) + 2 w 19.54 tracks, and the crossings may use 85% of
-them. A square of side 3,234 / 0.85 / (2 x 53.96) = 35.3 um would meet that,
-but its rows could not hold the network's 1,002.6 um² of cells (after the
-scan swap). The fence is therefore also sized for its cells at 35% density,
-with the buffer cross described below left out: 4.32 + sqrt(1,002.6 / 0.35)
-= 57.8 um. The larger of the two sides is taken and rounded up to two sites
-and two rows, giving 57.888 x 58.320 um at (107.136, 62.100), with 51.5% of
-its 6,277 edge tracks used. On the first netlist of the integrated RTL, a
-density of 50% gave a 49.68 um fence that the global router found twice as
-crowded over the block, and a fence twice as wide as high did no better, as
-the run records show. The fence is held to a width that ends 10 um west of
-the keep-out and to a height between the SRAM rows, and the floorplan warns
-if the crossings or cells need more. Its east edge is 24.3 um west of the
-keep-out.
+them. A square of side 1,192 / 0.85 / (2 x 53.96) = 13.0 um would meet that,
+but its rows could not hold the two units' 1,808.2 um² of cells (after the
+scan swap). The fence is therefore sized for its cells at 35% density, with
+the buffer cross described below left out: 4.32 + sqrt(1,808.2 / 0.35) =
+76.2 um. The side is rounded up to two sites and two rows, giving
+76.248 x 76.680 um at (97.956, 52.920), with 14.4% of its 8,258 edge tracks
+used. The fence is held to a width that ends 10 um west of the keep-out and
+to a height between the SRAM rows, and the floorplan warns if the crossings
+or cells need more. Its east edge is 15.1 um west of the keep-out.
 
 The fence is split into four boxes by a 4.32 um cross of rows that belong
 to no region, so that clock and hold buffers that join no region still find
@@ -682,7 +698,11 @@ The detailed route follows, then the antenna check, which finds nothing
 because the kit's LEF states no antenna rules, and filler cells in every row
 so that the wells stay continuous. The ECO stage times the routed block on
 extracted wires and repairs only what misses (slew and load, setup, or
-hold), then routes again only the nets whose pins changed or moved.
+hold), then routes again only the nets whose pins changed or moved. Setup
+repair after the clock tree, on the global routes and in the ECO stage may
+spend more cell area for slack than the router's default price allows,
+because the outline is fixed and the core has room. At the default price
+the ECO stage left a rank-2 evaluator path 22.3 ps short.
 
 The block is one flat level with no hardened partition inside it. Sign-off
 timing on the extracted block therefore already covers every path flat, and

@@ -279,17 +279,21 @@ proc ports_matching {pattern} {
 # Place the pins by interface
 set west_ports [ports_matching ce_*]
 set east_ports [ports_matching rpt_*]
-set south_west_ports [concat [ports_matching scan_*] [ports_matching rst_n]]
+set south_west_ports [concat [ports_matching scan_in*] [ports_matching scan_out*] [ports_matching rst_n]]
 set south_east_ports [concat [ports_matching aclk] [ports_matching aresetn] [ports_matching s_axi_*]]
 set sram_clearance [expr {$sram_height + $sram_halo + $pin_edge_gap}]
 spread_pins $west_ports west [expr {$core_y0 + $sram_clearance}] [expr {$core_y1 - $sram_clearance}]
 spread_pins $east_ports east [expr {$core_y0 + $pin_edge_gap}] [expr {$core_y1 - $pin_edge_gap}]
 set clock_x [expr {$die_width / 2.0}]
-spread_pins $south_west_ports south [expr {$sram_east + $sram_halo + $pin_edge_gap}] [expr {$clock_x - $clock_pin_gap}]
+spread_pins $south_west_ports south [expr {$sram_east + $sram_halo + $pin_edge_gap}] [expr {$clock_x - 2 * $clock_pin_gap}]
+
+# Put scan_en beside the clock pin, because it reaches the test enable of every clock gate
+# along the trunk, and the gate of the whole sweep engine is clocked early at its end
+spread_pins scan_en south [expr {$clock_x - $clock_pin_gap - 0.5}] [expr {$clock_x - $clock_pin_gap + 0.5}]
 spread_pins $south_east_ports south [expr {$clock_x + $clock_pin_gap}] [expr {$core_x1 - $pin_edge_gap}]
 spread_pins clk south [expr {$clock_x - 0.5}] [expr {$clock_x + 0.5}]
 
-set placed_ports [concat $west_ports $east_ports $south_west_ports $south_east_ports clk]
+set placed_ports [concat $west_ports $east_ports $south_west_ports scan_en $south_east_ports clk]
 foreach bterm [[block] getBTerms] {
   if {[lsearch -exact $placed_ports [$bterm getName]] < 0 && [[$bterm getNet] getSigType] ni {POWER GROUND}} {
     error "port [$bterm getName] has no edge"

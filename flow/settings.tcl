@@ -81,7 +81,8 @@ set max_pin_pitch 1.0
 set clock_pin_gap 3.0
 
 # Candidate-network fence
-set fence_pattern {u_sweep[./]u_cand_net[./]}
+# The term file shares it, so that each record bit lies beside the multiplexers that read it
+set fence_pattern {u_sweep[./](u_cand_net|u_beam_terms)[./]}
 set fence_track_use 0.85
 set fence_density 0.35
 set fence_aspect 1.0
