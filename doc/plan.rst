@@ -251,9 +251,15 @@ Unit interfaces
 ---------------
 
 The units meet at three boundaries. Every signal below is on the core clock
-unless named otherwise. ``rst`` is the registered core reset (active high) and
-``arst`` the registered AXI reset; every unit takes ``scan_en`` for its clock
-gates, whose enables are forced on while ``rst`` is high.
+unless named otherwise. ``rst`` is the registered core reset (active high)
+and ``arst`` the registered AXI reset; every unit takes ``scan_en`` for its
+clock gates, whose enables are forced on while ``rst`` is high. ``port_rst``
+and ``port_arst`` are second registered copies of the same two resets, taken
+by ``csi_front``, ``csi_evaluation`` and ``csi_regs`` only to hold their
+handshake outputs (``ce_ready``, ``rpt_valid``, ``rpt_last`` and the AXI
+ready and valid outputs) low during reset. They drive nothing else, so those
+outputs do not wait behind the reset trees and stay inside their output
+budgets.
 
 Front end to sweep engine (``csi_cov_store`` and ``csi_sweep_ctrl``,
 ``csi_beam_xform``):

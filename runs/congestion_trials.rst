@@ -85,3 +85,6 @@ placement and routing remedies have now missed both targets. The cause is
 the size of the beam transform (53,597 cells against the architecture's
 22,000), which the outline at 46% starting utilization cannot hold west of
 the network, and the center of the core, through which every term passes.
+
+The finding that more than half of the overflow lies inside the fence led to
+runs 16 to 24, in ``fence_term_file.rst``.
