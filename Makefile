@@ -38,7 +38,7 @@ include tools/tools.mk
 help:
 	@echo "targets: rtl-lint sim synth eqcheck eqcheck-placed model-test signoff-function signoff-early ci"
 	@echo "layout: floorplan power global-place scan place-ci place check-floorplan"
-	@echo "sign-off: signoff scan-shift reset-4state check-floorplan-final route-congestion"
+	@echo "sign-off: signoff scan-shift reset-4state check-floorplan-final check-keepout route-congestion"
 
 # RTL checks
 rtl-lint: lint-synthesis
@@ -87,7 +87,7 @@ signoff-early: $(PLACE_STAMP)
 # Whole sign-off of the final layout
 # The build routes in detail even where the global route overflows, so that every check
 # runs on a whole layout, and the congestion step then judges the overflow.
-SIGNOFF_STEPS := signoff-run scan-shift reset-4state check-floorplan-final route-congestion
+SIGNOFF_STEPS := signoff-run scan-shift reset-4state check-floorplan-final check-keepout route-congestion
 ROUTE_REPORT ?= $(PNR_DIR)/reports/7_global_route.txt
 
 signoff:
@@ -104,6 +104,14 @@ signoff-run:
 check-floorplan-final:
 	@test -n "$(FINAL_DEF)" || { echo "check-floorplan-final: the layout stages after placement are missing"; exit 1; }
 	CHECK_REPAIRED=1 $(MAKE) check-floorplan PLACE_DEF=$(FINAL_DEF)
+
+# Keep-out in the GDS and in the LEF abstract; FAULT=gds or FAULT=lef shows a failing check
+KEEPOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+check-keepout:
+	@test -n "$(FINAL_DEF)" || { echo "check-keepout: the layout stages after placement are missing"; exit 1; }
+	CHECK_GDS=$(PNR_DIR)/9_final.gds CHECK_LEF=$(PNR_DIR)/9_final.lef CHECK_FLOORPLAN=$(PNR_DIR)/reports/floorplan.txt \
+	    CHECK_FAULT=$(FAULT) $(KEEPOUT_PYTHON) scripts/check_keepout.py
 
 route-congestion:
 	tclsh scripts/route_congestion.tcl $(ROUTE_REPORT)
