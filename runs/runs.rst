@@ -21,19 +21,41 @@ Overflow there is the router's count after the repair on global routes. Two
 of the trials kept no area figure. Run 11r is run 11 built again with the
 buffers of the scan and clock stages renamed, which changed no figure.
 
-===  =======  ===================  ================  ========  =========  =========  ========  ===  ==========
-run  commit   record               stage reached     WNS (ps)  TNS (ps)   hold (ps)  overflow  DRC  area (um²)
-===  =======  ===================  ================  ========  =========  =========  ========  ===  ==========
-1    18d7546  fence_cell_area.rst  global placement  stopped   stopped    stopped    not run   -    15,255.0
-2    18d7546  first_placement.rst  placement         +17.4     0.0        -14.7      10,300    -    17,432.7
-3    18d7546  fence_density.rst    placement         +14.6     0.0        -14.8      5,636     -    17,445.0
-4    18d7546  fence_aspect.rst     placement         +17.7     0.0        -14.5      10,412    -    17,519.7
-5    3b52b6d  rtl_trial.rst        placement         -84.2     -2,724.9   -14.7      not run   -    16,494.5
-6    a2e2855  xform_timing.rst     placement         +1.2      0.0        -14.7      not run   -    17,102.7
-7    3b52b6d  clock_tree.rst       clock tree        +6.2      0.0        +10.0      not run   -    not kept
-8    3b52b6d  place_density.rst    global route      -113.9    -17,002.5  -36.6      39,434    -    not kept
-9    3b52b6d  place_density.rst    placement         +0.9      0.0        -14.6      18,088    -    16,570.3
-10   30255e4  first_route.rst      routed, ECO       +5.6      0.0        +5.7       24,740    0    17,998.6
-11   30255e4  first_route.rst      final database    +0.6      0.0        +5.4       18,559    0    18,041.3
-11r  70740ab  first_signoff.rst    final database    +0.6      0.0        +5.4       18,559    0    18,041.3
-===  =======  ===================  ================  ========  =========  =========  ========  ===  ==========
+Runs 12 to 25 ran the frozen RTL of commit a2e2855, so from run 12 on the
+commit column names the flow. Run 12 is ``make signoff`` of the flow as it
+stood, from an empty build folder. Runs 13 to 24 tried settings on top of the
+flow of commit 9ef50ad, each described in its record, and run 23's were then
+committed. Rows that end at placement have ideal clocks, as in runs 1 to 4,
+and runs 15 and 24 end at the global route, run 15 before any repair. Run 25
+is ``make signoff`` of the committed change, from an empty build folder.
+
+===  =======  =====================  ================  ========  =========  =========  ========  ===  ==========
+run  commit   record                 stage reached     WNS (ps)  TNS (ps)   hold (ps)  overflow  DRC  area (um²)
+===  =======  =====================  ================  ========  =========  =========  ========  ===  ==========
+1    18d7546  fence_cell_area.rst    global placement  stopped   stopped    stopped    not run   -    15,255.0
+2    18d7546  first_placement.rst    placement         +17.4     0.0        -14.7      10,300    -    17,432.7
+3    18d7546  fence_density.rst      placement         +14.6     0.0        -14.8      5,636     -    17,445.0
+4    18d7546  fence_aspect.rst       placement         +17.7     0.0        -14.5      10,412    -    17,519.7
+5    3b52b6d  rtl_trial.rst          placement         -84.2     -2,724.9   -14.7      not run   -    16,494.5
+6    a2e2855  xform_timing.rst       placement         +1.2      0.0        -14.7      not run   -    17,102.7
+7    3b52b6d  clock_tree.rst         clock tree        +6.2      0.0        +10.0      not run   -    not kept
+8    3b52b6d  place_density.rst      global route      -113.9    -17,002.5  -36.6      39,434    -    not kept
+9    3b52b6d  place_density.rst      placement         +0.9      0.0        -14.6      18,088    -    16,570.3
+10   30255e4  first_route.rst        routed, ECO       +5.6      0.0        +5.7       24,740    0    17,998.6
+11   30255e4  first_route.rst        final database    +0.6      0.0        +5.4       18,559    0    18,041.3
+11r  70740ab  first_signoff.rst      final database    +0.6      0.0        +5.4       18,559    0    18,041.3
+12   9ef50ad  whole_signoff.rst      final database    +0.6      0.0        +5.4       18,559    0    18,041.3
+13   9ef50ad  congestion_trials.rst  placement         +16.0     0.0        -14.8      21,664    -    16,856.6
+14   9ef50ad  congestion_trials.rst  placement         -40.8     -2,605.7   -14.9      26,199    -    17,222.6
+15   9ef50ad  congestion_trials.rst  global route      -176.8    not kept   not kept   45,436    -    not kept
+16   9ef50ad  fence_term_file.rst    final database    -32.1     -981.2     +1.9       11,152    0    18,064.3
+17   9ef50ad  fence_term_file.rst    placement         +13.2     0.0        -14.7      7,299     -    17,143.5
+18   9ef50ad  fence_term_file.rst    placement         +17.0     0.0        -14.4      8,690     -    17,161.3
+19   9ef50ad  fence_term_file.rst    placement         +15.9     0.0        -14.9      11,748    -    17,248.3
+20   9ef50ad  fence_term_file.rst    placement         -11.6     -196.5     -15.0      20,664    -    17,205.1
+21   9ef50ad  fence_term_file.rst    placement         -110.1    -34,132.2  -13.6      39,606    -    17,432.3
+22   9ef50ad  fence_term_file.rst    placement         +10.0     0.0        -14.9      12,508    -    17,211.4
+23   9ef50ad  fence_term_file.rst    final database    +6.9      0.0        +4.8       10,763    0    18,054.5
+24   9ef50ad  fence_term_file.rst    global route      -1.8      -4.0       +7.5       11,943    -    not kept
+25   734e169  whole_signoff.rst      final database    +6.9      0.0        +4.8       10,763    0    18,054.5
+===  =======  =====================  ================  ========  =========  =========  ========  ===  ==========
