@@ -17,30 +17,35 @@ are in [doc/interface.rst](doc/interface.rst), and the design review is
 
 ## Targets
 
-The block is not signed off. The last whole sign-off run (`signoff run
-signoff/hawfinch_csi.toml`) read the routed layout of run 11 in
-[runs/runs.rst](runs/runs.rst), built from the RTL of commit a2e2855 with the
-flow as committed in 2419e59. Its netlist had buffers named like their nets, which
-stopped the netlist-based checks; after the renaming fix (commit 70740ab) the
-same layout was built again and those checks were run on it alone (run 11r).
-The misses are listed in [signoff/pending](signoff/pending).
+The last whole sign-off run, run 25 in [runs/runs.rst](runs/runs.rst), is
+`make signoff` of commit 734e169 from an empty build folder, on the RTL frozen
+at commit a2e2855. The sign-off command gave `SIGNOFF PASS hawfinch_csi: 28
+passed`. The block is not signed off, because two targets that the command does not measure are
+missed: the global-route overflow and the track use in the candidate-network
+fence. They stand in [signoff/pending](signoff/pending) with their figures and
+cause ([runs/fence_term_file.rst](runs/fence_term_file.rst)). Figures from the
+sign-off command are marked "sign-off", the others come from the project's own
+steps of the same run. Power and IR drop rest on the SRAM's typical-only
+Liberty, so they are estimates.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| core clock, setup at SS, 5% OCV, both modes | 941 ps, slack >= 0 | sign-off slack 36 of 36 items pass | 11, sign-off | 2419e59 |
-| hold at SS and FF, both modes | slack >= 0 | +5.5 ps worst (FF) | 11, sign-off | 2419e59 |
-| two-carrier report | <= 3,800 cycles | 3,714 (bench `workload`) | bench | e6b329c |
-| SLVT share | <= 32% of cells | 12.6% | 11 | 70740ab |
-| starting utilization | 46% | 46.0%, 50.5% after routing | 11 | 70740ab |
-| outline | 3:2 | 272.160 x 181.440 um die | 11 | 70740ab |
-| keep-out | 16 x 16 um at (0.70 W, 0.56 H), no cell, no M1 to M5 | (189.324, 101.790) to (205.362, 117.990), floorplan check passes | 11r | 70740ab |
-| signal and power layers | M1 to M7, M8 and M9 | floorplan check passes | 11r | 70740ab |
-| global-route overflow | 0 | 18,559 tracks over the derated capacity; detailed route with no violation | 11 | 70740ab |
-| fence track use, M4 to M6 | <= 85% in every gcell | worst gcell M4 117.9%, M5 125.7%, M6 129.1% | 11 | 70740ab |
-| DRC, LVS | no marker | pass | 11, sign-off | 2419e59 |
-| static IR drop | <= 3% per rail | not judged yet (signoff/pending) | 11r | 70740ab |
-| cells | about 50,000 (ceiling 100,000) | 95,212 synthesized, 121,262 placed and routed | 11 | 70740ab |
-| scan | 8 chains, every flop | 8 chains of 2,462 to 2,463 flops, flush passes | 10 | d807dd1 |
+| core clock, setup at SS, 5% OCV, both modes | 941 ps, slack >= 0 | +15.2 ps worst, func at SS (sign-off) | 25 | 734e169 |
+| hold at SS and FF, both modes | slack >= 0 | +4.8 ps worst, at FF (sign-off) | 25 | 734e169 |
+| port budgets and port skew | per interface | pass; core_clk port skew 30.1 ps against 47 ps (sign-off) | 25 | 734e169 |
+| two-carrier report | <= 3,800 cycles | 3,714 (bench `workload`, sign-off) | 25 | 734e169 |
+| SLVT share | <= 32% of cells | 15.6% | 25 | 734e169 |
+| outline | 3:2 at 46% starting utilization | die 272.160 x 181.440 um (49,380.7 um²), core 266.328 x 176.040 um, 46.00% at the start, 50.5% after routing | 25 | 734e169 |
+| keep-out | 16 x 16 um in the northeast quadrant, no cell, no M1 to M5 | (189.324, 101.790) to (205.362, 117.990); floorplan check passes on the final DEF, and the keep-out check finds no M1 to M5 shape in the GDS or the LEF (run on run 25's database after it) | 25 | 734e169 |
+| pin edges | estimates west, reports east, AXI and scan south | floorplan check passes | 25 | 734e169 |
+| signal and power layers | M1 to M7, M8 and M9 | sign-off routing check and floorplan check pass | 25 | 734e169 |
+| static IR drop | <= 3% per rail | VDD 2.87%, VSS 2.22% (sign-off, estimate) | 25 | 734e169 |
+| global-route overflow | 0 | 10,763 tracks over the derated capacity; detailed route with no violation | 25 | 734e169 |
+| fence track use, M4 to M6 | <= 85% in every gcell | worst gcell M4 117.9%, M5 134.7%, M6 129.1% | 25 | 734e169 |
+| DRC, LVS | no marker | pass (sign-off) | 25 | 734e169 |
+| scan | 8 chains, every flop | 8 chains of 2,462 and 2,463 flops, flush passes | 25 | 734e169 |
+| cells | about 50,000 estimated, 100,000 in the limits | 95,212 synthesized, 119,448 placed and routed, size check passes (sign-off) | 25 | 734e169 |
+| power | no limit | 84.3 mW at the typical corner on the bench workload (sign-off, estimate) | 25 | 734e169 |
 
 ## Building
 
@@ -54,7 +59,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the sign-off command's lock, design, bench and mutant checks, the
+It runs the sign-off command's lock, design, bench, mutant and coverage checks, the
 model's tests, synthesis, the layout flow through scan stitching, the
 equivalence check of that netlist, the early sign-off run on the placed DEF,
 and the floorplan check. Other targets:
@@ -66,8 +71,8 @@ and the floorplan check. Other targets:
 | `make synth` | synthesis into `build/syn/` |
 | `make place` | the layout flow through placement repair, into `build/pnr/` |
 | `make finish ROUTE_ANYWAY=1` | clock tree, routing, ECO, GDS and the final netlist (routing waits for a clean global route unless told) |
-| `make views` | LEF abstract, Liberty at SS and FF, SPEF and SDC for hand-off |
-| `make signoff` | every stage to GDS, the whole sign-off command, the scan flush, the four-state reset check, the floorplan check on the final DEF and the fence congestion figure |
+| `make views` | Liberty at SS and FF and the SDC of each mode for hand-off (the LEF abstract, netlist, SPEF and GDS come from `make finish`) |
+| `make signoff` | every stage to GDS, the whole sign-off command, the scan flush, the four-state reset check, the floorplan check on the final DEF, the keep-out check of the GDS and LEF and the fence congestion figure; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make eqcheck`, `make eqcheck-placed` | equivalence of the synthesized or placed netlist with the RTL |
 | `make check-floorplan` | the floorplan and scan check on the placed DEF |
 | `make model-test` | the reference model's tests |
@@ -77,12 +82,14 @@ first build. Each stage is redone when the content of its inputs changes.
 
 ## Status
 
-Closed: the specification, the reference model with its vectors, the full
-RTL at N_R2 = 2, the self-checking bench (twelve runs, mutants and 100%
-line and branch coverage), the constraints of both modes, synthesis, and the
-layout flow from the floorplan to a routed, streamed layout with its
-hand-off views. Open: global-route overflow and track use in the
-candidate-network fence, which miss their targets although the detailed
-router finishes clean; a whole sign-off run on one layout with every check
-passing; the cell count, which is 1.9 times the requirements' estimate. RTL
-freeze is not declared yet.
+The RTL is frozen at commit a2e2855, and the outline above is fixed with it
+(see the specification, Floorplan). Closed: the specification, the reference
+model with its vectors, the RTL at N_R2 = 2, the self-checking bench (twelve
+runs, mutants 29 of 30 and 17 of 20 caught and 100% line and branch coverage), the constraints of
+both modes, synthesis, scan, the designed clock tree, the layout flow from
+the floorplan to a routed, streamed layout, the hand-off views and a whole
+sign-off run that passes the sign-off command. Open: the global-route overflow
+and the fence's track use, which miss their targets although the detailed
+router finishes clean. More than ten placement and routing remedies have
+been tried, and the best, the term file inside the network's fence, is kept. The cell count is
+1.9 times the requirements' estimate, most of it in the beam transform.
