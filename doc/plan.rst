@@ -593,6 +593,11 @@ to about 14 mV and the total to about 15 mV, or 2.1%. That leaves 6 to 8 mV
 of the budget for power above the estimate. The drop inside the SRAM is not
 modelled, because its abstract has none, so the SRAM figure is an estimate.
 Sign-off measures the drop on the routed block with the workload's power.
+In run 25 it read 2.87% on VDD (20.1 mV, at the clock buffer of SRAM bank 0
+in the north-west corner) and 2.22% on VSS, so only 0.13% of the limit is
+left, against the 2.1% that this estimate gives. The estimate does not
+account for the difference, which was not traced further, so the grid has
+no margin for power above the workload's.
 
 Scan and placement
 ~~~~~~~~~~~~~~~~~~
@@ -669,22 +674,24 @@ paths, and the largest slew at any pin of the clock networks
 (``build/pnr/reports/6_cts_clock.txt``, and ``9_final_clock.txt`` on the
 extracted layout).
 
-The routed layout of the frozen RTL, extracted, gives these figures:
+The routed layout of run 25, extracted, gives these figures:
 
 ==========================================  ==============  ==============
 figure                                      slow            fast
 ==========================================  ==============  ==============
-core_clk insertion delay, mean              323.4 ps        194.7 ps
-core_clk skew over all registers            38.6 ps         27.4 ps
-core_clk port registers, most from mean     11.1 ps         6.9 ps
-axi_clk insertion delay, mean               324.4 ps        183.4 ps
-axi_clk port registers, most from mean      1.5 ps          1.5 ps
-largest slew on a clock net                 71.6 ps         59.8 ps
+core_clk insertion delay, mean              314.1 ps        192.6 ps
+core_clk skew over all registers            50.1 ps         31.2 ps
+core_clk port registers, most from mean     15.6 ps         8.9 ps
+axi_clk insertion delay, mean               304.8 ps        175.3 ps
+axi_clk port registers, most from mean      1.2 ps          1.5 ps
+largest slew on a clock net                 83.2 ps         62.7 ps
 ==========================================  ==============  ==============
 
-The largest slews are at the inputs of leaf buffers behind the term file's
-clock gates. At the register clock pins sign-off reads at most 36 ps at the
-typical corner, against its limit of 60 ps.
+The largest slews are at the inputs of leaf buffers behind the transform's
+clock gates. At the register clock pins sign-off reads at most 35.2 ps at the
+typical corner, against its limit of 60 ps, and the core clock's port
+registers lie at most 30.1 ps from their mean at the slow corner, against
+47 ps.
 
 Routing
 ~~~~~~~
