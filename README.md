@@ -18,14 +18,15 @@ are in [doc/interface.rst](doc/interface.rst), and the design review is
 ## Targets
 
 The last whole sign-off run, run 25 in [runs/runs.rst](runs/runs.rst), is
-`make signoff` of commit 734e169 from an empty build folder, on the RTL frozen
-at commit a2e2855. The sign-off command gave `SIGNOFF PASS hawfinch_csi: 28
-passed`. The block is not signed off, because two targets that the command does not measure are
-missed: the global-route overflow and the track use in the candidate-network
-fence. They stand in [signoff/pending](signoff/pending) with their figures and
-cause ([runs/fence_term_file.rst](runs/fence_term_file.rst)). Figures from the
-sign-off command are marked "sign-off", the others come from the project's own
-steps of the same run. Power and IR drop rest on the SRAM's typical-only
+`make signoff` of commit 734e169 from an empty build folder, on the RTL
+frozen at commit a2e2855. The sign-off command gave
+`SIGNOFF PASS hawfinch_csi: 28 passed`. The block is not signed off, because
+two targets that the command does not measure are missed: the global-route
+overflow and the track use in the candidate-network fence. They stand in
+[signoff/pending](signoff/pending) with their figures and cause
+([runs/fence_term_file.rst](runs/fence_term_file.rst)). Figures from the
+sign-off command are marked "sign-off", the others come from the project's
+own steps of the same run. Power and IR drop rest on the SRAM's typical-only
 Liberty, so they are estimates.
 
 | target | limit | measured | run | commit |
@@ -85,11 +86,14 @@ first build. Each stage is redone when the content of its inputs changes.
 The RTL is frozen at commit a2e2855, and the outline above is fixed with it
 (see the specification, Floorplan). Closed: the specification, the reference
 model with its vectors, the RTL at N_R2 = 2, the self-checking bench (twelve
-runs, mutants 29 of 30 and 17 of 20 caught and 100% line and branch coverage), the constraints of
-both modes, synthesis, scan, the designed clock tree, the layout flow from
-the floorplan to a routed, streamed layout, the hand-off views and a whole
-sign-off run that passes the sign-off command. Open: the global-route overflow
-and the fence's track use, which miss their targets although the detailed
-router finishes clean. More than ten placement and routing remedies have
-been tried, and the best, the term file inside the network's fence, is kept. The cell count is
-1.9 times the requirements' estimate, most of it in the beam transform.
+runs, mutants 29 of 30 and 17 of 20 caught, 100% line and branch coverage),
+the constraints of both modes, synthesis, scan, the designed clock tree, the
+layout flow from the floorplan to a routed, streamed layout, the hand-off
+views and a whole sign-off run that passes the sign-off command.
+
+Open: the global-route overflow and the fence's track use, which miss their
+targets although the detailed router finishes clean. More than ten placement
+and routing remedies have been tried, and the best, the term file inside the
+network's fence, is kept. Thin margins: IR drop 2.87% of 3%, hold +4.8 ps at
+FF and 86 cycles under the report bound. The cell count is 1.9 times the
+requirements' estimate, most of it in the beam transform.
