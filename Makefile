@@ -109,8 +109,8 @@ check-floorplan-final:
 KEEPOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 check-keepout:
-	@test -n "$(FINAL_DEF)" || { echo "check-keepout: the layout stages after placement are missing"; exit 1; }
-	CHECK_GDS=$(PNR_DIR)/9_final.gds CHECK_LEF=$(PNR_DIR)/9_final.lef CHECK_FLOORPLAN=$(PNR_DIR)/reports/floorplan.txt \
+	@test -f $(FINAL_GDS) || { echo "check-keepout: no GDS $(FINAL_GDS)"; exit 1; }
+	CHECK_GDS=$(FINAL_GDS) CHECK_LEF=$(PNR_DIR)/9_final.lef CHECK_FLOORPLAN=$(PNR_DIR)/reports/floorplan.txt \
 	    CHECK_FAULT=$(FAULT) $(KEEPOUT_PYTHON) scripts/check_keepout.py
 
 route-congestion:
