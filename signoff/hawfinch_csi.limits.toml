@@ -90,3 +90,9 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_max_report_cycles"
 max = 3800
+
+# Outline fixed at RTL freeze: die 272.160 x 181.440 um (3:2), set at 46% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 49380.0
+max = 49381.5
