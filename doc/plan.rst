@@ -26,8 +26,8 @@ ingress             ``csi_ingress``     pin registers, sideband checks, beat han
 accumulator         ``csi_cov_accum``   36 products per beat, read-modify-write fold
 covariance store    ``csi_cov_store``   two sets of four banks, swap, flags, arbitration
 beam transform      ``csi_beam_xform``  snapshot read, beam terms, the group's pair terms
-beam-term file      ``csi_beam_terms``  beam terms of one subband, beams 0 and 1 twice
-candidate network   ``csi_cand_net``    group selection in two registered 4:1 stages
+term window         ``csi_beam_terms``  newest even and odd beam pair, and pair 0 held
+candidate network   ``csi_cand_net``    group's beam records from the window, descriptor
 rank-1 evaluator    ``csi_r1_eval``     one rank-1 W2 hypothesis (16 instances)
 rank-2 evaluator    ``csi_r2_eval``     one rank-2 hypothesis per cycle (N_R2 instances)
 argmax              ``csi_argmax``      best W2 per subband, group and rank
@@ -221,22 +221,21 @@ SLOT = ceil(16 / N_R2) cycles (8 at N_R2 = 2, 6 at N_R2 = 3).
   a beam pair, the pair engine finishes the pair terms of the group that ends
   on that pair and starts those of the next group, which it carries for one
   slot. A group's terms reach the evaluators 15 cycles after the first beam
-  cycle of the slot that makes its last two beams, so the next subband
-  rewrites a beam term long after the last group that reads it. Beams 0 and
-  1 are the exception, because group 15 reads them after the next subband has
-  rewritten them. They are kept in two copies selected by subband parity,
-  and the pair engine holds group 15's T1 and T2 terms on them until beams 30
-  and 31 follow. The first slot of a report completes no group and takes
-  6 cycles, so the first slot reaches the evaluators 32 cycles after
-  ``report_start``.
+  cycle of the slot that makes its last two beams. Group g reads beam pairs
+  g and g + 1, which the two newest slots wrote, so the term window below
+  holds only the newest pair of each parity. Group 15 is the exception,
+  because it reads pair 0 after the next subband has rewritten it. The
+  window holds pair 0 of the subband for it, and the pair engine holds
+  group 15's T1 and T2 terms on beams 0 and 1 until beams 30 and 31 follow.
+  The first slot of a report completes no group and takes 6 cycles, so the
+  first slot reaches the evaluators 32 cycles after ``report_start``.
 - The beam engine takes 3 cycles a beam. In pass 2 it makes the four beams of
   the chosen group in two slots of 6 cycles and the pair engine follows, so
   pass 2 takes 12 cycles a subband. Pass 2 of carrier 0 starts as soon as
   pass 1 has left the transform, and its first slot reaches the evaluators
   8 cycles after the last pass-1 slot. The first pass-2 subband of carrier c
   waits for ``sel_valid[c]``. The network takes a subband's group 5 cycles
-  before the next subband's first beam terms are written, so one copy of the
-  terms is enough.
+  before the next subband's first beam terms are written.
 - The wideband compare-and-select takes one group a cycle after the last
   subband of each carrier.
 - Carrier 0's report words leave once its pass 2 is complete, carrier 1's
@@ -246,6 +245,68 @@ The model prints the cycle count of this schedule (``python3 -m model
 --schedule``) and the testbench prints ``FIGURE report_cycles N`` for every
 report whose stream is never stalled, from the reference beat's acceptance to
 the last report word.
+
+Term window
+~~~~~~~~~~~
+
+The beam terms of one beam pair form a 128-bit record: P_A, P_B, C_I and C_Q
+of beam 2p in words 0 to 3 and of beam 2p + 1 in words 4 to 7. The pair
+terms of a group do not pass through the window. The pair engine delivers
+them in the cycle of the load below.
+
+Three records are held. A record write of pair p (``term_wr_en``, one cycle)
+loads the even record E if p is even and the odd record O if p is odd, so
+no write ever moves a record that is already held. The held record H is
+loaded from E when the network captures group 0 in pass 1, and E then holds
+pair 0 of the subband being evaluated.
+
+The network captures a group in the cycle after the slot that completes it
+has written its last record, and selects the group's two records there:
+
+==============================  =====================  =====================
+group                           beams 2g, 2g + 1       beams 2g + 2, 2g + 3
+==============================  =====================  =====================
+g even                          E                      O
+g odd, g < 15                   O                      E
+g = 15, pass 1                  O                      H
+g = 15, pass 2                  O                      E
+==============================  =====================  =====================
+
+The selection is held in a capture register, and the next cycle loads it,
+with the pair terms and the descriptor, into the register that drives
+``ev_terms``. Counted from the cycle in which a slot fires (F), its record
+is written in cycle F + 14, the network captures the group that it completes
+in cycle F + 15 and loads in cycle F + 16, and ``ev_start`` follows in
+cycle F + 17. A register written in cycle W is seen from cycle W + 1, so:
+
+- In pass 1 the next slot fires SLOT cycles later and writes in cycle
+  F + SLOT + 14, at least 5 cycles after the capture.
+- Slot 0 of a subband completes group 15 of the subband before it and writes
+  pair 0 of its own subband into E in cycle F + 14. Group 15 of pass 1
+  therefore reads H, and H is loaded again only at the next subband's
+  group 0, SLOT cycles after that capture.
+- The slot after the last subband of pass 1 writes nothing and completes
+  group 15 of subband 25, whose pair 15 is still in O.
+- The first slot of pass 2 fires 2 cycles after that last slot and writes
+  pair g* in cycle F + 16, one cycle after the last pass-1 capture.
+- In pass 2 the two slots of a subband write pairs g* and g* + 1 (pair 0 for
+  g* = 15, in E), and the next subband's first slot writes 6 cycles after
+  the capture.
+- A core reset clears the slot and descriptor pipelines but not the records,
+  which are data. The first group of a report reads only records that the
+  report itself has written, and H is loaded before group 15 reads it.
+
+The window replaced, after the first full pass, a term file of 17 records
+(one a pair and a second copy of pair 0 by subband parity) and a 16:1
+selection in two registered 4:1 stages. That selection held 2,176 record
+bits and a 1,024-bit first stage, about 3,200 flops, to choose what the
+window above holds in fixed places, and its record bits converged on the
+network at the core center. In run 25 of that design the global route had
+10,763 tracks of overflow, and the network's region reached 117.9%, 134.7%
+and 129.1% of the tracks on M4, M5 and M6 against the 85% limit, after more
+than ten floorplan and placement remedies (see the run records). The
+report's cycle count does not change, because capture and load keep their
+cycles.
 
 Unit interfaces
 ---------------
