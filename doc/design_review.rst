@@ -92,3 +92,48 @@ DR-19  The fence's buffer cross holds 22.5% of the  moderate  None. A cross of 7
        fence's overflow on 11% of its area, as                raised the overflow from 10,763 to 11,943
        buffers that join no region crowd into it              tracks, so the cross stays as it was
 =====  ===========================================  ========  ===========================================  ==================================
+
+Review of the term window
+-------------------------
+
+The term file and its 16:1 selection were replaced by the term window after
+run 25 (see the specification, Term window). The changed specification was
+reviewed against the requirements before the RTL was changed, with the
+window's records traced cycle by cycle through every case below.
+
+=====  ===========================================  ========  ===========================================  ==================================
+ID     failing case                                 severity  fix                                          covered by
+=====  ===========================================  ========  ===========================================  ==================================
+DR-20  At the model's pipeline depths, which are    serious   The specification gives the RTL's cycles     sweep unit bench
+       not the RTL's, the next pass-2 subband                 (write F + 14, capture F + 15, load          (``tests/unit/run_sweep.sh``,
+       writes pair g* at A + 28 before this                   F + 16), at which the next write comes 5     seeds 1 to 7), which compares all
+       subband's capture at A + 29, and the                   cycles after the capture. The model's        640 term bits of every slot of
+       evaluators would read beams 2g*, 2g* + 1               schedule is brought to the same cycles       two reports with the snapshot's
+       of the next subband                                    (DR-21)                                      terms; a window that reads E for
+                                                                                                           group 15 of pass 1 fails it at
+                                                                                                           slot 15
+DR-21  The model's cycle count (3,749) is not the   moderate  The model's schedule follows the             ``tests/model/test_schedule.py``;
+       specification's schedule: it lacks the                 specification's cycles                       bench ``workload`` (FIGURE
+       6-cycle first slot, starts pass 2 16                                                                report_cycles)
+       cycles late, and the bench measures 3,714
+DR-22  With a first pass-2 slot 0 or 1 cycles       minor     The specification states the 2-cycle gap     sweep unit bench, which starts
+       after the last pass-1 slot, pass-2 pair g*             as a window rule and that the capture        pass 2 as early as the RTL allows
+       would reach O before group 15 of subband               register holds the record bits               (8 cycles from the last pass-1
+       25 is captured                                                                                      ``ev_start``) in both reports
+DR-23  At N_R2 = 4, SLOT = 4 is shorter than the    minor     The margin is stated as SLOT - 1, and the    RTL assertion in
+       6 cycles that two beams take, and the                  RTL asserts SLOT >= 6; N_R2 is 2             ``csi_sweep_ctrl``
+       "5 cycles after the capture" is SLOT - 1
+DR-24  The pass-2 pair terms of g* = 15 were not    minor     The specification states that pass 2 holds   sweep unit bench, report 0 (carrier
+       specified, and a hold kept from pass 1                 no pair term and forms group 15's in         0 takes g* = 15 in pass 2 over
+       would mix subband 25's T1 and T2 into it               order                                        subbands with different data)
+=====  ===========================================  ========  ===========================================  ==================================
+
+These cases showed no fault, and the sweep unit bench runs each of them:
+groups 0 to 14 of pass 1 (next write of the same record 7 cycles after the
+capture), every subband change including 12 to 13 (group 15 reads O and H,
+and H is loaded again SLOT cycles later), the slot after subband 25 that
+writes nothing, the pass change with g* even, odd, 0 and 15 on both carriers,
+pass 2 on g* = 15, the first slot and group 0, H never read before its load,
+and a core reset at 11 points of a report followed by a whole report on the
+stale records (the bench's reset points at cycles 0, 1, 9, 17, 29, 1,200,
+3,345 and 3,420 of a report).

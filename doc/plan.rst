@@ -280,18 +280,25 @@ in cycle F + 15 and loads in cycle F + 16, and ``ev_start`` follows in
 cycle F + 17. A register written in cycle W is seen from cycle W + 1, so:
 
 - In pass 1 the next slot fires SLOT cycles later and writes in cycle
-  F + SLOT + 14, at least 5 cycles after the capture.
+  F + SLOT + 14, SLOT - 1 cycles after the capture (7 at N_R2 = 2). The
+  sweep control asserts SLOT >= 6, because the beam engine needs 6 cycles
+  for two beams.
 - Slot 0 of a subband completes group 15 of the subband before it and writes
   pair 0 of its own subband into E in cycle F + 14. Group 15 of pass 1
   therefore reads H, and H is loaded again only at the next subband's
   group 0, SLOT cycles after that capture.
 - The slot after the last subband of pass 1 writes nothing and completes
   group 15 of subband 25, whose pair 15 is still in O.
-- The first slot of pass 2 fires 2 cycles after that last slot and writes
-  pair g* in cycle F + 16, one cycle after the last pass-1 capture.
+- The first slot of pass 2 fires 2 cycles after that last slot at the
+  earliest, because the sweep control holds its slot timer for one cycle
+  there. It writes pair g* in cycle F + 16 or later, after the last pass-1
+  capture in cycle F + 15. The capture register holds the 256 record bits,
+  so the load in cycle F + 16 reads no record.
 - In pass 2 the two slots of a subband write pairs g* and g* + 1 (pair 0 for
-  g* = 15, in E), and the next subband's first slot writes 6 cycles after
-  the capture.
+  g* = 15, in E), and the next subband's first slot writes 5 cycles after
+  the capture. The pair engine holds no pair term in pass 2. Beams 30 and
+  31 come in the first slot and beams 0 and 1 in the second, so it forms
+  every pair term of group 15 in order.
 - A core reset clears the slot and descriptor pipelines but not the records,
   which are data. The first group of a report reads only records that the
   report itself has written, and H is loaded before group 15 reads it.

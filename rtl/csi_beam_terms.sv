@@ -1,4 +1,4 @@
-// Beam-term file
+// Term window
 
 module csi_beam_terms (
   input  logic            clk,
@@ -6,41 +6,52 @@ module csi_beam_terms (
   input  logic            scan_en,
 
   input  logic            wr_en,
-  input  logic [3:0]      wr_pair,
-  input  logic            wr_copy,
+  input  logic            wr_odd,
   input  logic [127:0]    wr_data,
+  input  logic            hold,
 
-  output logic [17*128-1:0] records
+  output logic [127:0]    even_record,
+  output logic [127:0]    odd_record,
+  output logic [127:0]    held_record
 );
 
-  // Record r holds beams 2r and 2r + 1; record 16 is the second copy of beams 0 and 1.
-  // Each record is kept inverted, because the library's flops have only an inverted output
-  // and the records leave the unit straight from the flops.
-  for (genvar r = 0; r < 17; r++) begin : g_record
-    logic         write;
-    logic         record_clk;
-    logic [127:0] record_n;
+  logic even_clk;
+  logic odd_clk;
+  logic held_clk;
 
-    if (r == 0) begin : g_first
-      assign write = wr_en && wr_pair == 4'd0 && !wr_copy;
-    end else if (r == 16) begin : g_second
-      assign write = wr_en && wr_pair == 4'd0 && wr_copy;
-    end else begin : g_other
-      assign write = wr_en && wr_pair == 4'(r);
-    end
+  // Newest record of each pair parity
+  csi_clock_gate u_even_gate (
+    .clk         (clk),
+    .enable      ((wr_en && !wr_odd) || rst),
+    .test_enable (scan_en),
+    .gated_clk   (even_clk)
+  );
 
-    csi_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (write || rst),
-      .test_enable (scan_en),
-      .gated_clk   (record_clk)
-    );
+  csi_clock_gate u_odd_gate (
+    .clk         (clk),
+    .enable      ((wr_en && wr_odd) || rst),
+    .test_enable (scan_en),
+    .gated_clk   (odd_clk)
+  );
 
-    always_ff @(posedge record_clk) begin
-      record_n <= ~wr_data;
-    end
+  always_ff @(posedge even_clk) begin
+    even_record <= wr_data;
+  end
 
-    assign records[r*128 +: 128] = ~record_n;
+  always_ff @(posedge odd_clk) begin
+    odd_record <= wr_data;
+  end
+
+  // Pair 0 of the subband, for its group 15
+  csi_clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (hold || rst),
+    .test_enable (scan_en),
+    .gated_clk   (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_record <= even_record;
   end
 
 endmodule

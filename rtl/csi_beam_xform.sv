@@ -19,14 +19,12 @@ module csi_beam_xform
   // Slot, one cycle ahead of its first beam cycle
   input  logic                 slot_start,
   input  logic [3:0]           slot_pair,
-  input  logic                 slot_parity,
   input  logic                 slot_work,
   input  logic                 slot_hold,
 
-  // Beam-term file write
+  // Term window write
   output logic                 term_wr_en,
-  output logic [3:0]           term_wr_pair,
-  output logic                 term_wr_copy,
+  output logic                 term_wr_odd,
   output logic [127:0]         term_wr_data,
 
   // Pair terms, valid in the cycle the network loads its output
@@ -39,19 +37,16 @@ module csi_beam_xform
   // Delay the slot token, each field as far as it is read
   logic [16:0]      tok_work;
   logic [14:0]      tok_hold;
-  logic [12:0]      tok_parity;
   logic [13:0][3:0] tok_pair;
 
   always_ff @(posedge clk) begin
     if (rst || flush) begin
       tok_work   <= '0;
       tok_hold   <= '0;
-      tok_parity <= '0;
       tok_pair   <= '0;
     end else begin
       tok_work   <= {tok_work[15:0], slot_start && slot_work};
       tok_hold   <= {tok_hold[13:0], slot_start && slot_hold};
-      tok_parity <= {tok_parity[11:0], slot_parity};
       tok_pair   <= {tok_pair[12:0], slot_pair};
     end
   end
@@ -391,8 +386,7 @@ module csi_beam_xform
   end
 
   assign term_wr_en   = tok_work[12];
-  assign term_wr_pair = tok_pair[12];
-  assign term_wr_copy = tok_parity[12];
+  assign term_wr_odd  = tok_pair[12][0];
   assign term_wr_data = {c_odd, bip_re, pa_odd, c_even, pb_even, pa_even};
 
   // Pair engine program of six steps: vector (0 yD even, 1 y_AB even, 2 yD odd, 3 y_AB odd)

@@ -8,13 +8,14 @@ module csi_cand_net
   input  logic                    rst,
   input  logic                    scan_en,
 
-  input  logic [17*128-1:0]       records,
+  input  logic [127:0]            even_record,
+  input  logic [127:0]            odd_record,
+  input  logic [127:0]            held_record,
   input  logic [24*TERM_W-1:0]    pair_terms,
 
-  // First stage: the group, the subband parity and the slot descriptor
+  // Capture: the group and the slot descriptor
   input  logic                    capture,
   input  logic [3:0]              cap_group,
-  input  logic                    cap_parity,
   input  logic                    cap_pass,
   input  logic                    cap_carrier,
   input  logic [3:0]              cap_subband,
@@ -22,9 +23,10 @@ module csi_cand_net
   input  logic                    cap_rank,
   input  logic                    cap_last,
 
-  // Second stage
+  // Load into the evaluators' register
   input  logic                    load,
 
+  output logic                    hold_first,
   output logic                    ev_start,
   output logic                    ev_pass,
   output logic                    ev_carrier,
@@ -36,49 +38,37 @@ module csi_cand_net
   output logic [TERMS*TERM_W-1:0] ev_terms
 );
 
-  // Pick the copy of beams 0 and 1 that belongs to the subband being evaluated
-  logic [15:0][127:0] record;
+  // Select the group's two records
+  logic         odd_group;
+  logic         last_of_pass1;
+  logic [127:0] lower;
+  logic [127:0] upper;
 
-  assign record[0] = cap_parity ? records[16*128 +: 128] : records[0 +: 128];
+  assign odd_group     = cap_group[0];
+  assign last_of_pass1 = cap_group == 4'd15 && !cap_pass;
+  assign lower         = odd_group ? odd_record : even_record;
+  assign upper         = last_of_pass1 ? held_record : odd_group ? even_record : odd_record;
 
-  for (genvar r = 1; r < 16; r++) begin : g_record
-    assign record[r] = records[r*128 +: 128];
-  end
+  // Hold pair 0 from the capture of group 0 in pass 1
+  assign hold_first = capture && cap_group == 4'd0 && !cap_pass;
 
-  // First stage: in each quarter h, record 4h + g[1:0] for beams 2g, 2g + 1 and
-  // record 4h + g[1:0] + 1 for beams 2g + 2, 2g + 3, so each record feeds two groups
-  logic [1:0][3:0][127:0] candidate;
-  logic [1:0][3:0][127:0] candidate_q;
-  logic [1:0]             quarter_q;
-  logic [12:0]            descriptor_q;
-  logic                   first_clk;
+  // Capture the selection and the descriptor
+  logic             capture_clk;
+  logic [2*128-1:0] beams_q;
+  logic [12:0]      descriptor_q;
 
-  for (genvar q = 0; q < 2; q++) begin : g_half
-    for (genvar h = 0; h < 4; h++) begin : g_quarter
-      always_comb begin
-        case (cap_group[1:0])
-          2'd0:    candidate[q][h] = record[(4 * h + q) % 16];
-          2'd1:    candidate[q][h] = record[(4 * h + q + 1) % 16];
-          2'd2:    candidate[q][h] = record[(4 * h + q + 2) % 16];
-          default: candidate[q][h] = record[(4 * h + q + 3) % 16];
-        endcase
-      end
-    end
-  end
-
-  csi_clock_gate u_first_gate (
+  csi_clock_gate u_capture_gate (
     .clk         (clk),
     .enable      (capture || rst),
     .test_enable (scan_en),
-    .gated_clk   (first_clk)
+    .gated_clk   (capture_clk)
   );
 
-  always_ff @(posedge first_clk) begin
-    candidate_q <= candidate;
-    quarter_q   <= cap_group[3:2];
+  always_ff @(posedge capture_clk) begin
+    beams_q <= {upper, lower};
   end
 
-  always_ff @(posedge first_clk) begin
+  always_ff @(posedge capture_clk) begin
     if (rst) begin
       descriptor_q <= '0;
     end else begin
@@ -86,28 +76,28 @@ module csi_cand_net
     end
   end
 
-  // Second stage: the quarter g[3:2], held with the descriptor until the next slot. The
-  // selected beam terms are kept inverted, so the inverted outputs of the library's flops
-  // give them straight to the evaluators.
-  logic                   second_clk;
-  logic [24*TERM_W-1:0]   pair_q;
-  logic [2*128-1:0]       beams_n;
+  // Load the evaluators' register, held until the next slot. The beam terms are kept
+  // inverted, so the inverted outputs of the library's flops give them straight to the
+  // evaluators.
+  logic                 load_clk;
+  logic [24*TERM_W-1:0] pair_q;
+  logic [2*128-1:0]     beams_n;
 
-  csi_clock_gate u_second_gate (
+  csi_clock_gate u_load_gate (
     .clk         (clk),
     .enable      (load || rst),
     .test_enable (scan_en),
-    .gated_clk   (second_clk)
+    .gated_clk   (load_clk)
   );
 
-  always_ff @(posedge second_clk) begin
+  always_ff @(posedge load_clk) begin
     pair_q  <= pair_terms;
-    beams_n <= ~{candidate_q[1][quarter_q], candidate_q[0][quarter_q]};
+    beams_n <= ~beams_q;
   end
 
   assign ev_terms = {pair_q, ~beams_n};
 
-  always_ff @(posedge second_clk) begin
+  always_ff @(posedge load_clk) begin
     if (rst) begin
       ev_pass    <= 1'b0;
       ev_carrier <= 1'b0;

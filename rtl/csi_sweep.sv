@@ -51,12 +51,10 @@ module csi_sweep
   logic [8:0]   snap_copy_en;
   logic         slot_start;
   logic [3:0]   slot_pair;
-  logic         slot_parity;
   logic         slot_work;
   logic         slot_hold;
   logic         net_capture;
   logic [3:0]   net_group;
-  logic         net_parity;
   logic         net_pass;
   logic         net_carrier;
   logic [3:0]   net_subband;
@@ -65,10 +63,12 @@ module csi_sweep
   logic         net_last;
   logic         net_load;
   logic         term_wr_en;
-  logic [3:0]   term_wr_pair;
-  logic         term_wr_copy;
+  logic         term_wr_odd;
   logic [127:0] term_wr_data;
-  logic [17*128-1:0] records;
+  logic         term_hold;
+  logic [127:0] even_record;
+  logic [127:0] odd_record;
+  logic [127:0] held_record;
   logic [24*TERM_W-1:0] pair_terms;
 
   csi_sweep_ctrl u_sweep_ctrl (
@@ -93,12 +93,10 @@ module csi_sweep
     .snap_copy_en   (snap_copy_en),
     .slot_start     (slot_start),
     .slot_pair      (slot_pair),
-    .slot_parity    (slot_parity),
     .slot_work      (slot_work),
     .slot_hold      (slot_hold),
     .net_capture    (net_capture),
     .net_group      (net_group),
-    .net_parity     (net_parity),
     .net_pass       (net_pass),
     .net_carrier    (net_carrier),
     .net_subband    (net_subband),
@@ -120,36 +118,37 @@ module csi_sweep
     .copy_en      (snap_copy_en),
     .slot_start   (slot_start),
     .slot_pair    (slot_pair),
-    .slot_parity  (slot_parity),
     .slot_work    (slot_work),
     .slot_hold    (slot_hold),
     .term_wr_en   (term_wr_en),
-    .term_wr_pair (term_wr_pair),
-    .term_wr_copy (term_wr_copy),
+    .term_wr_odd  (term_wr_odd),
     .term_wr_data (term_wr_data),
     .pair_terms   (pair_terms)
   );
 
   csi_beam_terms u_beam_terms (
-    .clk     (engine_clk),
-    .rst     (rst),
-    .scan_en (scan_en),
-    .wr_en   (term_wr_en),
-    .wr_pair (term_wr_pair),
-    .wr_copy (term_wr_copy),
-    .wr_data (term_wr_data),
-    .records (records)
+    .clk         (engine_clk),
+    .rst         (rst),
+    .scan_en     (scan_en),
+    .wr_en       (term_wr_en),
+    .wr_odd      (term_wr_odd),
+    .wr_data     (term_wr_data),
+    .hold        (term_hold),
+    .even_record (even_record),
+    .odd_record  (odd_record),
+    .held_record (held_record)
   );
 
   csi_cand_net u_cand_net (
     .clk          (engine_clk),
     .rst          (rst),
     .scan_en      (scan_en),
-    .records      (records),
+    .even_record  (even_record),
+    .odd_record   (odd_record),
+    .held_record  (held_record),
     .pair_terms   (pair_terms),
     .capture      (net_capture),
     .cap_group    (net_group),
-    .cap_parity   (net_parity),
     .cap_pass     (net_pass),
     .cap_carrier  (net_carrier),
     .cap_subband  (net_subband),
@@ -157,6 +156,7 @@ module csi_sweep
     .cap_rank     (net_rank),
     .cap_last     (net_last),
     .load         (net_load),
+    .hold_first   (term_hold),
     .ev_start     (ev_start),
     .ev_pass      (ev_pass),
     .ev_carrier   (ev_carrier),

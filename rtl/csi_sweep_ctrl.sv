@@ -35,14 +35,12 @@ module csi_sweep_ctrl
   // Transform slots
   output logic        slot_start,
   output logic [3:0]  slot_pair,
-  output logic        slot_parity,
   output logic        slot_work,
   output logic        slot_hold,
 
   // Candidate network
   output logic        net_capture,
   output logic [3:0]  net_group,
-  output logic        net_parity,
   output logic        net_pass,
   output logic        net_carrier,
   output logic [3:0]  net_subband,
@@ -160,12 +158,10 @@ module csi_sweep_ctrl
     if (rst || flush) begin
       slot_start  <= 1'b0;
       slot_pair   <= '0;
-      slot_parity <= 1'b0;
       slot_work   <= 1'b0;
       slot_hold   <= 1'b0;
     end else begin
       slot_start  <= fire;
-      slot_parity <= x_sub[0];
       if (x_state == X_PASS2) begin
         slot_pair <= x_half ? x_group + 4'd1 : x_group;
         slot_work <= 1'b1;
@@ -323,7 +319,6 @@ module csi_sweep_ctrl
   assign net_pass    = e_pass;
   assign net_carrier = e_carrier;
   assign net_subband = e_subband;
-  assign net_parity  = e_sub[0];
   assign net_flag    = flags[e_sub];
   assign net_group   = !e_pass ? e_group : e_carrier ? sel_group1 : sel_group0;
   assign net_rank    = e_pass && (e_carrier ? sel_rank1 : sel_rank0);
