@@ -73,7 +73,7 @@ while {$loads > $scan_en_fanout} {
 }
 set scan_cell_area [expr {$cell_area + $swap_growth + $scan_extra}]
 
-# Size the core for the starting utilization
+# Take the fixed outline
 foreach lib [$db getLibs] {
   foreach candidate [$lib getSites] {
     if {[$candidate getClass] eq "CORE"} {
@@ -83,26 +83,14 @@ foreach lib [$db getLibs] {
     }
   }
 }
-set core_target [expr {($scan_cell_area + $macro_area) / $start_utilization}]
-set core_height [round_to [expr {sqrt($core_target / $aspect_ratio)}] [expr {2 * $row_height}]]
-set core_y0 $core_margin
+lassign $die_size die_width die_height
+lassign $core_box core_x0 core_y0 core_x1 core_y1
+set core_width [expr {$core_x1 - $core_x0}]
+set core_height [expr {$core_y1 - $core_y0}]
+initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] -core_area $core_box
+source $platform_dir/openRoad/make_tracks.tcl
 
-# Widen the side margins so that the die itself is exactly 3:2
-proc make_floorplan {} {
-  global site core_margin core_x0 core_y0 core_height core_width die_width die_height
-  set core_width [round_to [expr {$::core_target / $core_height}] $::site_width]
-  set least_height [expr {$core_y0 + $core_height + $core_margin}]
-  set core_x0 [ceil_to [expr {($::aspect_ratio * $least_height - $core_width) / 2}] [expr {2 * $::site_width}]]
-  set die_width [expr {$core_width + 2 * $core_x0}]
-  set die_height [expr {round(1000 * $die_width / $::aspect_ratio) / 1000.0}]
-  initialize_floorplan -site $site \
-    -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list $core_x0 $core_y0 [expr {$core_x0 + $core_width}] [expr {$core_y0 + $core_height}]]
-  source $::platform_dir/openRoad/make_tracks.tcl
-}
-make_floorplan
-
-# Move the core by whole rows until both flush SRAM rows have their pins on track.
+# Stop unless both flush SRAM rows have their M4 pins on the M4 tracks.
 # The south row is flipped, so its pins count from the macro's top edge.
 set sram_master_db [find_master $sram_master]
 set sram_width [dbu_um [$sram_master_db getWidth]]
@@ -129,41 +117,22 @@ set track_pitch [expr {[lindex $track_y 1] - $track_origin}]
 proc on_track {y} {
   return [expr {($y - $::track_origin) % $::track_pitch == 0}]
 }
-set row_dbu [um $row_height]
-set sram_dbu [um $sram_height]
-set y0 [um $core_y0]
-while {![on_track [expr {$y0 + $sram_dbu - $pin_offset}]]} {
-  incr y0 $row_dbu
+set south_pin [expr {[um $core_y0] + [um $sram_height] - $pin_offset}]
+set north_pin [expr {[um $core_y1] - [um $sram_height] + $pin_offset}]
+if {![on_track $south_pin] || ![on_track $north_pin]} {
+  error "the SRAM pins of the fixed core are off the [$pin_layer getName] tracks"
 }
-set rows [expr {[um $core_height] / $row_dbu}]
-for {set step 0} {$step < 64} {incr step 2} {
-  set found 0
-  foreach candidate [list [expr {$rows + $step}] [expr {$rows - $step}]] {
-    if {[on_track [expr {$y0 + $candidate * $row_dbu - $sram_dbu + $pin_offset}]]} {
-      set rows $candidate
-      set found 1
-      break
-    }
-  }
-  if {$found} {
-    break
-  }
-}
-set core_y0 [dbu_um $y0]
-set core_height [expr {$rows * $row_height}]
-make_floorplan
 
-set core_x1 [expr {$core_x0 + $core_width}]
-set core_y1 [expr {$core_y0 + $core_height}]
 set core_area [expr {$core_width * $core_height}]
 set utilization [expr {($scan_cell_area + $macro_area) / $core_area}]
 
 puts [format "cells %d, flops %d, cell area %.1f um2" $netlist_cells $flop_count $cell_area]
 puts [format "scan swap %.1f um2, scan_en tree and lockup %.1f um2, after scan %.1f um2" \
   $swap_growth $scan_extra $scan_cell_area]
-puts [format "macros %.1f um2, core %.3f x %.3f um (%.3f:1), die %.3f x %.3f um, utilization %.2f %%" \
-  $macro_area $core_width $core_height [expr {$core_width / $core_height}] $die_width $die_height \
-  [expr {100 * $utilization}]]
+puts [format "macros %.1f um2, core %.3f x %.3f um (%.3f:1), die %.3f x %.3f um" \
+  $macro_area $core_width $core_height [expr {$core_width / $core_height}] $die_width $die_height]
+puts [format "starting utilization %.2f %%, against the %.0f %% that fixed the outline" \
+  [expr {100 * $utilization}] [expr {100 * $start_utilization}]]
 
 # Place set A on the north edge and set B on the south edge
 set bank_x {}
@@ -356,9 +325,11 @@ foreach inst [[block] getInsts] {
 set inner_area [expr {$fence_cell_area / $fence_density}]
 set track_height [expr {$needed / (2 * ($across_vertical_edge + $fence_aspect * $across_horizontal_edge))}]
 set area_height [expr {$fence_channel + sqrt($inner_area / $fence_aspect)}]
-set center_x [expr {($core_x0 + $core_x1) / 2.0}]
+set fence_west [expr {$sram_east + $sram_halo}]
+set fence_east [expr {$keepout_x0 - $fence_keepout_gap}]
+set center_x [expr {$fence_west + $fence_position * ($fence_east - $fence_west)}]
 set center_y [expr {($core_y0 + $core_y1) / 2.0}]
-set width_limit [expr {2 * ($keepout_x0 - $fence_keepout_gap - $center_x)}]
+set width_limit [expr {2 * min($fence_east - $center_x, $center_x - $fence_west)}]
 set height_limit [expr {$core_height - 2 * ($sram_height + $sram_halo)}]
 set fence_width [expr {max($fence_aspect * $track_height, $fence_channel + sqrt($inner_area * $fence_aspect))}]
 if {$fence_width > $width_limit} {

@@ -51,10 +51,11 @@ set dont_use_cells {*_ASAP7_75t_R *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFH
 # Timing
 set clock_wire_layer M5
 
-# Floorplan
+# Outline, fixed at RTL freeze from 46% starting utilization of the frozen netlist
 set start_utilization 0.46
 set aspect_ratio 1.5
-set core_margin 2.16
+set die_size {272.160 181.440}
+set core_box {2.916 3.240 269.244 179.280}
 set signal_layers {M1 M7}
 set supply_layers {M8 M9}
 
@@ -80,9 +81,11 @@ set pin_edge_gap 2.0
 set max_pin_pitch 1.0
 set clock_pin_gap 3.0
 
-# Candidate-network fence
-# The term file shares it, so that each record bit lies beside the multiplexers that read it
+# Candidate-network region
+# The term window and the network sit where the transform's output meets the evaluators,
+# at this fraction of the span from the SRAM rows' east end to the keep-out's gap
 set fence_pattern {u_sweep[./](u_cand_net|u_beam_terms)[./]}
+set fence_position 0.5
 set fence_track_use 0.85
 set fence_density 0.35
 set fence_aspect 1.0
@@ -150,6 +153,4 @@ set physical_only_cells [concat $tap_master $fill_cells]
 set upper_layer_resistance {M8 8.4e-3 M9 8.9e-3}
 
 # Floorplan check
-set utilization_tolerance 0.01
-set repair_growth 0.05
 set slvt_max_share 0.32

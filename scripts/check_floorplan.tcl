@@ -4,7 +4,6 @@ source [file join [file dirname [info script]] .. flow settings.tcl]
 
 set def_file [env_or CHECK_DEF $result_dir/4_scan.def]
 set fault [env_or CHECK_FAULT ""]
-set repaired [env_or CHECK_REPAIRED 0]
 
 read_lef $tech_lef
 foreach lef $cell_lefs {
@@ -86,8 +85,11 @@ switch $fault {
 
 # Die outline and utilization
 set die_ratio [expr {double([$die dx]) / [$die dy]}]
-check outline [expr {abs($die_ratio - $aspect_ratio) < 0.001}] \
-  [format "die %.3f x %.3f um, %.4f to 1" [um [$die dx]] [um [$die dy]] $die_ratio]
+lassign $die_size die_width die_height
+check outline [expr {abs($die_ratio - $aspect_ratio) < 0.001 && abs([um [$die dx]] - $die_width) < 0.001
+  && abs([um [$die dy]] - $die_height) < 0.001}] \
+  [format "die %.3f x %.3f um, %.4f to 1, fixed at %.3f x %.3f um" [um [$die dx]] [um [$die dy]] $die_ratio \
+  $die_width $die_height]
 
 set cell_area 0.0
 set cells 0
@@ -107,10 +109,10 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {($cell_area + $macro_area) / ([um [$core dx]] * [um [$core dy]])}]
-set low [expr {$start_utilization - $utilization_tolerance}]
-set high [expr {$start_utilization + $utilization_tolerance + ($repaired ? $repair_growth : 0)}]
-check utilization [expr {$utilization >= $low && $utilization <= $high}] \
-  [format "%.2f %% of the core, allowed %.1f to %.1f %%" [expr {100 * $utilization}] [expr {100 * $low}] [expr {100 * $high}]]
+
+# Report the utilization beside the figure that fixed the outline
+puts [format "utilization: %.2f %% of the core, the outline was fixed at %.0f %% starting utilization" \
+  [expr {100 * $utilization}] [expr {100 * $start_utilization}]]
 
 set share [expr {double($slvt) / $cells}]
 check slvt [expr {$share <= $slvt_max_share}] \
