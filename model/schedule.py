@@ -1,131 +1,193 @@
 # Report schedule
 
 import math
+from collections import namedtuple
+
+from .frontend import entry_index
 
 BOUND = 3800
-
-# Reference beat
-INGRESS_REGISTERS = 2   # pin register, then the hand-over register into the accumulator
-RMW_ISSUE = 18          # 36 entries on two complex multiply lanes, one pair of reads a cycle
-RMW_DEPTH = 7           # request register and read (2), product alignment (1), 35-bit fold and saturate (2), write register and write (2)
-SWAP = 1                # set selection, flag clear and report_start in one registered cycle
-
-# Snapshot read
-SNAPSHOT_WORDS = 9      # one word of each of the four banks per request, 36 entries
-SNAPSHOT_LATENCY = 2    # snap_rd_data follows its request by exactly two cycles
-SNAPSHOT_LOAD = 1       # pre-scale and sat20 into the snapshot register
-
-# Transform
-BEAM_CYCLES = 3         # beam engine issue time per beam
-BEAM_VECTOR_DEPTH = 4   # twiddle multiply (2) and the four-term sum in two stages, from a beam's last issue cycle to its column vectors
-BEAM_TERM_DEPTH = 10    # column vectors (4), inner product (4), shift and sat16 (1), term-file write (1)
-PAIR_TERM_DEPTH = 6     # inner product on held column vectors (4), shift and sat16 (1), term-file write (1)
-LAG_SLOTS = 2           # evaluators run at least two slots behind the slot that completes a group's beams
-PASS2_BEAMS = 4         # group mode makes the chosen group's four beams
-
-# Evaluation
-CAND_STAGES = 2         # two registered 4:1 stages of the candidate network
-R2_DEPTH = 6            # input register, a, d and b adders with clamps, product and squares (2), carry-save, subtract and clamp
-ARGMAX_DEPTH = 2        # compare of one cycle's metrics, then the running best
-LOG2_DEPTH = 2          # leading-one detect, then mantissa table and add
-SUM_DEPTH = 1           # 28-bit accumulate of the capacity
-WB_CANDIDATES = 32      # one (rank, group) 28-bit compare-and-select a cycle, rank 1 then rank 2
-WB_RESULT = 1           # registered choice and sel_valid
-CQI_DEPTH = 2           # 15 threshold compares, then the count
-WB_CQI_DEPTH = 3        # n x r x TH products, 15 compares, then the count
-REPORT_REGISTERS = 2    # formatter register and rpt_data register ahead of a carrier's first word
-REPORT_WORDS = 8        # one word a cycle with rpt_ready held high
 
 SUBBANDS = 26
 CARRIER_SUBBANDS = 13
 GROUPS = 16
 HYPOTHESES = 16
 
+# Reference beat to report_start
+PIN_REGISTER = 1        # taken_q
+RMW_READS = 18          # x0_count 0 to 17
+WRITE_BACK = 5          # valid_1 to valid_5, ref_written
+SWAP_REGISTER = 1       # report_start_q
+
+# Snapshot words
+SNAPSHOT_WORDS = 9
+SNAPSHOT_REQUEST = 1    # snap_rd_req
+SNAPSHOT_LATENCY = 2    # bank request register, macro read
+SNAPSHOT_LOAD = 1       # loading
+SNAPSHOT_COPY = 1       # working_n
+
+# Slot pipeline
+SLOT_TOKEN = 2          # slot_start, tok_work[0]
+BEAM_ISSUE = 3          # AB, AA and BB cycles of a beam
+ROW_UNIT = 4            # operands, product floors, parts, column vector
+BEAM_UNIT = 3           # product floors, parts, sat16 term
+PAIR_LAST_STEP = 10     # step 3 at tok_work[10]
+PAIR_UNIT = 4           # operands, product floors, parts, sat16 term
+
+# Slot timer
+FIRST_SLOT = 2 * BEAM_ISSUE
+PASS_CHANGE = 2         # x_timer 1 after the last pass-1 fire
+HALF_SLOT = 6           # x_timer 5 between pass-2 fires
+
+# Evaluation
+R1_LATENCY = 2          # r1_valid_q
+R2_LATENCY = 5          # operands, diagonals, half products, products, det_q
+LOG2_DEPTH = 2          # lead_q, capacity
+SELECT_DEPTH = 3        # fresh_valid_q, rank_done_q, sel_valid
+CQI_DEPTH = 6           # compare_valid_q, pending_q, three walk batches, carrier_done
+REPORT_WORDS = 8        # rpt_data, then one word a cycle
+
+# Cycles counted from the fire of a slot
+RECORD_WRITE = SLOT_TOKEN + 2 * BEAM_ISSUE - 1 + ROW_UNIT + BEAM_UNIT
+CAPTURE = RECORD_WRITE + 1
+LOAD = max(CAPTURE + 1, SLOT_TOKEN + PAIR_LAST_STEP + PAIR_UNIT)
+EV_START = LOAD + 1
+
+SWAP_DELAY = PIN_REGISTER + RMW_READS - 1 + WRITE_BACK + SWAP_REGISTER
+
+Slot = namedtuple("Slot", "fire pass_index subband pair completes")
+
 
 def slot_length(n_r2):
     return math.ceil(HYPOTHESES / n_r2)
 
 
-def schedule(n_r2):
+def argmax_depth(ways):
+    # part_q, winner_q where more than four ways meet, running best
+    return 3 if ways >= 8 else 2
+
+
+def first_fire():
+    """Cycles from report_start to the first fire, so that each beam cycle finds its snapshot words."""
+    arrival = SNAPSHOT_REQUEST + SNAPSHOT_LATENCY + SNAPSHOT_LOAD + SNAPSHOT_COPY
+    blocks = [
+        [(i, 4 + p) for i in range(4) for p in range(4)],
+        [(i, p) for i in range(4) for p in range(4)],
+        [(4 + i, 4 + p) for i in range(4) for p in range(4)],
+    ]
+    wait = 0
+    for cycle, block in enumerate(blocks):
+        last_word = max(entry_index(min(r, c), max(r, c)) for r, c in block) // 4
+        assert last_word < SNAPSHOT_WORDS
+        wait = max(wait, arrival + last_word - SLOT_TOKEN - cycle)
+    return wait
+
+
+def capacity_depth(n_r2, rank):
+    """Cycles from ev_start to the capacity of a slot's winner."""
+    slot = slot_length(n_r2)
+    if rank == 1:
+        return slot - 1 + R1_LATENCY + argmax_depth(16) + LOG2_DEPTH
+    return slot - 1 + R2_LATENCY + argmax_depth(n_r2) + LOG2_DEPTH
+
+
+def sweep(n_r2, groups=(0, 0)):
+    """Slots of a report with the chosen W1 group of each carrier, cycles from the reference beat."""
+    slot = slot_length(n_r2)
+    assert FIRST_SLOT <= slot, "the beam engine cannot make two beams a slot"
+    report_start = SWAP_DELAY
+    slots = []
+
+    # Pass 1 and the slot after it that completes group 15 of the last subband
+    fire = report_start + first_fire()
+    for k in range(SUBBANDS * GROUPS + 1):
+        subband, pair = divmod(k, GROUPS)
+        if k == 0:
+            completes = None
+        elif pair == 0:
+            completes = (subband - 1, GROUPS - 1)
+        else:
+            completes = (subband, pair - 1)
+        written = pair if subband < SUBBANDS else None
+        slots.append(Slot(fire, 1, subband, written, completes))
+        fire += FIRST_SLOT if k == 0 else slot
+
+    # W1 and rank of each carrier, both ranks evaluated
+    result = max(capacity_depth(n_r2, 1), capacity_depth(n_r2, 2))
+    sel_valid = []
+    for carrier in range(2):
+        last = (carrier * CARRIER_SUBBANDS + CARRIER_SUBBANDS - 1, GROUPS - 1)
+        ev_start = next(s.fire for s in slots if s.completes == last) + EV_START
+        sel_valid.append(ev_start + result + SELECT_DEPTH)
+
+    # Pass 2, two slots a subband; the first slot of a subband waits for its carrier's W1
+    timer = slots[-1].fire + PASS_CHANGE
+    waits = [0, 0]
+    for subband in range(SUBBANDS):
+        carrier = subband // CARRIER_SUBBANDS
+        group = groups[carrier]
+        fire = max(timer, sel_valid[carrier])
+        waits[carrier] += fire - timer
+        slots.append(Slot(fire, 2, subband, group, None))
+        slots.append(Slot(fire + HALF_SLOT, 2, subband, (group + 1) % GROUPS, (subband, group)))
+        timer = fire + 2 * HALF_SLOT
+    return slots, sel_valid, waits
+
+
+def schedule(n_r2, rank=2):
     """Rows (name, cycles) of the critical path, the total and side checks."""
     slot = slot_length(n_r2)
-    eval_cycles = slot
-    assert 2 * BEAM_CYCLES <= slot, "the beam engine cannot make two beams a slot"
+    slots, sel_valid, waits = sweep(n_r2)
+    pass1 = [s for s in slots if s.pass_index == 1]
+    pass2 = [s for s in slots if s.pass_index == 2]
     rows = []
     checks = []
 
-    # Reference beat and swap
-    rows.append(("reference beat pin and hand-over registers", INGRESS_REGISTERS))
-    rows.append(("reference beat read-modify-writes, 18 + depth", RMW_ISSUE + RMW_DEPTH))
-    rows.append(("swap and report_start", SWAP))
-    snapshot_read = SNAPSHOT_WORDS + SNAPSHOT_LATENCY + SNAPSHOT_LOAD
-    rows.append(("snapshot read of subband 0, 9 + 2 + load", snapshot_read))
-    transform_start = sum(cycles for _, cycles in rows)
+    # Reference beat to the first slot
+    rows.append(("reference beat: pin register, 18 reads, write-back, swap", SWAP_DELAY))
+    rows.append(("snapshot words of subband 0 ahead of the first beams", pass1[0].fire - SWAP_DELAY))
+    rows.append(("first slot, two beams", pass1[1].fire - pass1[0].fire))
 
-    # Pass 1 in the transform, offsets from the start of a group's first slot
-    last_beam_issued = slot + 2 * BEAM_CYCLES
-    pair_start = max(2 * slot, last_beam_issued + BEAM_VECTOR_DEPTH)
-    pair_done = pair_start + slot
-    beam_terms = last_beam_issued + BEAM_TERM_DEPTH
-    pair_terms = pair_done + PAIR_TERM_DEPTH
-    eval_offset = max((1 + LAG_SLOTS) * slot, max(beam_terms, pair_terms) + CAND_STAGES)
-    rows.append((f"pass 1 transform, {SUBBANDS * GROUPS} slots of {slot}", SUBBANDS * GROUPS * slot))
-    rows.append(("pair engine behind the last beams", pair_start))
-    pass2_start = transform_start + SUBBANDS * GROUPS * slot + pair_start
-    checks.append(("evaluator lag behind a group's first slot", eval_offset,
-                   f"plan lag {(1 + LAG_SLOTS) * slot}"))
+    # Pass 1 and the pass change
+    rows.append((f"pass 1, {len(pass1) - 2} slots of {slot}", pass1[-1].fire - pass1[1].fire))
+    rows.append(("slot timer held at the pass change", PASS_CHANGE))
+    if waits[0]:
+        rows.append(("wait for carrier 0 W1 and rank", waits[0]))
 
-    # Pass-1 results leave the evaluators
-    result_depth = eval_cycles + R2_DEPTH + ARGMAX_DEPTH + LOG2_DEPTH + SUM_DEPTH
+    # Pass 2 to the fire of its last slot
+    span = pass2[-1].fire - pass2[0].fire - waits[1]
+    rows.append((f"pass 2, {SUBBANDS - 1} subbands of {2 * HALF_SLOT} and a slot of {HALF_SLOT}", span))
+    if waits[1]:
+        rows.append(("wait for carrier 1 W1 and rank", waits[1]))
 
-    def pass1_sums_final(last_group):
-        return transform_start + last_group * slot + eval_offset + result_depth
-
-    # Pass 2 per subband
-    period = max(PASS2_BEAMS * BEAM_CYCLES, snapshot_read, slot, eval_cycles)
-    p2_last_beam = PASS2_BEAMS * BEAM_CYCLES
-    p2_pair_start = p2_last_beam + BEAM_VECTOR_DEPTH
-    p2_terms = max(p2_last_beam + BEAM_TERM_DEPTH, p2_pair_start + slot + PAIR_TERM_DEPTH)
-    p2_eval = p2_terms + CAND_STAGES
-
-    # Evaluators are shared: pass 2 waits for the last pass-1 slot to issue
-    pass1_eval_end = transform_start + (SUBBANDS * GROUPS - 1) * slot + eval_offset + eval_cycles
-    wait_eval = max(0, pass1_eval_end - (pass2_start + p2_eval))
-    if wait_eval:
-        rows.append(("wait for pass-1 evaluation to drain", wait_eval))
-        pass2_start += wait_eval
-
-    # W1 and rank of carrier 0 before its pass 2
-    c0_ready = pass1_sums_final(CARRIER_SUBBANDS * GROUPS - 1) + WB_CANDIDATES + WB_RESULT
-    checks.append(("carrier 0 W1 ready before its pass 2", pass2_start - c0_ready, "slack"))
-    wait_c0 = max(0, c0_ready - pass2_start)
-    if wait_c0:
-        rows.append(("wait for carrier 0 W1 and rank", wait_c0))
-        pass2_start += wait_c0
-
-    # W1 and rank of carrier 1 before its pass 2
-    c1_ready = pass1_sums_final(SUBBANDS * GROUPS - 1) + WB_CANDIDATES + WB_RESULT
-    c1_start = pass2_start + CARRIER_SUBBANDS * period
-    checks.append(("carrier 1 W1 ready before its pass 2", c1_start - c1_ready, "slack"))
-    wait_c1 = max(0, c1_ready - c1_start)
-
-    rows.append((f"pass 2 transform, {SUBBANDS - 1} subbands of {period}", (SUBBANDS - 1) * period + wait_c1))
-    rows.append(("last subband: four beams, pairs, term write", p2_terms))
-    rows.append(("candidate network", CAND_STAGES))
-    rows.append((f"rank-2 evaluation, {eval_cycles} cycles + depth", eval_cycles + R2_DEPTH))
-    rows.append(("argmax, log2 and sum2", ARGMAX_DEPTH + LOG2_DEPTH + SUM_DEPTH))
-    rows.append(("wideband CQI", WB_CQI_DEPTH))
-    rows.append(("carrier 1 report words", REPORT_REGISTERS + REPORT_WORDS - 1))
-
-    # Pass 2 terms of subband s + 1 against the network's read of subband s
-    next_write = period + BEAM_CYCLES + BEAM_TERM_DEPTH
-    buffers = 1
-    while buffers * period + BEAM_CYCLES + BEAM_TERM_DEPTH <= p2_terms:
-        buffers += 1
-    checks.append(("pass-2 term buffers needed (by subband parity)", buffers,
-                   f"next subband writes at {next_write}, this one is read at {p2_terms}"))
-
+    # Last slot to the last report word
+    rows.append(("record write, capture, load, ev_start", EV_START))
+    if rank == 1:
+        rows.append((f"rank-1 evaluation, {slot} steps and {R1_LATENCY} stages", slot - 1 + R1_LATENCY))
+        rows.append(("argmax and log2", argmax_depth(16) + LOG2_DEPTH))
+    else:
+        rows.append((f"rank-2 evaluation, {slot} steps and {R2_LATENCY} stages", slot - 1 + R2_LATENCY))
+        rows.append(("argmax and log2", argmax_depth(n_r2) + LOG2_DEPTH))
+    rows.append(("subband CQI, wideband CQI and carrier_done", CQI_DEPTH))
+    rows.append(("carrier 1 report words", REPORT_WORDS))
     total = sum(cycles for _, cycles in rows)
+
+    # W1 and rank before each carrier's pass 2
+    first_fire_of = [pass2[0].fire - waits[0], pass2[2 * CARRIER_SUBBANDS].fire - waits[1]]
+    for carrier in range(2):
+        checks.append((f"carrier {carrier} W1 ready before its pass 2", first_fire_of[carrier] - sel_valid[carrier],
+                       "slack"))
+
+    # The evaluators take SLOT cycles a slot, and pass-1 slots are exactly SLOT apart
+    starts = [s.fire + EV_START for s in slots if s.completes is not None]
+    spacing = min(later - earlier for earlier, later in zip(starts[len(pass1) - 2:], starts[len(pass1) - 1:]))
+    checks.append(("ev_start spacing beyond SLOT from the pass change on", spacing - slot, "slack"))
+
+    # Pass-2 records of subband s + 1 against the capture of subband s
+    next_write = 2 * HALF_SLOT + RECORD_WRITE
+    captured = HALF_SLOT + CAPTURE
+    buffers = 1 if next_write >= captured else 2
+    checks.append(("pass-2 term buffers needed (by subband parity)", buffers,
+                   f"next subband writes at {next_write}, this one is captured at {captured}"))
     return slot, rows, total, checks
 
 
@@ -136,6 +198,7 @@ def print_schedule(n_r2, out=print):
     for name, cycles in rows:
         out(f"  {name:<{width}}{cycles:>6}")
     out(f"  {'total, reference beat to last report word':<{width}}{total:>6}")
+    out(f"  carrier 1 at rank 1 ends {total - schedule(n_r2, rank=1)[2]} cycles earlier")
     verdict = "met" if total <= BOUND else "missed"
     margin = BOUND - total
     out(f"  {BOUND:,}-cycle bound {verdict} by {abs(margin)} cycles")
