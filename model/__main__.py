@@ -82,9 +82,11 @@ def main(argv=None):
     args = parser.parse_args(argv)
 
     if args.schedule:
+        failed = 0
         for n_r2 in args.n_r2:
-            print_schedule(n_r2)
+            failed += print_schedule(n_r2)
             print()
+        return 1 if failed else 0
     elif args.check:
         return 1 if check(args.cases, args.check) else 0
     elif args.dump:

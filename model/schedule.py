@@ -1,7 +1,9 @@
 # Report schedule
 
 import math
+from bisect import bisect_left
 from collections import namedtuple
+from functools import lru_cache
 
 from .frontend import entry_index
 
@@ -90,8 +92,9 @@ def capacity_depth(n_r2, rank):
     return slot - 1 + R2_LATENCY + argmax_depth(n_r2) + LOG2_DEPTH
 
 
-def sweep(n_r2, groups=(0, 0)):
-    """Slots of a report with the chosen W1 group of each carrier, cycles from the reference beat."""
+@lru_cache
+def pass1_slots(n_r2):
+    """Pass-1 slots and the cycle of each carrier's sel_valid, from the reference beat."""
     slot = slot_length(n_r2)
     assert FIRST_SLOT <= slot, "the beam engine cannot make two beams a slot"
     report_start = SWAP_DELAY
@@ -118,6 +121,13 @@ def sweep(n_r2, groups=(0, 0)):
         last = (carrier * CARRIER_SUBBANDS + CARRIER_SUBBANDS - 1, GROUPS - 1)
         ev_start = next(s.fire for s in slots if s.completes == last) + EV_START
         sel_valid.append(ev_start + result + SELECT_DEPTH)
+    return tuple(slots), tuple(sel_valid)
+
+
+def sweep(n_r2, groups=(0, 0)):
+    """Slots of a report with the chosen W1 group of each carrier, cycles from the reference beat."""
+    pass1, sel_valid = pass1_slots(n_r2)
+    slots = list(pass1)
 
     # Pass 2, two slots a subband; the first slot of a subband waits for its carrier's W1
     timer = slots[-1].fire + PASS_CHANGE
@@ -133,14 +143,87 @@ def sweep(n_r2, groups=(0, 0)):
     return slots, sel_valid, waits
 
 
-def schedule(n_r2, rank=2):
-    """Rows (name, cycles) of the critical path, the total and side checks."""
+# Records each group reads, lower pair then upper pair
+def window_records(group, pass_index):
+    if group == GROUPS - 1 and pass_index == 1:
+        return "O", "H"
+    return ("O", "E") if group % 2 else ("E", "O")
+
+
+WINDOW_CASES = ("pass 1", "subband change", "pass change", "pass 2", "record written")
+WINDOW_NOTES = {
+    "pass 1": "capture to the next write of a record it reads",
+    "subband change": "group 15's capture to the next load of H",
+    "pass change": "last pass-1 capture to the next write of a record it reads",
+    "pass 2": "capture to the next subband's write of a record it reads",
+    "record written": "cycles a read record is seen before its capture",
+}
+
+
+def window(n_r2, groups):
+    """Smallest margin of each case of the term window for one choice of W1 groups."""
+    slots, _, _ = sweep(n_r2, groups)
+
+    # Record writes, each tagged with its pass, subband and pair
+    writes = {"E": [], "O": [], "H": []}
+    for s in slots:
+        if s.pair is not None:
+            writes["O" if s.pair % 2 else "E"].append((s.fire + RECORD_WRITE, (s.pass_index, s.subband, s.pair)))
+
+    # H takes E when pass 1 captures group 0; a register written in cycle W is seen from W + 1
+    captures = [(s.fire + CAPTURE, s.pass_index) + s.completes for s in slots if s.completes is not None]
+    even_cycles = [written for written, _ in writes["E"]]
+    for cycle, pass_index, subband, group in captures:
+        if pass_index == 1 and group == 0:
+            seen = bisect_left(even_cycles, cycle)
+            writes["H"].append((cycle, writes["E"][seen - 1][1] if seen else None))
+
+    margins = dict.fromkeys(WINDOW_CASES, math.inf)
+    index_of = {record: {tag: index for index, (_, tag) in enumerate(writes[record])} for record in writes}
+    for cycle, pass_index, subband, group in captures:
+        pairs = (group, (group + 1) % GROUPS)
+        for record, pair in zip(window_records(group, pass_index), pairs):
+            index = index_of[record].get((pass_index, subband, pair))
+            if index is None:
+                margins["record written"] = -math.inf
+                continue
+            written = writes[record][index][0]
+            margins["record written"] = min(margins["record written"], cycle - 1 - written)
+            if index + 1 == len(writes[record]):
+                continue
+
+            # Classify the next write of the record
+            next_write, next_tag = writes[record][index + 1]
+            if record == "H":
+                case = "subband change"
+            elif pass_index == 2:
+                case = "pass 2"
+            elif next_tag[0] == 2:
+                case = "pass change"
+            else:
+                case = "pass 1"
+            margins[case] = min(margins[case], next_write - cycle)
+    return margins
+
+
+@lru_cache
+def window_margins(n_r2):
+    """Smallest margin of each case over every pair of W1 groups."""
+    margins = dict.fromkeys(WINDOW_CASES, math.inf)
+    for group0 in range(GROUPS):
+        for group1 in range(GROUPS):
+            for case, value in window(n_r2, (group0, group1)).items():
+                margins[case] = min(margins[case], value)
+    return margins
+
+
+def critical_path(n_r2, rank=2):
+    """Rows (name, cycles) from the reference beat to the last report word, carrier 1 at the rank given."""
     slot = slot_length(n_r2)
-    slots, sel_valid, waits = sweep(n_r2)
+    slots, _, waits = sweep(n_r2)
     pass1 = [s for s in slots if s.pass_index == 1]
     pass2 = [s for s in slots if s.pass_index == 2]
     rows = []
-    checks = []
 
     # Reference beat to the first slot
     rows.append(("reference beat: pin register, 18 reads, write-back, swap", SWAP_DELAY))
@@ -169,7 +252,18 @@ def schedule(n_r2, rank=2):
         rows.append(("argmax and log2", argmax_depth(n_r2) + LOG2_DEPTH))
     rows.append(("subband CQI, wideband CQI and carrier_done", CQI_DEPTH))
     rows.append(("carrier 1 report words", REPORT_WORDS))
+    return rows
+
+
+def schedule(n_r2):
+    """Rows (name, cycles) of the critical path, the total and side checks."""
+    slot = slot_length(n_r2)
+    rows = critical_path(n_r2)
     total = sum(cycles for _, cycles in rows)
+    slots, sel_valid, waits = sweep(n_r2)
+    pass1 = [s for s in slots if s.pass_index == 1]
+    pass2 = [s for s in slots if s.pass_index == 2]
+    checks = []
 
     # W1 and rank before each carrier's pass 2
     first_fire_of = [pass2[0].fire - waits[0], pass2[2 * CARRIER_SUBBANDS].fire - waits[1]]
@@ -182,12 +276,10 @@ def schedule(n_r2, rank=2):
     spacing = min(later - earlier for earlier, later in zip(starts[len(pass1) - 2:], starts[len(pass1) - 1:]))
     checks.append(("ev_start spacing beyond SLOT from the pass change on", spacing - slot, "slack"))
 
-    # Pass-2 records of subband s + 1 against the capture of subband s
-    next_write = 2 * HALF_SLOT + RECORD_WRITE
-    captured = HALF_SLOT + CAPTURE
-    buffers = 1 if next_write >= captured else 2
-    checks.append(("pass-2 term buffers needed (by subband parity)", buffers,
-                   f"next subband writes at {next_write}, this one is captured at {captured}"))
+    # Term window over every choice of W1 groups
+    margins = window_margins(n_r2)
+    for case in WINDOW_CASES:
+        checks.append((f"window, {case}", margins[case], WINDOW_NOTES[case]))
     return slot, rows, total, checks
 
 
@@ -198,13 +290,17 @@ def print_schedule(n_r2, out=print):
     for name, cycles in rows:
         out(f"  {name:<{width}}{cycles:>6}")
     out(f"  {'total, reference beat to last report word':<{width}}{total:>6}")
-    out(f"  carrier 1 at rank 1 ends {total - schedule(n_r2, rank=1)[2]} cycles earlier")
+    rank1 = sum(cycles for _, cycles in critical_path(n_r2, rank=1))
+    out(f"  carrier 1 at rank 1 ends {total - rank1} cycles earlier")
     verdict = "met" if total <= BOUND else "missed"
     margin = BOUND - total
     out(f"  {BOUND:,}-cycle bound {verdict} by {abs(margin)} cycles")
     if margin > 0:
         out(f"  margin covers {margin // (SUBBANDS - 1)} more cycles a pass-2 subband, "
             f"or {margin // SUBBANDS} of bubble at each pass-1 subband boundary")
+    failed = 0
     for name, value, note in checks:
-        out(f"  check: {name}: {value} ({note})")
-    return total
+        verdict = " FAILED" if name.startswith("window") and value < 0 else ""
+        failed += bool(verdict)
+        out(f"  check: {name}: {value} ({note}){verdict}")
+    return failed
