@@ -112,10 +112,12 @@ DR-20  At the model's pipeline depths, which are    serious   The specification 
        of the next subband                                    (DR-21)                                      terms; a window that reads E for
                                                                                                            group 15 of pass 1 fails it at
                                                                                                            slot 15
-DR-21  The model's cycle count (3,749) is not the   moderate  The model's schedule follows the             ``tests/model/test_schedule.py``;
-       specification's schedule: it lacks the                 specification's cycles                       bench ``workload`` (FIGURE
-       6-cycle first slot, starts pass 2 16                                                                report_cycles)
-       cycles late, and the bench measures 3,714
+DR-21  The model's cycle count (3,749) is not the   moderate  The model's schedule follows the             ``tests/model/test_schedule.py``,
+       specification's schedule: it lacks the                 specification's cycles at the RTL's          which holds the model's 3,714
+       6-cycle first slot, starts pass 2 16                   registers, and checks the term window's      cycles to the bench ``workload``
+       cycles late, and the bench measures 3,714              margins in place of a buffer count           figure (FIGURE report_cycles) and
+                                                                                                           every window margin to zero or
+                                                                                                           more
 DR-22  With a first pass-2 slot 0 or 1 cycles       minor     The specification states the 2-cycle gap     sweep unit bench, which starts
        after the last pass-1 slot, pass-2 pair g*             as a window rule and that the capture        pass 2 as early as the RTL allows
        would reach O before group 15 of subband               register holds the record bits               (8 cycles from the last pass-1

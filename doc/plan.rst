@@ -236,15 +236,39 @@ SLOT = ceil(16 / N_R2) cycles (8 at N_R2 = 2, 6 at N_R2 = 3).
   8 cycles after the last pass-1 slot. The first pass-2 subband of carrier c
   waits for ``sel_valid[c]``. The network takes a subband's group 5 cycles
   before the next subband's first beam terms are written.
-- The wideband compare-and-select takes one group a cycle after the last
-  subband of each carrier.
+- The wideband compare-and-select takes each group's sum as the carrier's
+  last subband is evaluated, and ``sel_valid[c]`` follows 3 cycles after the
+  capacity of that subband's group 15.
 - Carrier 0's report words leave once its pass 2 is complete, carrier 1's
   after its own.
 
-The model prints the cycle count of this schedule (``python3 -m model
---schedule``) and the testbench prints ``FIGURE report_cycles N`` for every
-report whose stream is never stalled, from the reference beat's acceptance to
-the last report word.
+The testbench prints ``FIGURE report_cycles N`` for every report whose
+stream is never stalled, from the reference beat's acceptance to the last
+report word. At N_R2 = 2, with carrier 1 at rank 2, the count is made up as
+follows:
+
+==============================================================  ======
+step                                                            cycles
+==============================================================  ======
+reference beat's read-modify-writes and the swap                24
+snapshot words of subband 0 ahead of the first beams            9
+first slot, two beams                                           6
+pass 1, 415 further slots of 8                                  3,320
+slot timer held at the pass change                              2
+pass 2, 25 subbands of 12 and one slot of 6                     306
+record write, capture, load and ``ev_start`` of the last slot   17
+rank-2 evaluation, 8 steps and 5 stages                         12
+argmax and log2                                                 4
+subband CQI, wideband CQI and ``carrier_done``                  6
+carrier 1's report words                                        8
+total                                                           3,714
+==============================================================  ======
+
+This leaves 86 cycles under the 3,800-cycle bound. A report whose carrier 1
+is at rank 1 ends 2 cycles earlier, at 3,712. The model prints this table
+(``python3 -m model --schedule``), and at commit b881996 the bench's
+``workload`` run measured 3,714 on both of its reports. The model test holds
+the model's count to that figure.
 
 Term window
 ~~~~~~~~~~~
@@ -302,6 +326,10 @@ cycle F + 17. A register written in cycle W is seen from cycle W + 1, so:
 - A core reset clears the slot and descriptor pipelines but not the records,
   which are data. The first group of a report reads only records that the
   report itself has written, and H is loaded before group 15 reads it.
+
+The model traces every record write and capture of a report, over every pair
+of W1 groups, and prints the smallest margin of each case above. A negative
+margin fails the model test.
 
 The window replaced, after the first full pass, a term file of 17 records
 (one a pair and a second copy of pair 0 by subband parity) and a 16:1
