@@ -11,6 +11,7 @@ run_hook pre_route
 # Route globally, with the crowded gcells in a report
 set guide_file $result_dir/7_route.guide
 set congestion_file $report_dir/7_route_congestion.rpt
+file delete -force $congestion_file
 global_route -allow_congestion -congestion_report_file $congestion_file -guide_file $guide_file
 
 # Repair timing on the global routes, and route the changed nets again
@@ -22,6 +23,9 @@ repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $congestion_file -guide_file $guide_file
 global_connect
+
+# Keep the global route for the congestion figures
+save_stage 7_global_route
 
 # Judge the global route: overflow, fence track use and timing
 estimate_parasitics -global_routing
