@@ -458,56 +458,56 @@ report_seq[15:0]        out    REPORT_COUNT at the last ``report_start``
 Floorplan
 ---------
 
-The block is one 3:2 rectangle, landscape. The SRAM sets line the north and
-south edges of its west half, the candidate network and the beam-term file
-share a fence at the core center, and the monitor keep-out sits in the
-northeast quadrant. The layout scripts in ``flow/`` derive every size below
-from the synthesized netlist and from ``flow/settings.tcl``.
-``make floorplan`` prints the figures and writes them to
-``build/pnr/reports/floorplan.txt``. The figures in this section come from
-the netlist of the frozen RTL (95,212 cells, 19,702 flops) and from its
-layout.
+The block is one 3:2 rectangle, landscape. The data flow runs west to east.
+The SRAM sets line the north and south edges of the west half, with the
+accumulator between them at the ``ce_*`` pins. The snapshot registers and
+the beam transform follow, then the term window and the candidate network,
+the evaluators and their argmax trees, and the wideband selection, CQI and
+report formatter toward the east edge and the ``rpt_*`` pins. The monitor
+keep-out sits in the northeast quadrant. The layout scripts in ``flow/``
+take the outline from ``flow/settings.tcl`` and derive the other sizes below
+from it and from the synthesized netlist. ``make floorplan`` prints the
+figures and writes them to ``build/pnr/reports/floorplan.txt``. The figures
+in this section come from the netlist of the RTL frozen at commit b881996
+(90,764 cells, 17,126 flops).
 
 Outline and utilization
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The starting utilization of 46% counts the netlist's cells, the growth from
-swapping every flop for its scan twin, the ``scan_en`` buffer tree and the
-lockup latch, and the eight SRAMs, over the core area. Taps are not counted.
-The swap adds 0.0729 um² a flop (DFFHQNx1 at 0.2916 um² becomes SDFHx1 at
-0.3645 um²), and the tree adds one BUFx4f for every 24 flops and one BUFx12f
-for every 24 of those, level by level until a level has at most 24 buffers
-(821 BUFx4f and 35 + 2 BUFx12f here).
+The outline was fixed at the first RTL freeze, from the netlist of that RTL
+(95,212 cells, 19,702 flops) at 46% starting utilization, and it stays fixed
+whatever the netlist. The starting utilization counts the netlist's cells,
+the growth from swapping every flop for its scan twin, the ``scan_en``
+buffer tree and the lockup latch, and the eight SRAMs, over the core area.
+Taps are not counted. The swap adds 0.0729 um² a flop (DFFHQNx1 at
+0.2916 um² becomes SDFHx1 at 0.3645 um²), and the tree adds one BUFx4f for
+every 24 flops and one BUFx12f for every 24 of those, level by level until a
+level has at most 24 buffers.
 
 The core height is a whole number of row pairs (0.54 um), chosen so that
 both flush SRAM rows keep their M4 pins on the M4 tracks (48 nm pitch). A
 macro pin lies 0.060 um above the macro's lower edge, and the south row is
-flipped, so the core starts 3.24 um above the die and its height can only
-change in steps of 2.16 um. The floorplan takes the allowed height nearest
-the ideal one and derives the width from the area, which keeps the
-utilization at 46.0% and moves the core's aspect ratio by at most 1.3%. The
-side margins are then widened until the die itself is exactly 3:2.
+flipped, so the core starts 3.24 um above the die and its height could only
+change in steps of 2.16 um. The height nearest the ideal one was taken, the
+width derived from the area, and the side margins widened until the die
+itself is exactly 3:2. The floorplan now takes the die and core as fixed
+figures and stops if the SRAM pins would leave their tracks.
 
-=============================  ==========================================
-quantity                       value
-=============================  ==========================================
-netlist cells                  14,407.7 um²
-scan swap, 19,702 flops        1,436.3 um²
-``scan_en`` tree, lockup       105.7 um²
-cells after scan               15,949.7 um²
-SRAMs                          8 x 16.72 x 42.00 um = 5,617.9 um²
-target core area               (15,949.7 + 5,617.9) / 0.46 = 46,886 um²
-ideal core height              sqrt(46,886 / 1.5) = 176.80 um
-core                           266.328 x 176.040 um (1.513:1), at (2.916, 3.240)
-die                            272.160 x 181.440 um
-=============================  ==========================================
+=============================  ==========================================  ==========================================
+quantity                       outline fixed (RTL of a2e2855)              term window (RTL of b881996)
+=============================  ==========================================  ==========================================
+netlist cells                  14,407.7 um²                                13,389.6 um²
+scan swap                      19,702 flops, 1,436.3 um²                   17,126 flops, 1,248.5 um²
+``scan_en`` tree, lockup       105.7 um²                                   91.9 um²
+cells after scan               15,949.7 um²                                14,730.0 um²
+SRAMs                          8 x 16.72 x 42.00 um = 5,617.9 um²          5,617.9 um²
+starting utilization           46.00%                                      43.40%
+=============================  ==========================================  ==========================================
 
-The RTL is frozen at the content of commit a2e2855, and no file under
-``rtl/`` changes after it. A later change to the logic is made as an ECO on
-the frozen design's database, with its RTL change as a patch, so that make
-still rebuilds the frozen layout. The outline is fixed at RTL freeze. The
-floorplan of the frozen netlist gives the figures below, and the final
-layout keeps them.
+The outline of the first freeze was sized as (15,949.7 + 5,617.9) / 0.46 =
+46,886 um², with an ideal core height of sqrt(46,886 / 1.5) = 176.80 um.
+The floorplan check holds the die to these figures and reports the measured
+starting utilization beside the 46% that fixed the outline.
 
 ===========================  ===============================================
 figure                       value
@@ -516,10 +516,18 @@ die                          272.160 x 181.440 um
 die area                     49,380.7 um²
 core                         266.328 x 176.040 um, at (2.916, 3.240)
 core area                    46,884.4 um²
-starting utilization         46.00% (measured)
 keep-out                     (189.324, 101.790) to (205.362, 117.990),
                              16.038 x 16.2 um
 ===========================  ===============================================
+
+The RTL was frozen first at commit a2e2855. The term window then replaced
+the term file and its selection as an architecture change after freeze,
+reviewed as the design review records, because the runs of the first
+freeze missed both congestion targets at the network (see Term window). The
+RTL is frozen again at the content of commit b881996, and no file under
+``rtl/`` changes after it. A later change to the logic is made as an ECO on
+the frozen design's database, with its RTL change as a patch, so that make
+still rebuilds the frozen layout.
 
 SRAM rows and channels
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -592,22 +600,21 @@ it, because their rails would lie on its edges. The
 grid builder keeps its M1 to M5 shapes out of the blockages, and the power
 stage stops if any remain. M6 and higher layers may cross it.
 
-Candidate-network fence
-~~~~~~~~~~~~~~~~~~~~~~~
+Candidate-network region
+~~~~~~~~~~~~~~~~~~~~~~~~
 
-The instances under ``u_sweep/u_cand_net`` and ``u_sweep/u_beam_terms`` form
-one exclusive region centered in the core. The term file shares the fence
-because every one of its 2,176 record bits feeds the network's first stage.
-With the term file packed around a fence of the network alone, those bits
-converged from all sides onto multiplexers at the center, and more than half
-of the block's global-route overflow lay inside the fence. In one fence the
-placer lays the 17 flops of each record bit beside the multiplexers that read
-them, within about 3 x 7 um, as the run records show.
+The instances under ``u_sweep/u_beam_terms`` (the term window) and
+``u_sweep/u_cand_net`` form one exclusive region, ``cand_net``, where the
+transform's output meets the evaluators. Its center lies at the middle
+height of the core, halfway between the SRAM rows' east end with its halo
+(91.796 um) and a line 10 um west of the keep-out (179.324 um), at
+x = 135.56 um. The transform then lies west and north of it, and the
+evaluators east and south of it.
 
-The floorplan counts the nets that cross the fence's boundary, every net with
-a pin inside and a pin or port outside, and finds 1,192: the term file's
-128-bit write data, the group's pair terms (24 x 16), the evaluators' 640 term
-bits and 40 control and descriptor nets.
+The floorplan counts the nets that cross the region's boundary, every net
+with a pin inside and a pin or port outside, and finds 1,187: the window's
+128-bit record write, the group's pair terms (24 x 16), the evaluators' 640
+term bits and the control and descriptor nets.
 
 A net crosses a west or east edge on a horizontal layer (M4, M6) and a north
 or south edge on a vertical one (M5). After the straps, whose tracks are
@@ -621,21 +628,21 @@ M5     0.048 um   2 x 0.12 um every 5.4 um, 6.2% lost           19.54 /um
 M6     0.064 um   2 x 0.288 um every 5.4 um, 13.0% lost         13.59 /um
 =====  =========  ===========================================  ============
 
-For a fence of width w and height h, the edges carry
+For a region of width w and height h, the edges carry
 2 h (20.83 + 13.59) + 2 w 19.54 tracks, and the crossings may use 85% of
-them. A square of side 1,192 / 0.85 / (2 x 53.96) = 13.0 um would meet that,
-but its rows could not hold the two units' 1,808.2 um² of cells (after the
-scan swap). The fence is therefore sized for its cells at 35% density, with
-the buffer cross described below left out: 4.32 + sqrt(1,808.2 / 0.35) =
-76.2 um. The side is rounded up to two sites and two rows, giving
-76.248 x 76.680 um at (97.956, 52.920), with 14.4% of its 8,258 edge tracks
-used. The fence is held to a width that ends 10 um west of the keep-out and
-to a height between the SRAM rows, and the floorplan warns if the crossings
-or cells need more. Its east edge is 15.1 um west of the keep-out.
+them. A square of side 1,187 / 0.85 / (2 x 53.96) = 12.9 um would meet that,
+but its rows could not hold the two units' 551.1 um² of cells (after the
+scan swap). The region is therefore sized for its cells at 35% density, with
+the buffer cross described below left out: 4.32 + sqrt(551.1 / 0.35) =
+44.0 um. The side is rounded up to two sites and two rows, giving
+44.064 x 44.280 um at (113.508, 69.120), with 24.9% of its 4,770 edge tracks
+used. Its east edge is 31.8 um west of the keep-out. The floorplan holds the
+region within 10 um of the keep-out and between the SRAM rows, and warns if
+the crossings or cells need more.
 
-The fence is split into four boxes by a 4.32 um cross of rows that belong
+The region is split into four boxes by a 4.32 um cross of rows that belong
 to no region, so that clock and hold buffers that join no region still find
-sites within a few microns of the network's registers.
+sites within a few microns of the window's registers.
 
 Power grid
 ~~~~~~~~~~
@@ -704,8 +711,8 @@ ordered along bands 5.4 um high, west to east and back, from the south edge
 up. Chain 7 takes every ``aclk`` flop, then the lockup latch (DLLx1 on the
 last AXI flop's clock), then the first core flops of that order. The other
 core flops are shared evenly over chains 0 to 6, so all eight chains differ
-by at most one flop in length. The 19,702 flops make two chains of 2,462
-(chains 0 and 1) and six of 2,463, and chain 7 starts with the 414 AXI flops.
+by at most one flop in length. The 17,126 flops make two chains of 2,140
+(chains 0 and 1) and six of 2,141, and chain 7 starts with the 414 AXI flops.
 Each chain runs from ``scan_in[i]`` to ``scan_out[i]``, QN to SI, so each
 stage inverts. ``scan_en`` drives a tree of BUFx12f over BUFx4f with a
 fanout of 24, grouped along the same bands.
@@ -736,7 +743,7 @@ Clock tree
 ``core_clk`` enters at the ``clk`` pin in the middle of the south edge. The
 tree builder's root buffer stands at the pin, and a trunk of BUFx24 buffers,
 at most 45 um apart, runs north from it to the center of the core, which is
-the open cross of the fence. A balanced tree of BUFx4 to BUFx24 grows from
+beside the open cross of the network's region. A balanced tree of BUFx4 to BUFx24 grows from
 the end of the trunk, with clusters of at most 24 sinks within 40 um and
 clock wires estimated on M5 (19 ohm/um, against the platform's default of
 51). The tree is built with no skew on purpose, which also keeps it

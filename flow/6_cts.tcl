@@ -64,7 +64,7 @@ foreach outer {0 1} {
 detailed_placement
 puts "moved [llength $gates] clock gates to their registers"
 
-# Run the trunk from the clock pin north to the center of the core, which is the open cross of the fence.
+# Run the trunk from the clock pin north to the center of the core, beside the open cross of the region.
 # The tree builder puts its root buffer at the pin.
 set core [[block] getCoreArea]
 set center_x [expr {([$core xMin] + [$core xMax]) / 2}]
