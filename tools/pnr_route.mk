@@ -61,6 +61,9 @@ layout-picture: $(FINISH_STAMP)
 	    openroad -no_splash -exit scripts/layout_picture.tcl 2>&1 | grep "^picture"
 	@ls -l $(LAYOUT_PICTURE)
 
+# The router's own words on the overflow of a global route, read by the congestion step
+ROUTE_LOG_READER := tools/route_log.tcl
+
 cts: $(CTS_STAMP)
 route: $(ROUTE_STAMP)
 eco: $(ECO_STAMP)
