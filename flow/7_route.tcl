@@ -21,7 +21,8 @@ repair_design
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $congestion_file -guide_file $guide_file
+tee -file $report_dir/7_global_route.log [list global_route -end_incremental -allow_congestion \
+  -congestion_report_file $congestion_file -guide_file $guide_file -verbose]
 global_connect
 
 # Keep the global route for the congestion figures
@@ -30,7 +31,7 @@ save_stage 7_global_route
 # Judge the global route: overflow, fence track use and timing
 estimate_parasitics -global_routing
 set out [open $report_dir/7_global_route.txt w]
-set overflow [route_overflow $congestion_file]
+set overflow [route_overflow]
 set fence_use [fence_track_use $guide_file [list stdout $out]]
 set setup_slack [sta::worst_slack -max -corner slow]
 set hold_slack [sta::worst_slack -min -corner fast]

@@ -8,11 +8,15 @@ run_hook pre_congestion
 
 # Route a copy of the placement and keep the guides
 set guide_file $result_dir/congestion.guide
-global_route -allow_congestion -congestion_report_file $report_dir/congestion_overflow.rpt -guide_file $guide_file
+tee -file $report_dir/congestion_global_route.log [list global_route -allow_congestion \
+  -congestion_report_file $report_dir/congestion_overflow.rpt -guide_file $guide_file -verbose]
 
-# Count the fence's track use from the guides
+# Count the overflow, and the fence's track use from the guides
 set out [open $report_dir/congestion.txt w]
 fence_track_use $guide_file [list stdout $out]
+foreach channel [list stdout $out] {
+  puts $channel "overflow_tracks [route_overflow]"
+}
 close $out
 
 run_hook post_congestion

@@ -86,15 +86,25 @@ proc fence_track_use {guide_file channels} {
   return $worst
 }
 
-# Sum the tracks by which the global route's gcell edges exceed the router's capacity
-proc route_overflow {report_file} {
+# Tracks by which the gcell edges exceed the router's capacity, the router's own total
+proc route_overflow {} {
+  set grid [[block] getGCellGrid]
+  set tech [[ord::get_db] getTech]
+  set columns [llength [$grid getGridX]]
+  set rows [llength [$grid getGridY]]
   set overflow 0
-  if {[file exists $report_file]} {
-    set report [open $report_file r]
-    foreach {-> tracks} [regexp -all -inline {congestion:(\d+)} [read $report]] {
-      incr overflow $tracks
+  set level [[$tech findLayer $::min_routing_layer] getRoutingLevel]
+  while {$level <= [[$tech findLayer $::max_routing_layer] getRoutingLevel]} {
+    set layer [$tech findRoutingLayer $level]
+    for {set column 0} {$column < $columns} {incr column} {
+      for {set row 0} {$row < $rows} {incr row} {
+        set excess [expr {[$grid getUsage $layer $column $row] - [$grid getCapacity $layer $column $row]}]
+        if {$excess > 0} {
+          set overflow [expr {$overflow + int($excess)}]
+        }
+      }
     }
-    close $report
+    incr level
   }
   return $overflow
 }

@@ -41,9 +41,25 @@ congestion                  fail    fence worst gcell 129.1% (M6), 125.7% (M5), 
                                     (M4) against 85%; overflow 17,355 tracks
 ==========================  ======  ==================================================
 
-The congestion step sums the router's congestion report, which leaves out
+The congestion step summed the router's congestion report, which leaves out
 some edges, so its overflow (17,355 tracks) is below the router's own count
-of 18,559 that the run table gives.
+of 18,559 that the run table gives. The step now reads the total line of the
+router's congestion table for the final global route, which the route stage
+keeps in ``build/pnr/reports/7_global_route.log``, and checks it against the
+router's summary line. On the log of run 25 it gives 10,763 tracks, the
+router's count, and it fails on a log that it cannot read:
+
+==================================  =================================================
+log given as ``ROUTE_LOG``          result
+==================================  =================================================
+run 25, total line removed          FAIL, no total line of the router's congestion
+                                    table
+run 25, total ``n/a``               FAIL, unparsed total line
+run 25, summary ``by many tracks``  FAIL, unparsed router line
+run 25, summary ``by 10700``        FAIL, the router's summary gives 10700 tracks
+                                    and its table 10763
+no file                             FAIL, no global-route log
+==================================  =================================================
 
 Run 25
 ------
