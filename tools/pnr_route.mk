@@ -64,10 +64,24 @@ layout-picture: $(FINISH_STAMP)
 # The router's own words on the overflow of a global route, read by the congestion step
 ROUTE_LOG_READER := tools/route_log.tcl
 
+# Track use of every gcell of the network's region and the ring around it, from the router's
+# grid that the route stage keeps. It reads the databases and writes only its reports, so it
+# waits for no stage stamp. Routing no net names every net in GRT-0280 and GRT-0300 says that
+# the empty route is not timed.
+ROUTE_GCELLS := $(PNR_DIR)/reports/route_gcells.csv
+
+route-gcells:
+	mkdir -p $(PNR_LOG_DIR)
+	@echo "layout: route gcells, log in $(PNR_LOG_DIR)/route_gcells.log"
+	$(PNR_ENV) ROUTE_GCELLS=$(ROUTE_GCELLS) $(LAYOUT) $(LAYOUT_FLAGS),GRT-0280,GRT-0300 \
+	    --run-record $(PNR_LOG_DIR)/route_gcells.json -exit flow/route_gcells.tcl \
+	    > $(PNR_LOG_DIR)/route_gcells.log 2>&1 || { tail -20 $(PNR_LOG_DIR)/route_gcells.log; exit 1; }
+	@grep -h "^route gcells\|^region \|^ring \|^grid_\|^edges_" $(PNR_LOG_DIR)/route_gcells.log
+
 cts: $(CTS_STAMP)
 route: $(ROUTE_STAMP)
 eco: $(ECO_STAMP)
 finish: $(FINISH_STAMP) $(GDS_STAMP)
 views: $(VIEW_STAMP)
 
-.PHONY: cts route eco finish views layout-picture
+.PHONY: cts route eco finish views layout-picture route-gcells
