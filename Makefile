@@ -89,7 +89,6 @@ signoff-early: $(PLACE_STAMP)
 # runs on a whole layout, and the congestion step then judges the overflow.
 SIGNOFF_STEPS := signoff-run scan-shift reset-4state check-floorplan-final check-keepout route-congestion
 ROUTE_LOG ?= $(PNR_DIR)/reports/7_global_route.log
-ROUTE_REPORT ?= $(PNR_DIR)/reports/7_global_route.txt
 
 signoff:
 	@STEP_LOG_DIR=$(BUILD)/signoff_steps BUILD_STEP=finish BUILD_ARGS="ROUTE_ANYWAY=1" STEPS="$(SIGNOFF_STEPS)" \
@@ -114,10 +113,10 @@ check-keepout:
 	CHECK_GDS=$(FINAL_GDS) CHECK_LEF=$(PNR_DIR)/9_final.lef CHECK_FLOORPLAN=$(PNR_DIR)/reports/floorplan.txt \
 	    CHECK_FAULT=$(FAULT) $(KEEPOUT_PYTHON) scripts/check_keepout.py
 
-# Overflow from the final global route's log, which the route stage keeps; ROUTE_LOG=FILE
-# judges another log
-route-congestion:
-	tclsh scripts/route_congestion.tcl $(ROUTE_LOG) $(ROUTE_REPORT) $(ROUTE_LOG_READER)
+# Overflow from the final global route's log, which the route stage keeps, and track use of
+# the network's region and the ring around it; ROUTE_LOG=FILE judges another log
+route-congestion: route-gcells
+	tclsh scripts/route_congestion.tcl $(ROUTE_LOG) $(basename $(ROUTE_GCELLS)).txt $(ROUTE_LOG_READER)
 
 # Model tests
 model-test:

@@ -804,11 +804,10 @@ route holds a quarter of each layer back from the router's capacity. Its
 result is judged before any detailed routing: the route must have no gcell
 edge over that capacity, and setup at the slow corner must be within 20 ps
 of closing after repair on the global routes. ``make route`` stops there
-otherwise, and ``build/pnr/reports/7_global_route.txt`` gives the overflow,
-the slack and the track use in the fence. The fence figure counts, in every
-gcell of the fence, the tracks that the route guides take on M4, M5 and M6
-against the tracks left after the straps, as the fence was sized, and the
-specification allows at most 85% in any gcell.
+otherwise. ``build/pnr/reports/7_global_route.txt`` gives the overflow and
+the slack, ``7_global_route.log`` keeps the router's messages of the final
+global route with its congestion table, and ``7_route_grid.csv`` holds the
+router's usage and capacity of every gcell edge.
 
 The detailed route follows, then the antenna check, which finds nothing
 because the kit's LEF states no antenna rules, and filler cells in every row
@@ -823,6 +822,68 @@ the ECO stage left a rank-2 evaluator path 22.3 ps short.
 The block is one flat level with no hardened partition inside it. Sign-off
 timing on the extracted block therefore already covers every path flat, and
 no separate flat timing run is needed.
+
+Congestion
+~~~~~~~~~~
+
+The specification allows no global-route overflow and at most 85% track use
+on M4, M5 and M6 in any gcell of the candidate-network region. Track use is
+read in the router's own terms. On each layer the router counts, for every
+gcell edge, the wires that cross it (its usage) against the tracks that it
+may fill there (its capacity): the edge's tracks less those under straps and
+blockages and less the quarter held back. These are the figures of its
+congestion report, and overflow is usage above capacity, so an edge reaches
+100% exactly where overflow starts. A gcell's track use on a layer is that of
+the more crowded of its two edges on that layer. A gcell with no track left
+on a layer, such as one under an M6 strap, is counted apart.
+
+Track use is taken against the router's capacity and not against all the
+tracks, because zero overflow already holds every edge to that capacity,
+and 85% of all tracks would add nothing to it. The router's gcell grid
+stores the lost tracks as usage, and its own ratio would count the held-back
+quarter as used, so an empty gcell would read 25% on M4 and M5 and 33% on
+M6.
+
+``make route-gcells`` takes the usage and capacity from ``7_route_grid.csv``
+and the lost tracks from a route of no net on the clock-tree database. It
+writes every gcell of the region and of a ring around it to
+``build/pnr/reports/route_gcells.csv``, with a summary in
+``route_gcells.txt``. The region is the one that holds the instances of the
+fence pattern, so its size and place come from the database. The ring is one
+region width wide on the west and east and one region height on the south
+and north, within the core. It shows congestion that has only moved next to
+the region, and it is reported but not judged. ``make route-congestion``, a
+step of ``make signoff``, then fails on any overflow, read from the total
+line of the router's congestion table and checked against the router's
+summary and the grid, and on any region gcell over 85% on M4, M5 or M6.
+``make congestion-figure`` draws ``runs/congestion.png`` from the same file.
+
+Beside the track use, the file keeps the guide count by which earlier runs
+judged the fence: the route guides in each gcell against the free tracks
+that the fence was sized with. The guide count is not track use. It counts a
+guide in every gcell that it touches, so a wire that ends in a gcell with a
+via takes a whole track there, and it spreads the straps' loss evenly over
+all gcells. In run 25 these gcells show both faults:
+
+=====  ===============  =============  ==========  ==========  =========
+layer  gcell (um)       guides / free  router,     router,     track use
+                        tracks         low edge    high edge
+=====  ===============  =============  ==========  ==========  =========
+M5     (158.46, 83.22)  15 / 11.1      10 / 9      9 / 9       111.1%
+                        (134.7%)
+M6     (125.97, 70.68)  10 / 7.8       7 / 6       6 / 6       116.7%
+                        (129.1%)
+M4     (125.40, 83.79)  14 / 11.9      10 / 9      11 / 9      122.2%
+                        (117.9%)
+M5     (148.77, 62.13)  3 / 11.1       1 / 1       2 / 1       200.0%
+                        (26.9%)
+=====  ===============  =============  ==========  ==========  =========
+
+The first M5 gcell holds 12 tracks. Of the 15 guides that touch it, 11 end
+there and 4 pass through, and 10 nets cross its south edge and 9 its north
+edge, as the router counts. A track use of 135% would need more tracks than
+the gcell has. The last gcell lies under an M5 strap, which leaves the router
+one track to fill, while the guide count reads 27% there.
 
 Hand-off
 ~~~~~~~~

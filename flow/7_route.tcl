@@ -25,10 +25,11 @@ tee -file $report_dir/7_global_route.log [list global_route -end_incremental -al
   -congestion_report_file $congestion_file -guide_file $guide_file -verbose]
 global_connect
 
-# Keep the global route for the congestion figures
+# Keep the global route and the router's usage and capacity of every gcell edge
 save_stage 7_global_route
+write_route_grid $report_dir/7_route_grid.csv
 
-# Judge the global route: overflow, fence track use and timing
+# Judge the global route: overflow, fence guide count and timing
 estimate_parasitics -global_routing
 set out [open $report_dir/7_global_route.txt w]
 set overflow [route_overflow]
@@ -85,6 +86,6 @@ write_def $result_dir/7_route.def
 
 # Report timing on extracted wires
 extract_for_timing $result_dir/7_route.spef
-stage_summary 7_route [list overflow_tracks $overflow fence_worst_track_use [format %.4f $fence_use] \
+stage_summary 7_route [list overflow_tracks $overflow fence_guide_use [format %.4f $fence_use] \
   router_violations [router_violations $report_dir/7_route_drc.rpt] antenna_violations $antenna_violations]
 stage_time route $start

@@ -6,12 +6,13 @@ set start [clock seconds]
 load_stage 5_place
 run_hook pre_congestion
 
-# Route a copy of the placement and keep the guides
+# Route a copy of the placement and keep the guides and the router's gcell grid
 set guide_file $result_dir/congestion.guide
 tee -file $report_dir/congestion_global_route.log [list global_route -allow_congestion \
   -congestion_report_file $report_dir/congestion_overflow.rpt -guide_file $guide_file -verbose]
+write_route_grid $report_dir/congestion_grid.csv
 
-# Count the overflow, and the fence's track use from the guides
+# Count the overflow and the fence's guides
 set out [open $report_dir/congestion.txt w]
 fence_track_use $guide_file [list stdout $out]
 foreach channel [list stdout $out] {

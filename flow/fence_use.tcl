@@ -1,39 +1,62 @@
 # Fence track use
 
 proc gcell_index {coords value} {
-  set index 0
-  while {$index + 1 < [llength $coords] && [lindex $coords [expr {$index + 1}]] <= $value} {
-    incr index
-  }
-  return $index
+  return [lsearch -bisect -integer $coords $value]
 }
 
-# Count the tracks that the guides take in each gcell of the candidate-network fence, against the
-# tracks left after the straps, as the fence was sized. A guide that spans one gcell only lands a
-# via, so it takes no track. Returns the worst use over the fence layers and writes a line per
-# layer to the channels given.
-proc fence_track_use {guide_file channels} {
-  set tech [[ord::get_db] getTech]
+# Find the region by the instances that the settings put into it, so that a renamed or
+# resized fence is still the one measured
+proc fence_region {} {
+  foreach inst [[block] getInsts] {
+    if {![regexp $::fence_pattern [$inst getName]]} {
+      continue
+    }
+    set group [$inst getGroup]
+    if {$group ne "NULL" && [$group getRegion] ne "NULL"} {
+      return [$group getRegion]
+    }
+  }
+  error "no region holds the instances of $::fence_pattern"
+}
+
+# Outline of all the region's boxes, in database units
+proc region_outline {region} {
+  set boxes [$region getBoundaries]
+  if {[llength $boxes] == 0} {
+    error "region [$region getName] has no box"
+  }
+  set outline [[lindex $boxes 0] getBox]
+  foreach box $boxes {
+    $outline merge [$box getBox]
+  }
+  return [list [$outline xMin] [$outline yMin] [$outline xMax] [$outline yMax]]
+}
+
+# Gcell columns and rows that a box in database units touches
+proc gcell_span {x0 y0 x1 y1} {
   set grid [[block] getGCellGrid]
   set grid_x [$grid getGridX]
   set grid_y [$grid getGridY]
-  set region [lindex [[block] getRegions] 0]
-  set fence_box [[lindex [$region getBoundaries] 0] getBox]
-  foreach box [$region getBoundaries] {
-    $fence_box merge [$box getBox]
-  }
-  set fence_x0 [gcell_index $grid_x [$fence_box xMin]]
-  set fence_x1 [gcell_index $grid_x [expr {[$fence_box xMax] - 1}]]
-  set fence_y0 [gcell_index $grid_y [$fence_box yMin]]
-  set fence_y1 [gcell_index $grid_y [expr {[$fence_box yMax] - 1}]]
+  return [list [gcell_index $grid_x $x0] [gcell_index $grid_x [expr {$x1 - 1}]] \
+    [gcell_index $grid_y $y0] [gcell_index $grid_y [expr {$y1 - 1}]]]
+}
 
+# Count the guide boxes of each layer in every gcell of a window of columns and rows, into
+# the array named by counts_name (keys layer,column,row). A guide that spans one gcell only
+# lands a via, so it is not counted.
+proc guide_counts {guide_file layers window counts_name} {
+  upvar $counts_name counts
+  lassign $window first_column last_column first_row last_row
+  set grid [[block] getGCellGrid]
+  set grid_x [$grid getGridX]
+  set grid_y [$grid getGridY]
   set guides [open $guide_file r]
   while {[gets $guides line] >= 0} {
     if {[llength $line] != 5} {
       continue
     }
     lassign $line x0 y0 x1 y1 layer_name
-    if {$layer_name ni $::fence_layers} {
+    if {$layer_name ni $layers} {
       continue
     }
     set column0 [gcell_index $grid_x $x0]
@@ -43,13 +66,41 @@ proc fence_track_use {guide_file channels} {
     if {$column0 == $column1 && $row0 == $row1} {
       continue
     }
-    for {set column [expr {max($column0, $fence_x0)}]} {$column <= min($column1, $fence_x1)} {incr column} {
-      for {set row [expr {max($row0, $fence_y0)}]} {$row <= min($row1, $fence_y1)} {incr row} {
-        incr used($layer_name,$column,$row)
+    for {set column [expr {max($column0, $first_column)}]} {$column <= min($column1, $last_column)} {incr column} {
+      for {set row [expr {max($row0, $first_row)}]} {$row <= min($row1, $last_row)} {incr row} {
+        incr counts($layer_name,$column,$row)
       }
     }
   }
   close $guides
+}
+
+# Gcell edges in database units, the die's far edges included
+proc gcell_bounds {} {
+  set grid [[block] getGCellGrid]
+  set die [[block] getDieArea]
+  return [list [concat [$grid getGridX] [$die xMax]] [concat [$grid getGridY] [$die yMax]]]
+}
+
+# Tracks across a gcell on a layer, less those that the straps take, as the fence was sized
+proc guide_tracks {name bounds column row} {
+  lassign $bounds bounds_x bounds_y
+  if {[[[[ord::get_db] getTech] findLayer $name] getDirection] eq "HORIZONTAL"} {
+    set span [expr {[lindex $bounds_y $row+1] - [lindex $bounds_y $row]}]
+  } else {
+    set span [expr {[lindex $bounds_x $column+1] - [lindex $bounds_x $column]}]
+  }
+  return [expr {[free_tracks $name] * [dbu_um $span]}]
+}
+
+# Guide count of the fence, kept beside the router's figure to compare with earlier runs.
+# It counts a guide in every gcell that it touches, its end gcells too, so it reads above
+# the tracks that the router finds in use. Returns the worst gcell over the fence layers.
+proc fence_track_use {guide_file channels} {
+  set window [gcell_span {*}[region_outline [fence_region]]]
+  lassign $window first_column last_column first_row last_row
+  guide_counts $guide_file $::fence_layers $window used
+  set bounds [gcell_bounds]
 
   set worst 0.0
   foreach name $::fence_layers {
@@ -57,15 +108,12 @@ proc fence_track_use {guide_file channels} {
     set sum 0.0
     set count 0
     set over 0
-    for {set column $fence_x0} {$column <= $fence_x1} {incr column} {
-      for {set row $fence_y0} {$row <= $fence_y1} {incr row} {
-        if {[[$tech findLayer $name] getDirection] eq "HORIZONTAL"} {
-          set span [expr {[lindex $grid_y [expr {$row + 1}]] - [lindex $grid_y $row]}]
-        } else {
-          set span [expr {[lindex $grid_x [expr {$column + 1}]] - [lindex $grid_x $column]}]
+    for {set column $first_column} {$column <= $last_column} {incr column} {
+      for {set row $first_row} {$row <= $last_row} {incr row} {
+        set use 0.0
+        if {[info exists used($name,$column,$row)]} {
+          set use [expr {$used($name,$column,$row) / [guide_tracks $name $bounds $column $row]}]
         }
-        set capacity [expr {[free_tracks $name] * [dbu_um $span]}]
-        set use [expr {[info exists used($name,$column,$row)] ? $used($name,$column,$row) / $capacity : 0.0}]
         set layer_worst [expr {max($layer_worst, $use)}]
         set sum [expr {$sum + $use}]
         if {$use > $::fence_track_use} {
@@ -76,14 +124,40 @@ proc fence_track_use {guide_file channels} {
     }
     set worst [expr {max($worst, $layer_worst)}]
     foreach channel $channels {
-      puts $channel [format "fence %s: worst gcell %.1f %%, mean %.1f %%, %d of %d gcells over %.0f %%" \
+      puts $channel [format "fence guides %s: worst gcell %.1f %%, mean %.1f %%, %d of %d gcells over %.0f %%" \
         $name [expr {100 * $layer_worst}] [expr {100 * $sum / $count}] $over $count [expr {100 * $::fence_track_use}]]
     }
   }
   foreach channel $channels {
-    puts $channel [format "fence_worst_track_use %.4f" $worst]
+    puts $channel [format "fence_guide_use %.4f" $worst]
   }
   return $worst
+}
+
+# Write the router's usage and capacity of every gcell edge on the signal layers, as the
+# gcell grid holds them after a global route. The value of a gcell is that of its edge to
+# the next gcell east (horizontal layers) or north (vertical layers). Its usage also counts
+# the tracks that straps, blockages and the layer adjustment take.
+proc write_route_grid {file_name} {
+  set grid [[block] getGCellGrid]
+  set tech [[ord::get_db] getTech]
+  set columns [llength [$grid getGridX]]
+  set rows [llength [$grid getGridY]]
+  set out [open $file_name w]
+  puts $out "layer,column,row,usage,capacity"
+  set level [[$tech findLayer $::min_routing_layer] getRoutingLevel]
+  while {$level <= [[$tech findLayer $::max_routing_layer] getRoutingLevel]} {
+    set layer [$tech findRoutingLayer $level]
+    set name [$layer getName]
+    for {set column 0} {$column < $columns} {incr column} {
+      for {set row 0} {$row < $rows} {incr row} {
+        puts $out "$name,$column,$row,[expr {int([$grid getUsage $layer $column $row])}],[expr {int([$grid getCapacity $layer $column $row])}]"
+      }
+    }
+    incr level
+  }
+  close $out
+  puts "wrote the router's gcell grid to $file_name"
 }
 
 # Tracks by which the gcell edges exceed the router's capacity, the router's own total

@@ -7,8 +7,8 @@ proc fail {message} {
   exit 1
 }
 
-lassign $argv route_log report_file log_reader
-foreach {role file} [list "global-route log" $route_log "route report" $report_file "router log reader" $log_reader] {
+lassign $argv route_log summary_file log_reader
+foreach {role file} [list "global-route log" $route_log "gcell summary" $summary_file "router log reader" $log_reader] {
   if {$file eq "" || ![file exists $file]} {
     fail "no $role '$file'"
   }
@@ -48,29 +48,41 @@ if {$router_total ne "" && $router_total != $table_total} {
 }
 set overflow $table_total
 
-# Read the fence figure of the route stage
-set report [open $report_file r]
-while {[gets $report line] >= 0} {
-  if {[string match "fence *:*" $line]} {
+# Read the track use of the region and the ring
+set region_over ""
+set grid_overflow ""
+set summary [open $summary_file r]
+while {[gets $summary line] >= 0} {
+  if {[regexp {^(region|ring) M[0-9]+: } $line]} {
     puts $line
+    set seen([lindex $line 1]) 1
   }
-  regexp {^fence_worst_track_use ([0-9.]+)} $line -> worst
+  regexp {^region_gcells_over ([0-9]+)$} $line -> region_over
+  regexp {^grid_overflow_tracks ([0-9]+)$} $line -> grid_overflow
 }
-close $report
-if {![info exists worst]} {
-  fail "$report_file holds no fence figure"
+close $summary
+foreach name $fence_layers {
+  if {![info exists seen($name:)]} {
+    fail "$summary_file holds no figure of $name"
+  }
+}
+if {$region_over eq "" || $grid_overflow eq ""} {
+  fail "$summary_file holds no region count or grid overflow"
+}
+if {$grid_overflow != $overflow} {
+  fail "the gcell grid gives $grid_overflow tracks of overflow and the router $overflow, so they are not of one route"
 }
 
-# Judge the worst gcell of the fence and the overflow of the whole block
+# Judge the region's gcells and the overflow of the whole block
 set failed 0
-if {$worst <= $fence_track_use} {
+if {$region_over == 0} {
   set verdict PASS
 } else {
   set verdict FAIL
   incr failed
 }
-puts [format "%s fence_congestion: worst gcell %.1f %% on %s, at most %.0f %%" \
-  $verdict [expr {100 * $worst}] $fence_layers [expr {100 * $fence_track_use}]]
+puts [format "%s fence_congestion: %d region gcells on %s over %.0f %% of the router's capacity, none allowed" \
+  $verdict $region_over [join $fence_layers {, }] [expr {100 * $fence_track_use}]]
 if {$overflow == 0} {
   set verdict PASS
 } else {
