@@ -38,7 +38,7 @@ include tools/tools.mk
 help:
 	@echo "targets: rtl-lint sim synth eqcheck eqcheck-placed model-test signoff-function signoff-early ci"
 	@echo "layout: floorplan power global-place scan place-ci place check-floorplan"
-	@echo "sign-off: signoff scan-shift reset-4state check-floorplan-final check-keepout route-congestion"
+	@echo "sign-off: signoff scan-shift reset-4state check-floorplan-final check-keepout route-congestion congestion-figure"
 
 # RTL checks
 rtl-lint: lint-synthesis
@@ -118,6 +118,16 @@ check-keepout:
 route-congestion: route-gcells
 	tclsh scripts/route_congestion.tcl $(ROUTE_LOG) $(basename $(ROUTE_GCELLS)).txt $(ROUTE_LOG_READER)
 
+# Picture of the track use around the network's region; CONGESTION_LABEL names the run
+CONGESTION_FIGURE := runs/congestion.png
+CONGESTION_LABEL ?=
+FIGURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+congestion-figure: route-gcells
+	$(FIGURE_PYTHON) scripts/congestion_figure.py $(ROUTE_GCELLS) $(basename $(ROUTE_GCELLS)).txt \
+	    $(CONGESTION_FIGURE) "$(CONGESTION_LABEL)"
+	@ls -l $(CONGESTION_FIGURE)
+
 # Model tests
 model-test:
 	python3 -m pytest -q tests/model/
@@ -140,4 +150,4 @@ eqcheck-placed:
 	$(MAKE) eqcheck EQ_NETLIST=$(PLACE_NETLIST) EQ_AFTER=$(PLACE_STAMP) EQ_NAME=place
 
 .PHONY: help rtl-lint sim synth eqcheck signoff-function signoff-early model-test ci eqcheck-placed
-.PHONY: signoff signoff-run check-floorplan-final route-congestion
+.PHONY: signoff signoff-run check-floorplan-final route-congestion congestion-figure

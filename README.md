@@ -42,7 +42,7 @@ Liberty, so they are estimates.
 | signal and power layers | M1 to M7, M8 and M9 | sign-off routing check and floorplan check pass | 25 | 734e169 |
 | static IR drop | <= 3% per rail | VDD 2.87%, VSS 2.22% (sign-off, estimate) | 25 | 734e169 |
 | global-route overflow | 0 | 10,763 tracks over the derated capacity; detailed route with no violation | 25 | 734e169 |
-| fence track use, M4 to M6 | <= 85% in every gcell | worst gcell M4 117.9%, M5 134.7%, M6 129.1% | 25 | 734e169 |
+| fence track use, M4 to M6 | <= 85% in every gcell | gcells over 85% of the router's capacity: M4 5,503, M5 15,070, M6 3,269 of 18,360; worst M4 133.3%, M5 and M6 200% ([runs/congestion_figure.rst](runs/congestion_figure.rst)) | 25 | 734e169 |
 | DRC, LVS | no marker | pass (sign-off) | 25 | 734e169 |
 | scan | 8 chains, every flop | 8 chains of 2,462 and 2,463 flops, flush passes | 25 | 734e169 |
 | cells | about 50,000 estimated, 100,000 in the limits | 95,212 synthesized, 119,448 placed and routed, size check passes (sign-off) | 25 | 734e169 |
@@ -73,7 +73,8 @@ and the floorplan check. Other targets:
 | `make place` | the layout flow through placement repair, into `build/pnr/` |
 | `make finish ROUTE_ANYWAY=1` | clock tree, routing, ECO, GDS and the final netlist (routing waits for a clean global route unless told) |
 | `make views` | Liberty at SS and FF and the SDC of each mode for hand-off (the LEF abstract, netlist, SPEF and GDS come from `make finish`) |
-| `make signoff` | every stage to GDS, the whole sign-off command, the scan flush, the four-state reset check, the floorplan check on the final DEF, the keep-out check of the GDS and LEF and the fence congestion figure; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | every stage to GDS, the whole sign-off command, the scan flush, the four-state reset check, the floorplan check on the final DEF, the keep-out check of the GDS and LEF and the congestion of the network's region and its ring; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make congestion-figure` | `runs/congestion.png`, the track use of the network's region and its ring on M4 to M6 from the final global route in `build/pnr` |
 | `make eqcheck`, `make eqcheck-placed` | equivalence of the synthesized or placed netlist with the RTL |
 | `make check-floorplan` | the floorplan and scan check on the placed DEF |
 | `make model-test` | the reference model's tests |
