@@ -29,6 +29,12 @@ committed. Rows that end at placement have ideal clocks, as in runs 1 to 4,
 and runs 15 and 24 end at the global route, run 15 before any repair. Run 25
 is ``make signoff`` of the committed change, from an empty build folder.
 
+Runs 26 to 28 take the term window's RTL of commit b881996, and the commit
+column again names the flow. Run 26 stopped at the global route. Run 27
+mended the scan order and run 28 routed its clock-tree database to the final
+database (runs/term_window.rst). Overflow from run 26 on is the router's own
+total.
+
 ===  =======  =====================  ================  ========  =========  =========  ========  ===  ==========
 run  commit   record                 stage reached     WNS (ps)  TNS (ps)   hold (ps)  overflow  DRC  area (um²)
 ===  =======  =====================  ================  ========  =========  =========  ========  ===  ==========
@@ -58,4 +64,7 @@ run  commit   record                 stage reached     WNS (ps)  TNS (ps)   hold
 23   9ef50ad  fence_term_file.rst    final database    +6.9      0.0        +4.8       10,763    0    18,054.5
 24   9ef50ad  fence_term_file.rst    global route      -1.8      -4.0       +7.5       11,943    -    not kept
 25   734e169  whole_signoff.rst      final database    +6.9      0.0        +4.8       10,763    0    18,054.5
+26   7de57bb  term_window.rst        global route      +8.2      0.0        +6.3       1,111     -    not kept
+27   2bb3f7c  term_window.rst        global route      +12.8     0.0        +6.5       0         -    not kept
+28   e72c9f4  term_window.rst        final database    +13.8     0.0        +3.7       0         0    16,102.9
 ===  =======  =====================  ================  ========  =========  =========  ========  ===  ==========
