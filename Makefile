@@ -39,6 +39,7 @@ help:
 	@echo "targets: rtl-lint sim synth eqcheck eqcheck-placed model-test signoff-function signoff-early ci"
 	@echo "layout: floorplan power global-place scan place-ci place check-floorplan"
 	@echo "sign-off: signoff scan-shift reset-4state check-floorplan-final check-keepout route-congestion congestion-figure"
+	@echo "hand-off: handoff"
 
 # RTL checks
 rtl-lint: lint-synthesis
@@ -128,6 +129,39 @@ congestion-figure: route-gcells
 	    $(CONGESTION_FIGURE) "$(CONGESTION_LABEL)"
 	@ls -l $(CONGESTION_FIGURE)
 
+# Hand-off views of the final layout, gathered in one folder
+# The platform has no layout of the SRAM, so its cell in the hand-off GDS holds the outline,
+# pins and obstructions of its LEF abstract, for the chip to replace with the memory's layout.
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_GDS := $(HANDOFF_DIR)/$(TOP).gds
+HANDOFF_MACROS := fakeram_256x64
+HANDOFF_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach macro,$(HANDOFF_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+HANDOFF_CORNERS := slow fast
+HANDOFF_MODES := func shift
+
+$(HANDOFF_GDS): $(GDS_STAMP) scripts/merge_gds.py
+	mkdir -p $(HANDOFF_DIR)
+	@echo "hand-off: merging the SRAM abstract into $@, log in $(HANDOFF_DIR)/merge_gds.log"
+	klayout -zz -rd gds_file=$(FINAL_GDS) -rd out_file=$@ -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    -rd lef_files="$(HANDOFF_LEFS)" -rd macros="$(HANDOFF_MACROS)" \
+	    -r scripts/merge_gds.py > $(HANDOFF_DIR)/merge_gds.log 2>&1 || { tail -20 $(HANDOFF_DIR)/merge_gds.log; rm -f $@; exit 1; }
+	@grep "^merge" $(HANDOFF_DIR)/merge_gds.log
+
+# The kit's extraction rules have one corner, so the SPEF of both corners is the same extraction.
+handoff: $(HANDOFF_GDS) $(VIEW_STAMP)
+	@echo "hand-off: gathering the views of $(PNR_DIR) in $(HANDOFF_DIR)"
+	cp $(PNR_DIR)/9_final.lef $(HANDOFF_DIR)/$(TOP).lef
+	cp $(FINAL_NETLIST) $(HANDOFF_DIR)/$(TOP).v
+	for corner in $(HANDOFF_CORNERS); do \
+	    cp $(VIEW_DIR)/$(TOP)_$$corner.lib $(HANDOFF_DIR)/$(TOP)_$$corner.lib; \
+	    cp $(PNR_DIR)/9_final.spef $(HANDOFF_DIR)/$(TOP)_$$corner.spef; \
+	done
+	for mode in $(HANDOFF_MODES); do \
+	    cp $(VIEW_DIR)/$(TOP)_$$mode.sdc $(HANDOFF_DIR)/$(TOP)_$$mode.sdc; \
+	done
+	cd $(HANDOFF_DIR) && sha256sum $(TOP).* $(TOP)_* > SHA256SUMS
+	@echo "hand-off: $$(wc -l < $(HANDOFF_DIR)/SHA256SUMS) files in $(HANDOFF_DIR)"
+
 # Model tests
 model-test:
 	python3 -m pytest -q tests/model/
@@ -150,4 +184,4 @@ eqcheck-placed:
 	$(MAKE) eqcheck EQ_NETLIST=$(PLACE_NETLIST) EQ_AFTER=$(PLACE_STAMP) EQ_NAME=place
 
 .PHONY: help rtl-lint sim synth eqcheck signoff-function signoff-early model-test ci eqcheck-placed
-.PHONY: signoff signoff-run check-floorplan-final route-congestion congestion-figure
+.PHONY: signoff signoff-run check-floorplan-final route-congestion congestion-figure handoff

@@ -912,4 +912,10 @@ Each timing model is written in a session that loads that corner alone, from
 the functional constraints without ``set_driving_cell``, because the model
 would otherwise count the driver of the clock port into every arc. The SRAM's
 Liberty is typical only, so the figures of paths through it are estimates.
+``make handoff`` copies these views into ``build/handoff`` under the block's
+name, with a SPEF for each corner. Its GDS is ``9_final.gds`` with the empty
+SRAM cell filled from the SRAM's LEF abstract (outline, pins and
+obstructions), so that the chip can see the macro and replace it by name with
+the memory's own layout. ``9_final.gds`` itself stays as the sign-off command
+reads it, with the SRAM as a black box.
 ``make layout-picture`` draws ``runs/layout.png`` from the final DEF.

@@ -72,7 +72,8 @@ and the floorplan check. Other targets:
 | `make synth` | synthesis into `build/syn/` |
 | `make place` | the layout flow through placement repair, into `build/pnr/` |
 | `make finish ROUTE_ANYWAY=1` | clock tree, routing, ECO, GDS and the final netlist (routing waits for a clean global route unless told) |
-| `make views` | Liberty at SS and FF and the SDC of each mode for hand-off (the LEF abstract, netlist, SPEF and GDS come from `make finish`) |
+| `make views` | Liberty at SS and FF and the SDC of each mode, one corner a session (the LEF abstract, netlist, SPEF and GDS come from `make finish`) |
+| `make handoff` | every hand-off view of the final database, gathered in `build/handoff/` (see Hand-off) |
 | `make signoff` | every stage to GDS, the whole sign-off command, the scan flush, the four-state reset check, the floorplan check on the final DEF, the keep-out check of the GDS and LEF and the congestion of the network's region and its ring; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make congestion-figure` | `runs/congestion.png`, the track use of the network's region and its ring on M4 to M6 from the final global route in `build/pnr` |
 | `make eqcheck`, `make eqcheck-placed` | equivalence of the synthesized or placed netlist with the RTL |
@@ -81,6 +82,25 @@ and the floorplan check. Other targets:
 
 Make `build/` a link to a folder of your own under `/var/cache` before the
 first build. Each stage is redone when the content of its inputs changes.
+
+## Hand-off
+
+`make handoff` builds the views below from the final database in `build/pnr/`
+and gathers them in `build/handoff/`, with their checksums in `SHA256SUMS`.
+It redoes no layout stage that is up to date, and nothing it writes is
+committed.
+
+| file | content | corner or mode |
+|---|---|---|
+| `hawfinch_csi.gds` | the layout, with the SRAM cell filled from its LEF abstract (outline, pins, obstructions), because the platform has no layout of it | all |
+| `hawfinch_csi.lef` | the abstract, every layer closed over the block but the monitor keep-out, which is open on M1 to M5 | all |
+| `hawfinch_csi.v` | the final netlist, without taps and fillers | all |
+| `hawfinch_csi_slow.lib` | the timing model, written in a session with only SS loaded, from `func` without `set_driving_cell` | SS, 0.63 V, 100 C |
+| `hawfinch_csi_fast.lib` | the timing model, written the same way | FF |
+| `hawfinch_csi_slow.spef` | the parasitics of the final layout | SS |
+| `hawfinch_csi_fast.spef` | the same extraction, because the kit's extraction rules have one corner | FF |
+| `hawfinch_csi_func.sdc` | the functional constraints as the block applies them, with the port delays' reference pins | `func` |
+| `hawfinch_csi_shift.sdc` | the scan shift constraints, written the same way | `shift` |
 
 ## Status
 
