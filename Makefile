@@ -39,7 +39,7 @@ help:
 	@echo "targets: rtl-lint sim synth eqcheck eqcheck-placed model-test signoff-function signoff-early ci"
 	@echo "layout: floorplan power global-place scan place-ci place check-floorplan"
 	@echo "sign-off: signoff scan-shift reset-4state check-floorplan-final check-keepout route-congestion congestion-figure"
-	@echo "hand-off: handoff"
+	@echo "hand-off: handoff view-arcs"
 
 # RTL checks
 rtl-lint: lint-synthesis
@@ -162,6 +162,23 @@ handoff: $(HANDOFF_GDS) $(VIEW_STAMP)
 	cd $(HANDOFF_DIR) && sha256sum $(TOP).* $(TOP)_* > SHA256SUMS
 	@echo "hand-off: $$(wc -l < $(HANDOFF_DIR)/SHA256SUMS) files in $(HANDOFF_DIR)"
 
+# Liberty arcs against the timing of the final netlist, one corner a session
+ARC_DIR := $(BUILD)/view_arcs
+
+view-arcs: handoff
+	rm -rf $(ARC_DIR)
+	mkdir -p $(ARC_DIR)
+	for corner in $(HANDOFF_CORNERS); do \
+	    for step in block model; do \
+	        echo "view arcs: $$step at $$corner, log in $(ARC_DIR)/$${step}_$$corner.log"; \
+	        ARC_CORNER=$$corner ARC_STEP=$$step HANDOFF_DIR=$(HANDOFF_DIR) ARC_DIR=$(ARC_DIR) \
+	            sta -no_splash -threads 4 -exit scripts/view_arcs.tcl > $(ARC_DIR)/$${step}_$$corner.log 2>&1 \
+	            || { tail -20 $(ARC_DIR)/$${step}_$$corner.log; exit 1; }; \
+	        grep -h "^arcs" $(ARC_DIR)/$${step}_$$corner.log; \
+	        if grep -q "^Error" $(ARC_DIR)/$${step}_$$corner.log; then echo "view arcs: $$step at $$corner failed"; exit 1; fi; \
+	    done; \
+	done
+
 # Model tests
 model-test:
 	python3 -m pytest -q tests/model/
@@ -184,4 +201,4 @@ eqcheck-placed:
 	$(MAKE) eqcheck EQ_NETLIST=$(PLACE_NETLIST) EQ_AFTER=$(PLACE_STAMP) EQ_NAME=place
 
 .PHONY: help rtl-lint sim synth eqcheck signoff-function signoff-early model-test ci eqcheck-placed
-.PHONY: signoff signoff-run check-floorplan-final route-congestion congestion-figure handoff
+.PHONY: signoff signoff-run check-floorplan-final route-congestion congestion-figure handoff view-arcs

@@ -28,6 +28,8 @@ flow of commit 9ef50ad, each described in its record, and run 23's were then
 committed. Rows that end at placement have ideal clocks, as in runs 1 to 4,
 and runs 15 and 24 end at the global route, run 15 before any repair. Run 25
 is ``make signoff`` of the committed change, from an empty build folder.
+The record "Hand-off views of run 25" compares the Liberty models of that
+run with its timing, and adds no layout run.
 
 Runs 26 to 28 take the term window's RTL of commit b881996, and the commit
 column again names the flow. Run 26 stopped at the global route. Run 27

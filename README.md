@@ -74,6 +74,7 @@ and the floorplan check. Other targets:
 | `make finish ROUTE_ANYWAY=1` | clock tree, routing, ECO, GDS and the final netlist (routing waits for a clean global route unless told) |
 | `make views` | Liberty at SS and FF and the SDC of each mode, one corner a session (the LEF abstract, netlist, SPEF and GDS come from `make finish`) |
 | `make handoff` | every hand-off view of the final database, gathered in `build/handoff/` (see Hand-off) |
+| `make view-arcs` | arcs of the Liberty models against the timing of the final netlist on its SPEF, at SS and FF |
 | `make signoff` | every stage to GDS, the whole sign-off command, the scan flush, the four-state reset check, the floorplan check on the final DEF, the keep-out check of the GDS and LEF and the congestion of the network's region and its ring; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make congestion-figure` | `runs/congestion.png`, the track use of the network's region and its ring on M4 to M6 from the final global route in `build/pnr` |
 | `make eqcheck`, `make eqcheck-placed` | equivalence of the synthesized or placed netlist with the RTL |
@@ -88,7 +89,9 @@ first build. Each stage is redone when the content of its inputs changes.
 `make handoff` builds the views below from the final database in `build/pnr/`
 and gathers them in `build/handoff/`, with their checksums in `SHA256SUMS`.
 It redoes no layout stage that is up to date, and nothing it writes is
-committed.
+committed. `make view-arcs` compares arcs of the Liberty models with the
+timing of the final netlist on its SPEF, as recorded in
+[runs/handoff_views.rst](runs/handoff_views.rst).
 
 | file | content | corner or mode |
 |---|---|---|
