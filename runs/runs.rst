@@ -34,8 +34,9 @@ run with its timing, and adds no layout run.
 Runs 26 to 28 take the term window's RTL of commit b881996, and the commit
 column again names the flow. Run 26 stopped at the global route. Run 27
 mended the scan order and run 28 routed its clock-tree database to the final
-database (runs/term_window.rst). Overflow from run 26 on is the router's own
-total.
+database (runs/term_window.rst). Run 29 built the routing stages of run 28
+again with the congestion step's changes, with the same figures. Overflow
+from run 26 on is the router's own total.
 
 ===  =======  =====================  ================  ========  =========  =========  ========  ===  ==========
 run  commit   record                 stage reached     WNS (ps)  TNS (ps)   hold (ps)  overflow  DRC  area (um²)
@@ -69,4 +70,5 @@ run  commit   record                 stage reached     WNS (ps)  TNS (ps)   hold
 26   7de57bb  term_window.rst        global route      +8.2      0.0        +6.3       1,111     -    not kept
 27   2bb3f7c  term_window.rst        global route      +12.8     0.0        +6.5       0         -    not kept
 28   e72c9f4  term_window.rst        final database    +13.8     0.0        +3.7       0         0    16,102.9
+29   ea5dcd3  term_window.rst        final database    +13.8     0.0        +3.7       0         0    16,102.9
 ===  =======  =====================  ================  ========  =========  =========  ========  ===  ==========

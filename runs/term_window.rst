@@ -81,3 +81,28 @@ M4 101.1%, M5 62.9% and M6 90.4% at its worst gcells in run 27 (2, 0 and 2
 of 6,084 gcells over 85%), against 117.9%, 134.7% and 129.1% in run 25. How
 that count relates to the router's own usage is settled in the
 specification, Routing.
+
+Run 29: the region by the router's own usage
+--------------------------------------------
+
+Run 29 built the routing stages of run 28 again with the congestion step of
+commit ea5dcd3, which judges the region by the router's usage against its
+capacity on the more crowded edge of each gcell (see the specification,
+Routing). The final figures equal run 28's. ``make route-congestion`` gave:
+
+::
+
+    region M4: worst gcell 100.0 % at (127.11, 91.77) um, mean 36.6 %, 85 of 6084 gcells over 85 %
+    region M5: worst gcell 66.7 % at (129.39, 79.23) um, mean 23.3 %, 0 of 6084 gcells over 85 %
+    region M6: worst gcell 100.0 % at (153.33, 71.82) um, mean 32.3 %, 38 of 6084 gcells over 85 %
+    FAIL fence_congestion: 123 region gcells on M4, M5, M6 over 85 % of the router's capacity, none allowed
+    PASS route_overflow: 0 tracks over the router's capacity, none allowed
+
+Run 25 had 23,842 region gcells over 85% by the same measure. The
+congestion picture (``make congestion-figure``, runs/congestion.png) shows
+the remaining gcells in a column along the west edge of the region's east
+boxes on M4 and M6, beside the buffer cross, where the window's load
+register sends its 640 term bits east to the rank-2 evaluators. That column
+is the next fix. The floorplan check passed 12 of 12 on the placed DEF, the
+equivalence check proved the placed netlist equal to the RTL, and the early
+sign-off run passed on it.

@@ -8,7 +8,7 @@ carrier on a 32-bit report stream. It is one flat ASAP7 hard macro,
 `hawfinch_csi`, with a 1.0625 GHz core clock and an AXI4-Lite register port
 at half that rate.
 
-![Placed layout](runs/layout.png)
+![Placed and routed layout of run 29](runs/layout.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), and the design review is
@@ -17,36 +17,44 @@ are in [doc/interface.rst](doc/interface.rst), and the design review is
 
 ## Targets
 
-The last whole sign-off run, run 25 in [runs/runs.rst](runs/runs.rst), is
-`make signoff` of commit 734e169 from an empty build folder, on the RTL
-frozen at commit a2e2855. The sign-off command gave
-`SIGNOFF PASS hawfinch_csi: 28 passed`. The block is not signed off, because
-two targets that the command does not measure are missed: the global-route
-overflow and the track use in the candidate-network fence. They stand in
-[signoff/pending](signoff/pending) with their figures and cause
-([runs/fence_term_file.rst](runs/fence_term_file.rst)). Figures from the
-sign-off command are marked "sign-off", the others come from the project's
-own steps of the same run. Power and IR drop rest on the SRAM's typical-only
-Liberty, so they are estimates.
+The RTL is frozen at commit b881996, where a term window replaced the term
+file and its 16:1 selection after the first freeze
+([doc/plan.rst](doc/plan.rst), Term window). Its layout has been built to
+the final database and judged in parts, not yet by a whole `make signoff`.
+Run 28 is `make finish` of commit e72c9f4 with a sign-off run of the slack,
+electrical, clocks and IR checks on its database. Run 29 built the routing
+stages again with the congestion step of commit ea5dcd3 (same figures as
+run 28) and ran the congestion step, the floorplan check, the equivalence
+check and the early sign-off run on it. The block is not signed off: the
+track use in the network's region is missed and stands in
+[signoff/pending](signoff/pending), and DRC, LVS, the bench on netlists,
+power and the other whole-run checks have not run on this RTL's layout.
+
+The last whole sign-off, run 25 (`make signoff` of commit 734e169 on the RTL
+of the first freeze, a2e2855), gave `SIGNOFF PASS hawfinch_csi: 28 passed`,
+with 10,763 tracks of global-route overflow in its own congestion step.
+Figures marked "sign-off" come from the sign-off command. Power and IR drop
+rest on the SRAM's typical-only Liberty, so they are estimates.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| core clock, setup at SS, 5% OCV, both modes | 941 ps, slack >= 0 | +15.2 ps worst, func at SS (sign-off) | 25 | 734e169 |
-| hold at SS and FF, both modes | slack >= 0 | +4.8 ps worst, at FF (sign-off) | 25 | 734e169 |
-| port budgets and port skew | per interface | pass; core_clk port skew 30.1 ps against 47 ps (sign-off) | 25 | 734e169 |
-| two-carrier report | <= 3,800 cycles | 3,714 (bench `workload`, sign-off) | 25 | 734e169 |
-| SLVT share | <= 32% of cells | 15.6% | 25 | 734e169 |
-| outline | 3:2 at 46% starting utilization | die 272.160 x 181.440 um (49,380.7 um²), core 266.328 x 176.040 um, 46.00% at the start, 50.5% after routing | 25 | 734e169 |
-| keep-out | 16 x 16 um in the northeast quadrant, no cell, no M1 to M5 | (189.324, 101.790) to (205.362, 117.990); floorplan check passes on the final DEF, and the keep-out check finds no M1 to M5 shape in the GDS or the LEF (run on run 25's database after it) | 25 | 734e169 |
-| pin edges | estimates west, reports east, AXI and scan south | floorplan check passes | 25 | 734e169 |
-| signal and power layers | M1 to M7, M8 and M9 | sign-off routing check and floorplan check pass | 25 | 734e169 |
-| static IR drop | <= 3% per rail | VDD 2.87%, VSS 2.22% (sign-off, estimate) | 25 | 734e169 |
-| global-route overflow | 0 | 10,763 tracks over the derated capacity; detailed route with no violation | 25 | 734e169 |
-| fence track use, M4 to M6 | <= 85% in every gcell | gcells over 85% of the router's capacity: M4 5,503, M5 15,070, M6 3,269 of 18,360; worst M4 133.3%, M5 and M6 200% ([runs/congestion_figure.rst](runs/congestion_figure.rst)) | 25 | 734e169 |
-| DRC, LVS | no marker | pass (sign-off) | 25 | 734e169 |
-| scan | 8 chains, every flop | 8 chains of 2,462 and 2,463 flops, flush passes | 25 | 734e169 |
-| cells | about 50,000 estimated, 100,000 in the limits | 95,212 synthesized, 119,448 placed and routed, size check passes (sign-off) | 25 | 734e169 |
-| power | no limit | 84.3 mW at the typical corner on the bench workload (sign-off, estimate) | 25 | 734e169 |
+| core clock, setup at SS, 5% OCV, both modes | 941 ps, slack >= 0 | +20.8 ps worst, func at SS (sign-off, slack check) | 28 | e72c9f4 |
+| hold at SS and FF, both modes | slack >= 0 | +3.8 ps worst, at FF (sign-off, slack check) | 28 | e72c9f4 |
+| port budgets and port skew | per interface | pass; port skew 22.1 ps, clock skew 32.8 ps (sign-off, clocks check) | 28 | e72c9f4 |
+| clock slew | 60 ps | 28.0 ps (sign-off, clocks check) | 28 | e72c9f4 |
+| two-carrier report | <= 3,800 cycles | 3,714 (bench `workload`, sign-off bench check) | function run of b881996 | b881996 |
+| bench, mutants, coverage | pass, 90% lines and branches | pass (sign-off); 6 mutants survive, two of them in the term window ([runs/mutants.rst](runs/mutants.rst)) | function run of b881996 | b881996 |
+| equivalence of the placed netlist | equivalent | equivalent | 29 | ea5dcd3 |
+| SLVT share | <= 32% of cells | 11.3% of the final cells | 28 | e72c9f4 |
+| outline | 3:2 at 46% starting utilization, fixed | die 272.160 x 181.440 um (49,380.7 um²), core 266.328 x 176.040 um; the window's netlist starts at 43.40%, 46.33% after routing | 28 | e72c9f4 |
+| keep-out | 16 x 16 um in the northeast quadrant, no cell, no M1 to M5 | (189.324, 101.790) to (205.362, 117.990); the floorplan check passes on the placed DEF; the GDS and LEF check has not run on this layout | 29 | ea5dcd3 |
+| pin edges, layers | estimates west, reports east, AXI and scan south; M1 to M7, M8 and M9 | floorplan check passes (12 of 12) on the placed DEF | 29 | ea5dcd3 |
+| static IR drop | <= 3% per rail | 2.85% worst (sign-off, ir check, estimate) | 28 | e72c9f4 |
+| global-route overflow | 0 | 0 tracks, the router's own total (congestion step passes) | 29 | ea5dcd3 |
+| region track use, M4 to M6 | <= 85% in every gcell | gcells over 85% of the router's capacity: M4 85, M5 0, M6 38 of 6,084; worst 100.0% ([runs/congestion.png](runs/congestion.png)) | 29 | ea5dcd3 |
+| detailed route | no violation | 0 router violations; sign-off DRC and LVS not run on this layout | 28 | e72c9f4 |
+| scan | 8 chains, every flop | 8 chains of 2,140 and 2,141 flops on the placed DEF; the flush has not run on this layout | 29 | ea5dcd3 |
+| cells | about 50,000 estimated, 100,000 in the limits | 90,764 synthesized, 105,725 placed and routed | 28 | e72c9f4 |
 
 ## Building
 
@@ -107,17 +115,21 @@ timing of the final netlist on its SPEF, as recorded in
 
 ## Status
 
-The RTL is frozen at commit a2e2855, and the outline above is fixed with it
-(see the specification, Floorplan). Closed: the specification, the reference
-model with its vectors, the RTL at N_R2 = 2, the self-checking bench (twelve
-runs, mutants 29 of 30 and 17 of 20 caught, 100% line and branch coverage),
-the constraints of both modes, synthesis, scan, the designed clock tree, the
-layout flow from the floorplan to a routed, streamed layout, the hand-off
-views and a whole sign-off run that passes the sign-off command.
+The RTL is frozen at commit b881996, and the outline above stays as it was
+fixed at the first freeze, a2e2855 (see the specification, Floorplan).
+Closed: the specification, the reference model with its vectors and a
+schedule that counts the bench's 3,714 cycles, the RTL at N_R2 = 2 with the
+term window, the self-checking bench (twelve runs, 100% line and branch
+coverage), the constraints of both modes, synthesis, scan, the designed
+clock tree, the layout flow from the floorplan to a routed, streamed layout
+with no global-route overflow, and the hand-off views and their target.
 
-Open: the global-route overflow and the fence's track use, which miss their
-targets although the detailed router finishes clean. More than ten placement
-and routing remedies have been tried, and the best, the term file inside the
-network's fence, is kept. Thin margins: IR drop 2.87% of 3%, hold +4.8 ps at
-FF and 86 cycles under the report bound. The cell count is 1.9 times the
-requirements' estimate, most of it in the beam transform.
+Open: the track use in the network's region (123 gcells over 85% of the
+router's capacity on M4 and M6 in run 29, against 23,842 in run 25), and a
+whole `make signoff` of the frozen RTL, which has not run, so DRC, LVS, the
+bench on netlists, the scan flush, the four-state reset check, the keep-out
+check of the GDS and LEF, power and the recorded figures belong to run 25's
+design. Two mutants in the term window survive the bench. Thin margins: IR
+drop 2.85% of 3% and hold +3.8 ps at FF (run 28), and 86 cycles under the
+report bound. The cell count is 1.8 times the requirements' estimate, most
+of it in the beam transform.
