@@ -292,6 +292,31 @@ def noise_scale(rng):
     return [], stream
 
 
+@case(seed=113)
+def group15_wrap(rng):
+    # Paths across the wrap from beam 31 to beam 0, which only W1 group 15
+    # (beams 30, 31, 0, 1) holds together. The rank-2 carrier has two
+    # cross-polarized paths on beams 31 and 0 in every subband (pair
+    # hypothesis i2 = 10). The rank-1 carrier has one path on beam 1, or on
+    # beam 30 at a lower SNR in subbands 3, 7 and 11, so group 15 beats groups
+    # 0 and 14 by those three subbands. Carrier 0 is rank 2 in the first
+    # report and rank 1 in the second, carrier 1 the other way round. Group
+    # 15 of pass 1 takes beams 0 and 1 from the held record of pair 0, and
+    # every choice moves if that record is stale.
+    def rank2(s):
+        return [Path(31.0, 40.0), Path(0.0, 25.0, cophase=-1)]
+
+    def rank1(s):
+        return [Path(30.0, 10.0, cophase=-1j)] if s in (3, 7, 11) else [Path(1.0, 30.0, cophase=1j)]
+
+    stream = Stream()
+    for rank2_carrier in (0, 1):
+        def paths_of(c, s):
+            return rank2(s) if c == rank2_carrier else rank1(s)
+        stream.occasion(occasion_of(paths_of, all_subbands(), rng, noise=0.02, spread=0.0), ref=True)
+    return [], stream
+
+
 def build(name):
     seed, function = CASES[name]
     cfg, stream = function(np.random.default_rng(seed))
