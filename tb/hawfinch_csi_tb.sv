@@ -336,6 +336,9 @@ module hawfinch_csi_tb;
       if (field_rule == "noise_scale" && header[30] && header[28] != c)
         fail($sformatf("report %0d carrier %0d: rank %0d where the noise scale gives rank %0d",
                        reports_taken, c, header[28] + 1, c + 1));
+      if (field_rule == "group15" && header[30] && (header[27:24] != 4'd15 || header[28] != (c == reports_taken)))
+        fail($sformatf("report %0d carrier %0d: rank %0d i1 %0d where the paths across the wrap give rank %0d i1 15",
+                       reports_taken, c, header[28] + 1, header[27:24], (c == reports_taken) + 1));
       if (field_rule == "flat") begin
         for (int s = 1; s < 13; s++) begin
           field = report_words[8 * c + 1 + s / 2][16 * (s % 2) +: 16];
@@ -1201,6 +1204,10 @@ module hawfinch_csi_tb;
     check_idle_status("after both resets");
     field_rule = "noise_scale";
     run_case("noise_scale");
+    both_resets();
+    check_idle_status("after both resets");
+    field_rule = "group15";
+    run_case("group15_wrap");
     field_rule = "";
   endtask
 
