@@ -1,0 +1,303 @@
+Hawfinch-CSI integration notes
+==============================
+
+``hawfinch_csi`` is the CSI engine of the modem as one flat ASAP7 hard macro.
+It takes channel estimates on its west edge, reports rank, PMI and CQI on its
+east edge, and is configured over AXI4-Lite on its south edge. Inside are
+eight ``fakeram_256x64`` SRAMs, a core clock of 1.0625 GHz and an AXI clock
+at half that rate. This guide gives what you need to place, connect, clock,
+reset, test and time the block in the chip.
+
+The block is not signed off yet. The sign-off command passed on it, but the
+global-route overflow and the track use of the candidate-network fence miss
+their targets, as the README says. Every figure below comes from run 25,
+which is ``make signoff`` of the flow at commit 734e169 on the RTL frozen at
+commit a2e2855. The figures will be replaced after the closing run, and the
+section Sources at the end says where each one is read, so that you can
+check them against a later build.
+
+Footprint
+---------
+
+==================  ================================================
+figure              run 25
+==================  ================================================
+die (LEF ``SIZE``)  272.160 x 181.440 um, 49,380.7 um²
+origin              lower-left corner of the die at (0, 0)
+core                266.328 x 176.040 um, lower-left at (2.916, 3.240)
+LEF class           ``BLOCK``
+signal layers       M1 to M7
+supply layers       M8 and M9, with the supply pins on M9
+==================  ================================================
+
+The LEF abstract closes every layer from M1 to M9 over the whole die, except
+for the monitor keep-out described below. You must route around the block,
+not over it.
+
+Pins
+----
+
+Every signal pin is a 0.024 x 0.192 um rectangle on the die edge, on M4 on
+the west and east edges and on M5 on the south edge. The north edge has no
+pin. Coordinates are the pin centers along the edge, from the final DEF of
+run 25. The LEF and DEF give every pin exactly.
+
+=====  =====  =================  =====  ====================  ========
+edge   layer  ports              count  span (um)             pitch
+=====  =====  =================  =====  ====================  ========
+west   M4     ``ce_*``           265    y 53.244 to 129.276   0.288 um
+east   M4     ``rpt_*``          35     y 74.940 to 107.580   0.960 um
+south  M5     ``scan_in[7:0]``   8      x 104.268 to 110.988  0.960 um
+south  M5     ``scan_out[7:0]``  8      x 111.948 to 118.668  0.960 um
+south  M5     ``rst_n``          1      x 119.628
+south  M5     ``scan_en``        1      x 133.068
+south  M5     ``clk``            1      x 136.092
+south  M5     ``aclk``           1      x 151.788
+south  M5     ``aresetn``        1      x 152.748
+south  M5     ``s_axi_*``        106    x 153.708 to 254.508  0.960 um
+=====  =====  =================  =====  ====================  ========
+
+``scan_en`` stands 3 um west of ``clk`` because it reaches the test enable of
+every clock gate, and the gates' clock tree starts at the clock pin (the
+specification, Floorplan, Pins).
+
+Monitor keep-out
+----------------
+
+The chip's process and thermal monitor goes into a keep-out in the northeast
+quadrant of the block:
+
+=============  =======================================================
+figure         run 25
+=============  =======================================================
+lower left     (189.324, 101.790) um
+upper right    (205.362, 117.990) um
+size           16.038 x 16.2 um
+=============  =======================================================
+
+The block places no cell there and draws no shape of any net on M1 to M5
+inside it, power rails included. ``make check-keepout`` confirmed this in the
+GDS and the LEF of run 25. The block's own wires cross the keep-out on M6 and
+M7, and its supply straps on M6 to M9.
+
+In the LEF abstract, M1 to M5 are open over the keep-out, so the monitor and
+its wiring can use those layers inside it. M6 to M9 stay closed over it,
+because the block uses them there, so you must route nothing of the chip on
+M6 and above over the keep-out. Note that the opening is enclosed on M1 to M5
+by the block's obstructions and covered on M6 to M9. A wire of the monitor
+therefore cannot leave the keep-out in this version of the abstract, and the
+monitor's connections need a channel that the block does not yet provide.
+
+Power
+-----
+
+The block has one supply pair, ``VDD`` and ``VSS``, and its pins are M9
+straps that run north and south over the whole height of the core:
+
+============  =======================================================
+figure        run 25
+============  =======================================================
+straps        12 of ``VDD`` and 12 of ``VSS``, 1.6 um wide
+extent        y 3.231 to 179.289 um
+``VDD``       centers at x = 13.516 + 21.6 k um, k = 0 to 11
+``VSS``       centers at x = 10.916 + 21.6 k um, k = 0 to 11
+============  =======================================================
+
+Inside, M1 and M2 rails along the rows meet M5 and M6 straps at 5.4 um, M7
+straps at 21.6 um carry the current up to M8, and M8 crosses the M9 pins
+(the specification, Floorplan, Power grid). Your grid must connect to every
+M9 strap of both nets, over its length, from the chip's layers above M9.
+Sign-off measured the block's drop with every strap held at the supply over
+its whole length, so a strap that you feed at one end only, or leave out,
+adds drop that the figures below do not contain.
+
+The static IR-drop limit is shared between the levels, because the chip's
+drop to the M9 pins adds to the block's drop behind them. The block's own
+share is 3% of the 0.7 V supply, and it uses this much of it:
+
+=====  ===========================  ====================  ===============
+rail   block drop (estimate)        share of the 3%       left for margin
+=====  ===========================  ====================  ===============
+VDD    2.87%, 20.1 mV               96%                   0.13%
+VSS    2.22%, 15.5 mV               74%                   0.78%
+=====  ===========================  ====================  ===============
+
+The worst point on ``VDD`` is the clock buffer of SRAM bank 0 in the
+northwest corner. If the chip's limit for the total drop at a cell is N%,
+your grid may drop at most N - 2.87% to the ``VDD`` pins and N - 2.22% to
+the ``VSS`` pins. Both figures are estimates, because they take each SRAM
+at 4 mW from its typical-only Liberty. The block drew 84.3 mW at the typical
+corner on the testbench workload, also an estimate.
+
+Clocks
+------
+
+==========  =========  ========  ======================  ====================
+pin         SDC clock  period    pin capacitance, SS/FF  mean insertion, SS/FF
+==========  =========  ========  ======================  ====================
+``clk``     core_clk   941 ps    2.58 / 3.04 fF          314.1 / 192.6 ps
+``aclk``    axi_clk    1,882 ps  0.91 / 0.98 fF          304.8 / 175.3 ps
+==========  =========  ========  ======================  ====================
+
+``aclk`` is the source of ``clk`` divided by two outside the block, so the
+two clocks are synchronous and their rising edges are aligned. The block
+times every path between them as an ordinary synchronous path with no
+exception, and its AXI tree is delayed to end within 10 ps of the core tree
+at SS. The insertion delays above run from the pin to the registers on the
+extracted layout. The Liberty models carry them as clock-tree arcs of the
+clock pins, so your tree builder can balance the block against your own
+registers.
+
+At the pins, each rising edge of ``aclk`` must fall on a rising edge of
+``clk``. The paths between the two clocks inside the block bound how far
+apart they may arrive:
+
+======  ===========================  ===========================
+corner  ``aclk`` before ``clk``      ``aclk`` after ``clk``
+======  ===========================  ===========================
+SS      at most 80.7 ps              at most 93.8 ps
+FF      at most 20.1 ps              at most 51.6 ps
+======  ===========================  ===========================
+
+The Liberty models have no arc between the two clock pins, so a chip that
+times the block by its models cannot see this limit. You must hold it by
+construction and check it on the block's netlist with its SPEF if the two
+trees are built apart.
+
+Port budgets
+------------
+
+The block was closed on the port budgets below, in ``func``. A delay counts
+from the clock edge at the block's own registers, that is the clock at the
+pin plus the mean insertion above, so a budget of 375 ps gives your logic
+375 ps after the edge at those registers. Every input is driven by a
+``BUFx4_ASAP7_75t_R`` in the block's timing, and the minimum delay of every
+port is 0.
+
+======  ==============  ================================================  =========  ==================  ======
+edge    interface       ports                                             clock      budget, in and out  load
+======  ==============  ================================================  =========  ==================  ======
+west    estimates       ``ce_valid``, ``ce_data``, ``ce_carrier``,        core_clk   375 ps              3 fF
+                        ``ce_subband``, ``ce_last``, ``ce_ref``,
+                        ``ce_ready``
+east    reports         ``rpt_valid``, ``rpt_ready``, ``rpt_data``,       core_clk   470 ps              10 fF
+                        ``rpt_last``
+south   AXI4-Lite       ``s_axi_*``, ``aresetn``                          axi_clk    1,035 ps            10 fF
+south   core reset      ``rst_n``                                         core_clk   470 ps
+south   scan, in func   ``scan_in[6:0]``, ``scan_out[7:0]``               core_clk   470 ps              10 fF
+south   scan, in func   ``scan_in[7]``                                    axi_clk    470 ps
+south   scan, in func   ``scan_en``                                       both       470 ps
+======  ==============  ================================================  =========  ==================  ======
+
+In ``shift`` both clocks run at 200 MHz and every port has a budget of
+2.0 ns against its own clock, with a load of 10 fF on every output.
+
+Resets
+------
+
+``rst_n`` resets the core clock's domain and ``aresetn`` the AXI clock's.
+Both are synchronous, active low and registered at the pin, and they are
+timed as data against their clocks with the budgets above. You must
+therefore release each one synchronously to its own clock, from a reset
+synchronizer on that clock, not from an asynchronous source. The minimum
+lengths are 2 ``clk`` cycles for ``rst_n`` and 2 ``aclk`` cycles for
+``aresetn``.
+
+A reset of one domain alone leaves the other running. ``rst_n`` alone
+abandons a running report without ``rpt_last`` and clears all accumulated
+data, and the software registers keep their values. ``aresetn`` alone returns
+every software register to its reset value, while the core keeps
+accumulating and a running report ends with the configuration it copied at
+its start. No port accepts a transfer while its domain is in reset. The
+interface description (Hawfinch-CSI interface, section Clocks and resets)
+gives the exact cycles of each port and what each reset clears.
+
+Scan
+----
+
+=========================  ===============================================
+item                       run 25
+=========================  ===============================================
+chains                     8, from ``scan_in[i]`` to ``scan_out[i]``
+flops                      19,702, every flop on a chain
+chain lengths              2,462 in chains 0 and 1, 2,463 in chains 2 to 7
+chain 7                    the 414 ``aclk`` flops, the lockup latch
+                           ``scan_lockup_7``, then 2,049 ``clk`` flops
+=========================  ===============================================
+
+Every scan flop has only an inverted output, and each stage takes QN to the
+next SI, so a chain with an odd number of flops (chains 2 to 7) delivers the
+complement of what was loaded. The lockup latch adds no shift cycle. A load
+or unload therefore takes 2,463 shift cycles.
+
+``scan_en`` high selects the scan inputs of every flop and opens every clock
+gate through its test enable. In ``shift`` it is held high, and both ``clk``
+and ``aclk`` must run at 200 MHz with their edges aligned as above, because
+chain 7 crosses from one clock to the other. In ``func`` you must hold
+``scan_en`` low. ``build/pnr/reports/scan_chains.txt`` lists every chain in
+order, for the test program.
+
+Views
+-----
+
+``make handoff`` gathers the views in ``build/handoff``, and the README lists
+them. They are valid as follows:
+
+==========================  ============================================================
+view                        valid at
+==========================  ============================================================
+``hawfinch_csi_slow.lib``   SS, 0.63 V, 100 C, in ``func``
+``hawfinch_csi_fast.lib``   FF, 0.77 V, 0 C, in ``func``
+SPEF, slow and fast         both corners, because the kit's extraction has one corner
+``hawfinch_csi_func.sdc``   ``func``, as the block applies it
+``hawfinch_csi_shift.sdc``  ``shift``, as the block applies it
+GDS, LEF, netlist           every corner and mode
+==========================  ============================================================
+
+Each model was written in a session with only its corner loaded, from the
+``func`` constraints without ``set_driving_cell``, so no driver in front of
+the clock pin is counted into its arcs. ``func`` holds no case analysis, so
+the models contain the scan arcs as well, but none of them was compared for
+``shift``. No model exists for the typical corner.
+
+The models hold their delay arcs without on-chip variation and their setup
+and hold arcs with the block's 5% already in them. Time the block with a 5%
+derate on cell delays, as its own constraints do, and you get the block's
+own figures within 0.6 ps on every arc that was compared (the record Hand-off
+views of run 25). Without that derate every clock-to-output arc is 5%
+optimistic.
+
+The GDS holds every standard cell as a layout. The platform has no layout
+of ``fakeram_256x64``, so its cell in the hand-off GDS holds the SRAM's LEF
+abstract: its outline, its pins (datatype 251) and labels (datatype 2), and
+its obstructions on M1 to M4 (datatype 3). You must replace that cell by
+name with the memory's own layout before the chip's checks.
+
+Estimates
+---------
+
+These figures rest on the SRAM's typical-only Liberty and are estimates:
+
+- the IR drop of both rails and the 84.3 mW of power above, which take each
+  SRAM at 4 mW;
+- the timing of every path that starts or ends at an SRAM, which the
+  constraints derate by 10% on the typical view at both corners. No port arc of the
+  models passes through an SRAM, so the port budgets above do not rest on
+  it.
+
+Sources
+-------
+
+================================  =========================================================
+figures                           read from, run 25
+================================  =========================================================
+die, core, keep-out               ``build/pnr/reports/floorplan.txt`` and the final DEF
+pins and supply straps            the final DEF (``PINS``) and the LEF abstract
+IR drop and power                 the sign-off command's report (the record Whole sign-off
+                                  runs, run 25)
+insertion delay                   ``build/pnr/reports/9_final_clock.txt``
+phase between the clocks          ``build/view_arcs/crossing_*.tsv`` (``make view-arcs``)
+port budgets                      ``constraints/func.sdc`` and ``constraints/shift.sdc``
+scan chains                       ``build/pnr/reports/scan_chains.txt``
+view corners, pin capacitance     the hand-off Liberty models
+================================  =========================================================

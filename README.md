@@ -11,8 +11,9 @@ at half that rate.
 ![Placed and routed layout of run 29](runs/layout.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
-are in [doc/interface.rst](doc/interface.rst), and the design review is
-[doc/design_review.rst](doc/design_review.rst). Runs are recorded in
+are in [doc/interface.rst](doc/interface.rst), the design review is
+[doc/design_review.rst](doc/design_review.rst), and the integration notes
+for the chip are in [doc/integration.rst](doc/integration.rst). Runs are recorded in
 [runs/runs.rst](runs/runs.rst).
 
 ## Targets
@@ -97,9 +98,10 @@ first build. Each stage is redone when the content of its inputs changes.
 `make handoff` builds the views below from the final database in `build/pnr/`
 and gathers them in `build/handoff/`, with their checksums in `SHA256SUMS`.
 It redoes no layout stage that is up to date, and nothing it writes is
-committed. `make view-arcs` compares arcs of the Liberty models with the
-timing of the final netlist on its SPEF, as recorded in
-[runs/handoff_views.rst](runs/handoff_views.rst).
+committed. The chip team's guide to the block is
+[doc/integration.rst](doc/integration.rst). `make view-arcs` compares arcs
+of the Liberty models with the timing of the final netlist on its SPEF, as
+recorded in [runs/handoff_views.rst](runs/handoff_views.rst).
 
 | file | content | corner or mode |
 |---|---|---|
