@@ -36,7 +36,7 @@ include tools/tools.mk
 -include tools/pnr_route.mk
 
 help:
-	@echo "targets: rtl-lint sim synth eqcheck eqcheck-placed model-test signoff-function signoff-early ci"
+	@echo "targets: rtl-lint sim synth equiv equiv-placed model-test signoff-function signoff-early ci"
 	@echo "layout: floorplan power global-place scan place-ci place check-floorplan"
 	@echo "sign-off: signoff scan-shift reset-4state check-floorplan-final check-keepout route-congestion congestion-figure"
 	@echo "hand-off: handoff view-arcs"
@@ -71,7 +71,7 @@ sim: $(SIM_STAMP)
 # Synthesis and equivalence
 synth: $(SYNTH_STAMP)
 
-eqcheck: $(EQ_STAMP)
+equiv: $(EQ_STAMP)
 
 # Sign-off
 SIGNOFF_OUT := $(BUILD)/signoff_ci
@@ -187,18 +187,18 @@ model-test:
 # The function checks need no build, so they run beside the layout chain. A step
 # behind a failed synthesis or placement is counted failed without a run.
 CI_BACKGROUND := signoff-function
-CI_STEPS := model-test synth place-ci eqcheck-placed signoff-early check-floorplan
+CI_STEPS := model-test synth place-ci equiv-placed signoff-early check-floorplan
 CI_LAYOUT := synth place-ci
-CI_AFTER_LAYOUT := place-ci eqcheck-placed signoff-early check-floorplan
+CI_AFTER_LAYOUT := place-ci equiv-placed signoff-early check-floorplan
 
 ci:
 	@CI_LOG_DIR=$(BUILD)/ci CI_BACKGROUND="$(CI_BACKGROUND)" CI_STEPS="$(CI_STEPS)" \
 	    CI_LAYOUT="$(CI_LAYOUT)" CI_AFTER_LAYOUT="$(CI_AFTER_LAYOUT)" MAKE="$(MAKE)" scripts/ci_steps.sh
 
 # Equivalence of the placed netlist, after scan swap and stitching
-eqcheck-placed:
-	@test -n "$(PLACE_STAMP)" || { echo "eqcheck-placed: the layout stages are missing"; exit 1; }
-	$(MAKE) eqcheck EQ_NETLIST=$(PLACE_NETLIST) EQ_AFTER=$(PLACE_STAMP) EQ_NAME=place
+equiv-placed:
+	@test -n "$(PLACE_STAMP)" || { echo "equiv-placed: the layout stages are missing"; exit 1; }
+	$(MAKE) equiv EQ_NETLIST=$(PLACE_NETLIST) EQ_AFTER=$(PLACE_STAMP) EQ_NAME=place
 
-.PHONY: help rtl-lint sim synth eqcheck signoff-function signoff-early model-test ci eqcheck-placed
+.PHONY: help rtl-lint sim synth equiv signoff-function signoff-early model-test ci equiv-placed
 .PHONY: signoff signoff-run check-floorplan-final route-congestion congestion-figure handoff view-arcs

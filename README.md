@@ -86,7 +86,7 @@ and the floorplan check. Other targets:
 | `make view-arcs` | arcs of the Liberty models against the timing of the final netlist on its SPEF, at SS and FF |
 | `make signoff` | every stage to GDS, the whole sign-off command, the scan flush, the four-state reset check, the floorplan check on the final DEF, the keep-out check of the GDS and LEF and the congestion of the network's region and its ring; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make congestion-figure` | `runs/congestion.png`, the track use of the network's region and its ring on M4 to M6 from the final global route in `build/pnr` |
-| `make eqcheck`, `make eqcheck-placed` | equivalence of the synthesized or placed netlist with the RTL |
+| `make equiv`, `make equiv-placed` | equivalence of the synthesized or placed netlist with the RTL |
 | `make check-floorplan` | the floorplan and scan check on the placed DEF |
 | `make model-test` | the reference model's tests |
 
