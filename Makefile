@@ -103,8 +103,8 @@ signoff-run:
 
 # The final layout may exceed the starting utilization by the repair allowance
 check-floorplan-final:
-	@test -n "$(FINAL_DEF)" || { echo "check-floorplan-final: the layout stages after placement are missing"; exit 1; }
-	CHECK_REPAIRED=1 $(MAKE) check-floorplan PLACE_DEF=$(FINAL_DEF)
+	@test -f "$(FINAL_DEF)" || { echo "check-floorplan-final: no final DEF $(FINAL_DEF)"; exit 1; }
+	$(MAKE) check-floorplan PLACE_DEF=$(FINAL_DEF)
 
 # Keep-out in the GDS and in the LEF abstract; FAULT=gds or FAULT=lef shows a failing check
 KEEPOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
