@@ -67,7 +67,7 @@ check-floorplan: $(SCAN_STAMP)
 	    openroad -no_splash -exit scripts/check_floorplan.tcl 2>&1 | grep -v "^\[INFO ODB"
 
 check-floorplan-placed: $(REPAIR_STAMP)
-	CHECK_DEF=$(PNR_DIR)/5_place.def CHECK_REPAIRED=1 CHECK_FAULT=$(FAULT) PNR_DIR=$(PNR_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+	CHECK_DEF=$(PNR_DIR)/5_place.def CHECK_FAULT=$(FAULT) PNR_DIR=$(PNR_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
 	    openroad -no_splash -exit scripts/check_floorplan.tcl 2>&1 | grep -v "^\[INFO ODB"
 
 .PHONY: floorplan power global-place scan place-ci place def congestion check-floorplan check-floorplan-placed
