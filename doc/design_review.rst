@@ -118,8 +118,8 @@ DR-21  The model's cycle count (3,749) is not the   moderate  The model's schedu
        cycles late, and the bench measures 3,714              margins in place of a buffer count           figure (FIGURE report_cycles) and
                                                                                                            every window margin to zero or
                                                                                                            more
-DR-22  With a first pass-2 slot 0 or 1 cycles       minor     The specification states the 2-cycle gap     sweep unit bench, which starts
-       after the last pass-1 slot, pass-2 pair g*             as a window rule and that the capture        pass 2 as early as the RTL allows
+DR-22  With a first pass-2 slot in the cycle        minor     The specification states the 2-cycle gap     sweep unit bench, which starts
+       of the last pass-1 slot, pass-2 pair g*               as a window rule and that the capture        pass 2 as early as the RTL allows
        would reach O before group 15 of subband               register holds the record bits               (8 cycles from the last pass-1
        25 is captured                                                                                      ``ev_start``) in both reports
 DR-23  At N_R2 = 4, SLOT = 4 is shorter than the    minor     The margin is stated as SLOT - 1, and the    RTL assertion in
@@ -136,6 +136,7 @@ capture), every subband change including 12 to 13 (group 15 reads O and H,
 and H is loaded again SLOT cycles later), the slot after subband 25 that
 writes nothing, the pass change with g* even, odd, 0 and 15 on both carriers,
 pass 2 on g* = 15, the first slot and group 0, H never read before its load,
-and a core reset at 11 points of a report followed by a whole report on the
-stale records (the bench's reset points at cycles 0, 1, 9, 17, 29, 1,200,
-3,345 and 3,420 of a report).
+and a core reset in mid-report followed by a whole report on the stale
+records. The review's cycle trace cut the reset at 11 points with no fault,
+and the sweep unit bench cuts it at cycles 0, 1, 9, 17, 29, 1,200, 3,345 and
+3,420 of a report.
