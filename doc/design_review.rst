@@ -119,7 +119,7 @@ DR-21  The model's cycle count (3,749) is not the   moderate  The model's schedu
                                                                                                            every window margin to zero or
                                                                                                            more
 DR-22  With a first pass-2 slot in the cycle        minor     The specification states the 2-cycle gap     sweep unit bench, which starts
-       of the last pass-1 slot, pass-2 pair g*               as a window rule and that the capture        pass 2 as early as the RTL allows
+       of the last pass-1 slot, pass-2 pair g*                as a window rule and that the capture        pass 2 as early as the RTL allows
        would reach O before group 15 of subband               register holds the record bits               (8 cycles from the last pass-1
        25 is captured                                                                                      ``ev_start``) in both reports
 DR-23  At N_R2 = 4, SLOT = 4 is shorter than the    minor     The margin is stated as SLOT - 1, and the    RTL assertion in
