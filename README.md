@@ -44,7 +44,7 @@ rest on the SRAM's typical-only Liberty, so they are estimates.
 | port budgets and port skew | per interface | pass; port skew 22.1 ps, clock skew 32.8 ps (sign-off, clocks check) | 28 | e72c9f4 |
 | clock slew | 60 ps | 28.0 ps (sign-off, clocks check) | 28 | e72c9f4 |
 | two-carrier report | <= 3,800 cycles | 3,714 (bench `workload`, sign-off bench check) | function run of b881996 | b881996 |
-| bench, mutants, coverage | pass, 90% lines and branches | pass (sign-off); 6 mutants survive, two of them in the term window ([runs/mutants.rst](runs/mutants.rst)) | function run of b881996 | b881996 |
+| bench, mutants, coverage | pass, 90% lines and branches | pass (sign-off); after the bench case `group15_wrap`, 29 of 30 mutants caught and 17 of 20 in control logic, 4 survivors with written reasons ([runs/mutants.rst](runs/mutants.rst)) | function run of b881996; mutant check of the bench at 4f38fb0 | b881996, 863ec30 |
 | equivalence of the placed netlist | equivalent | equivalent | 29 | ea5dcd3 |
 | SLVT share | <= 32% of cells | 11.3% of the final cells | 28 | e72c9f4 |
 | outline | 3:2 at 46% starting utilization, fixed | die 272.160 x 181.440 um (49,380.7 um²), core 266.328 x 176.040 um; the window's netlist starts at 43.40%, 46.33% after routing | 28 | e72c9f4 |
@@ -131,7 +131,7 @@ router's capacity on M4 and M6 in run 29, against 23,842 in run 25), and a
 whole `make signoff` of the frozen RTL, which has not run, so DRC, LVS, the
 bench on netlists, the scan flush, the four-state reset check, the keep-out
 check of the GDS and LEF, power and the recorded figures belong to run 25's
-design. Two mutants in the term window survive the bench. Thin margins: IR
+design. Thin margins: IR
 drop 2.85% of 3% and hold +3.8 ps at FF (run 28), and 86 cycles under the
 report bound. The cell count is 1.8 times the requirements' estimate, most
 of it in the beam transform.
