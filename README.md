@@ -114,7 +114,7 @@ recorded in [runs/handoff_views.rst](runs/handoff_views.rst).
 
 ## Release 1.0
 
-Release 1.0 is the commit that carries this section, tagged `1.0`. Its flow
+Release 1.0 is commit f2068df on main (the repository carries no tags). Its flow
 and RTL are those of commit 08fa5b8, which run 47 built from an empty build
 folder in a clean clone (`make signoff SIGNOFF_FLAGS=--record`). On that
 build, at commit 452efe1, which adds only documents, records and
