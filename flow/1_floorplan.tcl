@@ -34,6 +34,42 @@ proc ceil_to {value step} {
   return [expr {ceil($value / $step - 1e-9) * $step}]
 }
 
+# Cells whose names match a pattern, and their area
+proc pattern_cells {pattern} {
+  set insts {}
+  set area 0.0
+  foreach inst [[block] getInsts] {
+    if {[regexp $pattern [$inst getName]]} {
+      lappend insts $inst
+      set area [expr {$area + [master_area [$inst getMaster]]}]
+    }
+  }
+  if {[llength $insts] == 0} {
+    error "no instance matches $pattern"
+  }
+  return [list $insts $area]
+}
+
+# Exclusive region of boxes {x0 y0 x1 y1} in microns, holding the given cells
+proc exclusive_region {name boxes insts} {
+  set region [odb::dbRegion_create [block] $name]
+  $region setRegionType EXCLUSIVE
+  foreach box $boxes {
+    odb::dbBox_create $region {*}[lmap value $box {um $value}]
+  }
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $insts {
+    $group addInst $inst
+  }
+  return $region
+}
+
+proc boxes_overlap {a b} {
+  lassign $a a_x0 a_y0 a_x1 a_y1
+  lassign $b b_x0 b_y0 b_x1 b_y1
+  return [expr {$a_x0 < $b_x1 && $b_x0 < $a_x1 && $a_y0 < $b_y1 && $b_y0 < $a_y1}]
+}
+
 # Measure the netlist and the scan swap's growth
 set cell_area 0.0
 set macro_area 0.0
@@ -273,15 +309,9 @@ foreach bterm [[block] getBTerms] {
 source [file join [file dirname [info script]] scan_swap.tcl]
 
 # Count the nets that cross the candidate-network boundary
-set fence_insts {}
-foreach inst [[block] getInsts] {
-  if {[regexp $fence_pattern [$inst getName]]} {
-    lappend fence_insts $inst
-    set in_fence($inst) 1
-  }
-}
-if {[llength $fence_insts] == 0} {
-  error "no instance matches $fence_pattern"
+lassign [pattern_cells $fence_pattern] fence_insts fence_cell_area
+foreach inst $fence_insts {
+  set in_fence($inst) 1
 }
 set crossings 0
 foreach net [[block] getNets] {
@@ -316,12 +346,6 @@ foreach name $fence_layers {
 # Size the fence for its edge tracks, or for its cells if they need more, at the set
 # ratio of width to height. The keep-out gap limits the width and the SRAM rows the height.
 set needed [expr {$crossings / $fence_track_use}]
-set fence_cell_area 0.0
-foreach inst [[block] getInsts] {
-  if {[regexp $fence_pattern [$inst getName]]} {
-    set fence_cell_area [expr {$fence_cell_area + [master_area [$inst getMaster]]}]
-  }
-}
 set inner_area [expr {$fence_cell_area / $fence_density}]
 set track_height [expr {$needed / (2 * ($across_vertical_edge + $fence_aspect * $across_horizontal_edge))}]
 set area_height [expr {$fence_channel + sqrt($inner_area / $fence_aspect)}]
@@ -358,52 +382,49 @@ puts [format "fence %.3f x %.3f um at %.3f %.3f, edge tracks %.0f, use %.1f %%" 
   $fence_width $fence_height $fence_x0 $fence_y0 $capacity [expr {100.0 * $crossings / $capacity}]]
 
 # Split the fence in four around a cross of open rows for buffers
-set region [odb::dbRegion_create [block] cand_net]
-$region setRegionType EXCLUSIVE
 set half_gap [expr {$fence_channel / 2.0}]
 set split_x [round_to [expr {($fence_x0 + $fence_x1) / 2.0}] $site_width]
 set split_y [expr {$core_y0 + [round_to [expr {($fence_y0 + $fence_y1) / 2.0 - $core_y0}] $row_height]}]
+set fence_boxes {}
 foreach {x0 x1} [list $fence_x0 [expr {$split_x - $half_gap}] [expr {$split_x + $half_gap}] $fence_x1] {
   foreach {y0 y1} [list $fence_y0 [expr {$split_y - $half_gap}] [expr {$split_y + $half_gap}] $fence_y1] {
     set x0 [round_to $x0 $site_width]
     set x1 [round_to $x1 $site_width]
     set y0 [expr {$core_y0 + [round_to [expr {$y0 - $core_y0}] $row_height]}]
     set y1 [expr {$core_y0 + [round_to [expr {$y1 - $core_y0}] $row_height]}]
-    odb::dbBox_create $region [um $x0] [um $y0] [um $x1] [um $y1]
+    lappend fence_boxes [list $x0 $y0 $x1 $y1]
   }
 }
-set group [odb::dbGroup_create $region cand_net]
-foreach inst [[block] getInsts] {
-  if {[regexp $fence_pattern [$inst getName]]} {
-    $group addInst $inst
-  }
-}
-puts "fence holds [llength [$group getInsts]] cells"
+exclusive_region cand_net $fence_boxes $fence_insts
+puts "fence holds [llength $fence_insts] cells"
 
 # Region of the rank-2 evaluators, east of the network at its height and south of the keep-out,
 # sized for their cells at the placement density
-set eval_area 0.0
-set eval_insts {}
-foreach inst [[block] getInsts] {
-  if {[regexp $eval_pattern [$inst getName]]} {
-    lappend eval_insts $inst
-    set eval_area [expr {$eval_area + [master_area [$inst getMaster]]}]
-  }
-}
-if {[llength $eval_insts] == 0} {
-  error "no instance matches $eval_pattern"
-}
+lassign [pattern_cells $eval_pattern] eval_insts eval_area
 set eval_x0 [round_to [expr {$fence_x1 + $fence_channel}] $site_width]
 set eval_y0 $fence_y0
 set eval_y1 [expr {$core_y0 + floor(($keepout_y0 - $eval_keepout_gap - $core_y0) / $row_height) * $row_height}]
-set eval_x1 [expr {$eval_x0 + [ceil_to [expr {$eval_area / $eval_density / ($eval_y1 - $eval_y0)}] $site_width]}]
-set eval_region [odb::dbRegion_create [block] rank2]
-$eval_region setRegionType EXCLUSIVE
-odb::dbBox_create $eval_region [um $eval_x0] [um $eval_y0] [um $eval_x1] [um $eval_y1]
-set eval_group [odb::dbGroup_create $eval_region rank2]
-foreach inst $eval_insts {
-  $eval_group addInst $inst
+set eval_x1 [expr {$eval_x0 + [ceil_to [expr {$eval_area / $eval_density / max($eval_y1 - $eval_y0, $row_height)}] $site_width]}]
+set eval_box [list $eval_x0 $eval_y0 $eval_x1 $eval_y1]
+
+# Stop unless the region lies inside the core, clear of the keep-out, the network's region and
+# the SRAMs with their halo
+if {$eval_y1 <= $eval_y0 || $eval_x0 < $core_x0 || $eval_y0 < $core_y0 || $eval_x1 > $core_x1 || $eval_y1 > $core_y1} {
+  error [format "rank-2 region %.3f %.3f %.3f %.3f does not fit in the core" {*}$eval_box]
 }
+set obstacles [list keep-out [list $keepout_x0 $keepout_y0 $keepout_x1 $keepout_y1] \
+  "network region" [list $fence_x0 $fence_y0 $fence_x1 $fence_y1]]
+foreach inst $srams {
+  set bbox [$inst getBBox]
+  lappend obstacles [$inst getName] [list [expr {[dbu_um [$bbox xMin]] - $sram_halo}] [expr {[dbu_um [$bbox yMin]] - $sram_halo}] \
+    [expr {[dbu_um [$bbox xMax]] + $sram_halo}] [expr {[dbu_um [$bbox yMax]] + $sram_halo}]]
+}
+foreach {what box} $obstacles {
+  if {[boxes_overlap $eval_box $box]} {
+    error [format "rank-2 region %.3f %.3f %.3f %.3f overlaps the %s" {*}$eval_box $what]
+  }
+}
+exclusive_region rank2 [list $eval_box] $eval_insts
 puts [format "rank-2 region %.3f x %.3f um at %.3f %.3f for %.1f um2 of cells, %d cells" \
   [expr {$eval_x1 - $eval_x0}] [expr {$eval_y1 - $eval_y0}] $eval_x0 $eval_y0 $eval_area [llength $eval_insts]]
 
