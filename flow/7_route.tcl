@@ -8,6 +8,10 @@ set ::clock_tree_built 1
 load_stage 6_cts
 run_hook pre_route
 
+# Route no net to lay out the router's gcell grid, and give the network's region its budget
+global_route -skip_large_fanout_nets 0 -allow_congestion
+budget_region_tracks
+
 # Route globally, with the crowded gcells in a report
 set guide_file $result_dir/7_route.guide
 set congestion_file $report_dir/7_route_congestion.rpt
@@ -36,11 +40,13 @@ set out [open $report_dir/7_global_route.txt w]
 set fence_use [fence_track_use $guide_file [list stdout $out]]
 set setup_slack [sta::worst_slack -max -corner slow]
 set hold_slack [sta::worst_slack -min -corner fast]
+set interface_slack [report_interface_paths $report_dir/7_global_route_interface.txt]
 foreach channel [list stdout $out] {
   puts $channel "overflow_tracks $overflow"
   puts $channel [format "wns_ps %.1f" $setup_slack]
   puts $channel [format "tns_ps %.1f" [sta::total_negative_slack -max -corner slow]]
   puts $channel [format "hold_fast_ps %.1f" $hold_slack]
+  puts $channel [format "network_to_rank2_ps %.1f" $interface_slack]
 }
 close $out
 report_checks -path_delay max -corner slow -group_path_count 10 -sort_by_slack > $report_dir/7_global_route_paths.txt

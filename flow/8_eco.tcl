@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] stage_report.tcl]
+source [file join [file dirname [info script]] fence_use.tcl]
 set start [clock seconds]
 set ::clock_tree_built 1
 load_stage 7_route
@@ -48,6 +49,7 @@ if {!$clean} {
     set old([$net getName]) [net_pins $net]
   }
   remove_fillers
+  budget_region_tracks
   global_route -start_incremental
   dict with before {
     if {$slew > 0 || $capacitance > 0} {
@@ -92,5 +94,7 @@ extract_for_timing $result_dir/8_eco.spef
 set after [misses]
 puts "after the ECO: $after"
 set drc_file [expr {$clean ? "$report_dir/7_route_drc.rpt" : "$report_dir/8_eco_drc.rpt"}]
-stage_summary 8_eco [list eco_nets_rerouted $touched router_violations [router_violations $drc_file]]
+set interface_slack [report_interface_paths $report_dir/8_eco_interface.txt]
+stage_summary 8_eco [list eco_nets_rerouted $touched router_violations [router_violations $drc_file] \
+  network_to_rank2_ps [format %.1f $interface_slack]]
 stage_time eco $start

@@ -6,6 +6,10 @@ set start [clock seconds]
 load_stage 5_place
 run_hook pre_congestion
 
+# Route no net to lay out the gcell grid, and give the network's region its budget
+global_route -skip_large_fanout_nets 0 -allow_congestion
+budget_region_tracks
+
 # Route a copy of the placement and keep the guides and the router's gcell grid
 set guide_file $result_dir/congestion.guide
 tee -file $report_dir/congestion_global_route.log [list global_route -allow_congestion \

@@ -41,6 +41,33 @@ proc gcell_span {x0 y0 x1 y1} {
     [gcell_index $grid_y $y0] [gcell_index $grid_y [expr {$y1 - 1}]]]
 }
 
+# Hold back, on each fence layer, the share of the region's tracks that the track-use limit
+# leaves, so that the global router works to the limit. The router rounds each edge's tracks
+# down after the cut. It cuts the first and last gcell that the box touches only by the part of
+# the box inside, so the box reaches one database unit into the gcells around the region, and
+# it takes one more column west and row south, whose edges lead into the region's gcells.
+# The router's gcell grid must exist.
+proc budget_region_tracks {} {
+  set grid [[block] getGCellGrid]
+  if {$grid eq "NULL"} {
+    error "no gcell grid to budget the region's tracks on"
+  }
+  lassign [gcell_span {*}[region_outline [fence_region]]] column0 column1 row0 row1
+  set grid_x [$grid getGridX]
+  set grid_y [$grid getGridY]
+  if {$column0 < 1 || $row0 < 1 || $column1 + 1 >= [llength $grid_x] || $row1 + 1 >= [llength $grid_y]} {
+    error "the region's gcells reach the edge of the grid"
+  }
+  set box [list [dbu_um [expr {[lindex $grid_x $column0-1] - 1}]] [dbu_um [expr {[lindex $grid_y $row0-1] - 1}]] \
+    [dbu_um [expr {[lindex $grid_x $column1+1] + 1}]] [dbu_um [expr {[lindex $grid_y $row1+1] + 1}]]]
+  set share [expr {1.0 - $::fence_track_use}]
+  foreach name $::fence_layers {
+    set_global_routing_region_adjustment $box -layer $name -adjustment $share
+  }
+  puts [format "region budget: %.0f %% of the tracks held back on %s in %s um" [expr {100 * $share}] \
+    [join $::fence_layers {, }] $box]
+}
+
 # Count the guide boxes of each layer in every gcell of a window of columns and rows, into
 # the array named by counts_name (keys layer,column,row). A guide that spans one gcell only
 # lands a via, so it is not counted.
@@ -166,4 +193,32 @@ proc write_route_grid {file_name} {
   close $out
   puts "wrote the router's gcell grid to $file_name"
   return $overflow
+}
+
+# Report the worst setup paths from the network's registers to the rank-2 evaluators'
+# registers, which the region's budget can lengthen by detours, and return the worst slack
+proc report_interface_paths {file_name} {
+  set starts {}
+  set ends {}
+  foreach cell [all_registers -cells] {
+    set name [get_full_name $cell]
+    if {[regexp $::fence_pattern $name]} {
+      lappend starts $cell
+    } elseif {[regexp $::eval_pattern $name]} {
+      lappend ends $cell
+    }
+  }
+  if {[llength $starts] == 0 || [llength $ends] == 0} {
+    error "no registers of the network or of the rank-2 evaluators to time between"
+  }
+  set paths [find_timing_paths -path_delay max -corner slow -from $starts -to $ends -group_path_count 1]
+  if {[llength $paths] == 0} {
+    error "no timed path from the network to the rank-2 evaluators"
+  }
+  set slack [get_property [lindex $paths 0] slack]
+  report_checks -path_delay max -corner slow -from $starts -to $ends -group_path_count 5 -endpoint_path_count 1 \
+    -sort_by_slack > $file_name
+  puts [format "network to rank-2 evaluators: %d and %d registers, worst setup slack %.1f ps" \
+    [llength $starts] [llength $ends] $slack]
+  return $slack
 }

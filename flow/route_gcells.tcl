@@ -14,8 +14,8 @@ foreach file [list $result_dir/6_cts.odb $grid_file $guide_file] {
 }
 
 # Route no net, so that every gcell edge holds only the tracks that blockages, straps and the
-# layer adjustment take. The clock-tree database is read because the routed one brings back
-# its stored routes.
+# layer adjustment take. These set the capacity that the limit is judged against. The clock-tree
+# database is read because the routed one brings back its stored routes.
 read_db $result_dir/6_cts.odb
 load_routing
 global_route -skip_large_fanout_nets 0 -allow_congestion
@@ -35,16 +35,40 @@ puts [format "route gcells: region %s, gcells %d to %d by %d to %d, ring %d to %
   $region_column0 $region_column1 $region_row0 $region_row1 $first_column $last_column $first_row $last_row]
 
 # Read the tracks that each edge loses without any wire
+proc read_taken {array_name} {
+  upvar $array_name taken
+  set grid [[block] getGCellGrid]
+  set tech [[ord::get_db] getTech]
+  foreach name $::fence_layers {
+    set layer [$tech findLayer $name]
+    for {set column [expr {max(0, $::first_column - 1)}]} {$column <= $::last_column} {incr column} {
+      for {set row [expr {max(0, $::first_row - 1)}]} {$row <= $::last_row} {incr row} {
+        set taken($name,$column,$row) [expr {int([$grid getUsage $layer $column $row])}]
+      }
+    }
+  }
+}
+read_taken taken
+
+# Route no net again with the region's budget, as the route stage gave it, to find the tracks
+# that the budget took from each edge on top of the layer adjustment. The route's usage counts
+# them, and the limit's capacity does not.
+budget_region_tracks
+global_route -skip_large_fanout_nets 0 -allow_congestion
+read_taken budgeted
+set budget_tracks 0
+foreach key [array names taken] {
+  set cut($key) [expr {$budgeted($key) - $taken($key)}]
+  if {$cut($key) < 0} {
+    error "the region's budget gives edge $key more tracks than the layer adjustment alone"
+  }
+  incr budget_tracks $cut($key)
+}
+puts "route gcells: the region's budget holds back $budget_tracks tracks in the window"
 set grid [[block] getGCellGrid]
 set tech [[ord::get_db] getTech]
 foreach name $fence_layers {
-  set layer [$tech findLayer $name]
-  set horizontal($name) [expr {[$layer getDirection] eq "HORIZONTAL"}]
-  for {set column [expr {max(0, $first_column - 1)}]} {$column <= $last_column} {incr column} {
-    for {set row [expr {max(0, $first_row - 1)}]} {$row <= $last_row} {incr row} {
-      set taken($name,$column,$row) [expr {int([$grid getUsage $layer $column $row])}]
-    }
-  }
+  set horizontal($name) [expr {[[$tech findLayer $name] getDirection] eq "HORIZONTAL"}]
 }
 
 # Read the router's usage and capacity of the route, and its overflow over all layers
@@ -78,18 +102,21 @@ puts "route gcells: counting guides in $guide_file"
 guide_counts $guide_file $fence_layers $window guides
 set bounds [gcell_bounds]
 
-# Count the edges where the route reads less than the empty grid (beside the SRAM pins)
+# Count the edges where the route, less the budget's cut, reads less than the empty grid
+# (beside the SRAM pins)
 set below_empty 0
 foreach key [array names usage] {
-  if {$usage($key) < $taken($key)} {
+  if {$usage($key) - $cut($key) < $taken($key)} {
     incr below_empty
   }
 }
 
-# Wires and capacity of an edge in the router's terms, an edge below the empty grid as empty
+# Wires and capacity of an edge without the budget's cut, an edge below the empty grid as empty
 proc edge_use {name column row} {
-  set lost [expr {min($::taken($name,$column,$row), $::usage($name,$column,$row))}]
-  return [list [expr {$::usage($name,$column,$row) - $lost}] [expr {$::capacity($name,$column,$row) - $lost}]]
+  set key $name,$column,$row
+  set own [expr {$::usage($key) - $::cut($key)}]
+  set lost [expr {min($::taken($key), $own)}]
+  return [list [expr {$own - $lost}] [expr {$::capacity($key) - $lost}]]
 }
 
 # Use of a gcell: that of the more crowded of its two edges on the layer, as wires, capacity and
