@@ -6,7 +6,7 @@ export ROUTE_ANYWAY
 
 CTS_STAMP := $(PNR_DIR)/.stamp-6-$(call chain_hash,$(PNR_COMMON) flow/6_cts.tcl flow/stage_report.tcl scripts/clock_report.tcl,$(REPAIR_STAMP))
 ROUTE_STAMP := $(PNR_DIR)/.stamp-7-$(call chain_hash,$(PNR_COMMON) flow/7_route.tcl flow/fence_use.tcl flow/stage_report.tcl,$(CTS_STAMP))
-ECO_STAMP := $(PNR_DIR)/.stamp-8-$(call chain_hash,$(PNR_COMMON) flow/8_eco.tcl flow/stage_report.tcl,$(ROUTE_STAMP))
+ECO_STAMP := $(PNR_DIR)/.stamp-8-$(call chain_hash,$(PNR_COMMON) flow/8_eco.tcl flow/fence_use.tcl flow/stage_report.tcl,$(ROUTE_STAMP))
 FINISH_STAMP := $(PNR_DIR)/.stamp-9-$(call chain_hash,$(PNR_COMMON) flow/9_finish.tcl flow/stage_report.tcl scripts/clock_report.tcl,$(ECO_STAMP))
 
 $(eval $(call layout_stage,$(CTS_STAMP),$(REPAIR_STAMP),6,6_cts))
