@@ -879,6 +879,10 @@ otherwise. ``build/pnr/reports/7_global_route.txt`` gives the overflow and
 the slack, ``7_global_route.log`` keeps the router's messages of the final
 global route with its congestion table, and ``7_route_grid.csv`` holds the
 router's usage and capacity of every gcell edge.
+``7_global_route_interface.txt``, and ``8_eco_interface.txt`` after the
+ECO, report the worst setup paths from the network's registers to the
+rank-2 evaluators, which the region's budget (see Congestion) can lengthen
+by detours.
 
 The detailed route follows, then the antenna check, which finds nothing
 because the kit's LEF states no antenna rules, and filler cells in every row
@@ -936,6 +940,39 @@ step of ``make signoff``, then fails on any overflow, read from the total
 line of the router's congestion table and checked against the router's
 summary and the grid, and on any region gcell over 85% on M4, M5 or M6.
 ``make congestion-figure`` draws ``runs/congestion.png`` from the same file.
+
+The router itself works to its full capacity and fills an edge wherever
+that is the shortest way, so the route stage gives it the region's budget.
+After a route of no net has laid out the gcell grid, the stage cuts the
+router's capacity on M4, M5 and M6 by 15% in every gcell of the region and
+in the column west and the row south of it, whose edges lead into the
+region's gcells. The router applies the cut to each edge's capacity after
+the layer adjustment and rounds down, so an edge of C tracks keeps
+floor(0.85 C) of them:
+
+==========================  ====  ====  ====  ====  ====  ====  ====
+capacity C (tracks)         9     8     7     6     5     4     3
+==========================  ====  ====  ====  ====  ====  ====  ====
+after the cut               7     6     5     5     4     3     2
+track use when full (%)     77.8  75.0  71.4  83.3  80.0  75.0  66.7
+==========================  ====  ====  ====  ====  ====  ====  ====
+
+A region edge at the router's cut capacity therefore reads at most 85%, and
+a route without overflow meets the limit in every region gcell. Where 0.85 C
+is not a whole number, the cut takes up to one track more than the limit
+asks. The router cuts the first and last gcell that a box touches by the
+part of the box inside it, and not by the share: a box whose west edge lay on
+a gcell boundary left 1 of 9 M4 tracks in its whole first column. The budget
+box therefore reaches one database unit into the gcells around it, which
+then lose at most one track. Run 48 (``runs/region_budget.rst``) shows how
+these figures were read.
+
+The limit is still judged against the capacity under the layer adjustment
+alone. The router counts the cut tracks as usage in its grid, so
+``make route-gcells`` routes no net twice, without and with the budget, and
+takes the capacity from the first and the cut from the difference. The
+global-route overflow is counted against the cut capacity, so it can only
+read higher than against the specification's.
 
 Beside the track use, the file keeps the guide count by which earlier runs
 judged the fence: the route guides in each gcell against the free tracks
