@@ -1,14 +1,14 @@
 name,figure,value
 hawfinch_csi,bench_report_cycles,3714
-hawfinch_csi,cell_area_um2,16235.3
+hawfinch_csi,cell_area_um2,16235.2
 hawfinch_csi,core_area_um2,46884.4
 hawfinch_csi,die_area_um2,49380.7
 hawfinch_csi,excepted_endpoints,0
 hawfinch_csi,exceptions,1
-hawfinch_csi,hold_slack_ns,0.008914
+hawfinch_csi,hold_slack_ns,0.008958
 hawfinch_csi,period_ns,0.941
-hawfinch_csi,power_mw,79.3941
-hawfinch_csi,setup_slack_ns,0.027382
+hawfinch_csi,power_mw,79.4011
+hawfinch_csi,setup_slack_ns,0.027585
 hawfinch_csi,synth_cells,90764
 hawfinch_csi,timed_endpoints,87113
-hawfinch_csi,wire_length_um,650797
+hawfinch_csi,wire_length_um,650892
