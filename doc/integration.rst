@@ -8,9 +8,8 @@ eight ``fakeram_256x64`` SRAMs, a core clock of 1.0625 GHz and an AXI clock
 at half that rate. This guide gives what you need to place, connect, clock,
 reset, test and time the block in the chip.
 
-The block is not signed off: the track use in the candidate network's
-region misses its target, as the README says. Every figure below comes from
-run 47, which is ``make signoff`` of the flow at commit 08fa5b8 on the RTL
+The block is signed off, as the README says. Every figure below comes from
+run 49, which is ``make signoff`` of the flow at commit 8d2e32c on the RTL
 frozen at commit b881996, from an empty build folder. The section Sources
 at the end says where each one is read, so that you can check them against a
 later build.
@@ -19,7 +18,7 @@ Footprint
 ---------
 
 ==================  ================================================
-figure              run 47
+figure              run 49
 ==================  ================================================
 die (LEF ``SIZE``)  272.160 x 181.440 um, 49,380.7 um²
 origin              lower-left corner of the die at (0, 0)
@@ -39,7 +38,7 @@ Pins
 Every signal pin is a 0.024 x 0.192 um rectangle on the die edge, on M4 on
 the west and east edges and on M5 on the south edge. The north edge has no
 pin. Coordinates are the pin centers along the edge, from the final DEF of
-run 47 (the same as in run 25). The LEF and DEF give every pin exactly.
+run 49 (the same as in runs 25 and 47). The LEF and DEF give every pin exactly.
 
 =====  =====  =================  =====  ====================  ========
 edge   layer  ports              count  span (um)             pitch
@@ -67,7 +66,7 @@ The chip's process and thermal monitor goes into a keep-out in the northeast
 quadrant of the block:
 
 =============  =======================================================
-figure         run 47
+figure         run 49
 =============  =======================================================
 lower left     (189.324, 101.790) um
 upper right    (205.362, 117.990) um
@@ -76,7 +75,7 @@ size           16.038 x 16.2 um
 
 The block places no cell there and draws no shape of any net on M1 to M5
 inside it, power rails included. ``make check-keepout`` confirmed this in the
-GDS and the LEF of run 47. The block's own wires cross the keep-out on M6 and
+GDS and the LEF of run 49. The block's own wires cross the keep-out on M6 and
 M7, and its supply straps on M6 to M9.
 
 In the LEF abstract, M1 to M5 are open over the keep-out, so the monitor and
@@ -94,7 +93,7 @@ The block has one supply pair, ``VDD`` and ``VSS``, and its pins are M9
 straps that run north and south over the whole height of the core:
 
 ============  =======================================================
-figure        run 47
+figure        run 49
 ============  =======================================================
 straps        12 of ``VDD`` and 12 of ``VSS``, 1.6 um wide
 extent        y 3.231 to 179.289 um
@@ -134,15 +133,15 @@ Clocks
 ==========  =========  ========  ======================  ====================
 pin         SDC clock  period    pin capacitance, SS/FF  mean insertion, SS/FF
 ==========  =========  ========  ======================  ====================
-``clk``     core_clk   941 ps    2.54 / 3.00 fF          321.4 / 198.0 ps
-``aclk``    axi_clk    1,882 ps  1.00 / 1.08 fF          332.1 / 189.2 ps
+``clk``     core_clk   941 ps    2.54 / 3.00 fF          321.5 / 198.1 ps
+``aclk``    axi_clk    1,882 ps  1.00 / 1.08 fF          331.9 / 189.1 ps
 ==========  =========  ========  ======================  ====================
 
 ``aclk`` is the source of ``clk`` divided by two outside the block, so the
 two clocks are synchronous and their rising edges are aligned. The block
 times every path between them as an ordinary synchronous path with no
-exception, and its AXI tree is delayed to end near the core tree: in run 47
-its mean insertion is 10.7 ps later at SS and 8.8 ps earlier at FF. The insertion delays above run from the pin to the registers on the
+exception, and its AXI tree is delayed to end near the core tree: in run 49
+its mean insertion is 10.4 ps later at SS and 9.0 ps earlier at FF. The insertion delays above run from the pin to the registers on the
 extracted layout. The Liberty models carry them as clock-tree arcs of the
 clock pins, so your tree builder can balance the block against your own
 registers.
@@ -154,8 +153,8 @@ apart they may arrive:
 ======  ===========================  ===========================
 corner  ``aclk`` before ``clk``      ``aclk`` after ``clk``
 ======  ===========================  ===========================
-SS      at most 77.4 ps              at most 50.0 ps
-FF      at most 20.8 ps              at most 30.5 ps
+SS      at most 74.1 ps              at most 51.3 ps
+FF      at most 19.0 ps              at most 31.2 ps
 ======  ===========================  ===========================
 
 The Liberty models have no arc between the two clock pins, so a chip that
@@ -215,7 +214,7 @@ Scan
 ----
 
 =========================  ===============================================
-item                       run 47
+item                       run 49
 =========================  ===============================================
 chains                     8, from ``scan_in[i]`` to ``scan_out[i]``
 flops                      17,126, every flop on a chain
@@ -262,8 +261,8 @@ the models contain the scan arcs as well, but none of them was compared for
 The models hold their delay arcs without on-chip variation and their setup
 and hold arcs with the block's 5% already in them. Time the block with a 5%
 derate on cell delays, as its own constraints do, and you get the block's
-own figures within 0.6 ps on every arc that was compared (the record Hand-off
-views of run 47). Without that derate every clock-to-output arc is 5%
+own figures within 0.5 ps on every arc that was compared (the record Hand-off
+views of run 49). Without that derate every clock-to-output arc is 5%
 optimistic.
 
 The GDS holds every standard cell as a layout. The platform has no layout
@@ -288,12 +287,12 @@ Sources
 -------
 
 ================================  =========================================================
-figures                           read from, run 47
+figures                           read from, run 49
 ================================  =========================================================
 die, core, keep-out               ``build/pnr/reports/floorplan.txt`` and the final DEF
 pins and supply straps            the final DEF (``PINS``) and the LEF abstract
 IR drop and power                 the sign-off command's report (the record Whole sign-off
-                                  runs, run 47)
+                                  runs, run 49)
 insertion delay                   ``build/pnr/reports/9_final_clock.txt``
 phase between the clocks          ``build/view_arcs/crossing_*.tsv`` (``make view-arcs``)
 port budgets                      ``constraints/func.sdc`` and ``constraints/shift.sdc``

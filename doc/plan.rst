@@ -765,8 +765,8 @@ and each M5 strap's stacks feed twice the current, so theirs doubles, to
 Sign-off read 14.7 mV (2.10%) on VDD and 11.9 mV (1.70%) on VSS on the first
 layout of the wider pitch (run 34, ir, grid, slack and electrical checks
 only), worst again at bank 0's clock buffer at the north edge
-(22.03, 179.01 um); on the release layout (run 47) it read 15.3 mV (2.18%)
-on VDD at the same place and 11.6 mV (1.66%) on VSS. The block thus keeps
+(22.03, 179.01 um); on the layouts of releases 1.0 and 1.1 (runs 47 and 49)
+it read 15.3 mV (2.18%) on VDD at the same place and 11.6 mV (1.66%) on VSS. The block thus keeps
 0.8 points of the 3% for the
 workload's uncertainty; the chip's own drop to the M9 pins adds to it
 (Hawfinch-CSI integration notes, Power). The denser pitch is the way back if the chip needs

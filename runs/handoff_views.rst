@@ -1,9 +1,9 @@
-Hand-off views of run 47
+Hand-off views of run 49
 ========================
 
 The Liberty models of the hand-off were compared with the timing of the block
-they stand for. ``make handoff`` gathered the views of run 47 (the final
-database of ``make signoff`` on the flow of commit 08fa5b8) in
+they stand for. ``make handoff`` gathered the views of run 49 (the final
+database of ``make signoff`` on the flow of commit 8d2e32c) in
 ``build/handoff``, and ``make view-arcs`` then timed each corner in two
 sessions of OpenSTA (``sta``), one corner loaded in each:
 
@@ -24,30 +24,30 @@ Each arc is shown for the edge of the data pin that is worst in the block.
 Figures
 -------
 
-All figures are in ps, from run 47's database. The same comparison on run 25
-agreed within 0.6 ps as well. "Liberty" is the model as the
+All figures are in ps, from run 49's database. The same comparison on runs
+25 and 47 agreed within 0.6 ps as well. "Liberty" is the model as the
 timer applies it with the constraints' derates, "as read" the same arc with
 the derates unset.
 
 ==========================  ======  ==========  ========  =======  ==========  ==========
 arc                         corner  as read     Liberty   block    difference  database
 ==========================  ======  ==========  ========  =======  ==========  ==========
-ce_data[0] setup, fall      SS      -152.54     -152.27   -152.06  -0.21       run 47
-ce_data[0] hold, fall       SS      237.36      237.68    237.39   +0.29       run 47
-s_axi_wdata[5] setup, fall  SS      -155.66     -155.49   -155.48  -0.01       run 47
-s_axi_wdata[5] hold, fall   SS      254.96      255.12    255.08   +0.04       run 47
-clk to rpt_valid max, fall  SS      561.07      589.12    588.70   +0.42       run 47
-clk to rpt_valid min, rise  SS      477.16      453.31    453.17   +0.14       run 47
-aclk to s_axi_rdata[0] max  SS      479.44      503.41    502.96   +0.45       run 47
-aclk to s_axi_rdata[0] min  SS      450.59      428.06    428.07   -0.01       run 47
-ce_data[0] setup, rise      FF      -103.90     -103.76   -103.67  -0.09       run 47
-ce_data[0] hold, fall       FF      154.89      155.06    154.94   +0.12       run 47
-s_axi_wdata[5] setup, rise  FF      -94.18      -94.10    -94.21   +0.11       run 47
-s_axi_wdata[5] hold, fall   FF      150.46      150.54    150.49   +0.05       run 47
-clk to rpt_valid max, fall  FF      326.50      342.83    342.54   +0.29       run 47
-clk to rpt_valid min, rise  FF      276.24      262.42    262.40   +0.02       run 47
-aclk to s_axi_rdata[0] max  FF      262.24      275.36    275.11   +0.25       run 47
-aclk to s_axi_rdata[0] min  FF      252.54      239.91    239.92   -0.01       run 47
+ce_data[0] setup, fall      SS      -151.76     -151.49   -151.28  -0.21       run 49
+ce_data[0] hold, fall       SS      236.50      236.82    236.53   +0.29       run 49
+s_axi_wdata[5] setup, fall  SS      -158.42     -158.26   -158.25  -0.01       run 49
+s_axi_wdata[5] hold, fall   SS      257.60      257.77    257.72   +0.05       run 49
+clk to rpt_valid max, fall  SS      560.16      588.17    587.74   +0.43       run 49
+clk to rpt_valid min, rise  SS      476.30      452.49    452.34   +0.15       run 49
+aclk to s_axi_rdata[0] max  SS      479.54      503.51    503.05   +0.46       run 49
+aclk to s_axi_rdata[0] min  SS      450.65      428.12    428.11   +0.01       run 49
+ce_data[0] setup, rise      FF      -103.46     -103.32   -103.23  -0.09       run 49
+ce_data[0] hold, fall       FF      154.41      154.58    154.46   +0.12       run 49
+s_axi_wdata[5] setup, rise  FF      -95.73      -95.65    -95.76   +0.11       run 49
+s_axi_wdata[5] hold, fall   FF      151.83      151.91    151.86   +0.05       run 49
+clk to rpt_valid max, fall  FF      325.95      342.25    341.97   +0.28       run 49
+clk to rpt_valid min, rise  FF      275.82      262.02    262.00   +0.02       run 49
+aclk to s_axi_rdata[0] max  FF      262.27      275.39    275.14   +0.25       run 49
+aclk to s_axi_rdata[0] min  FF      252.56      239.93    239.94   -0.01       run 49
 ==========================  ======  ==========  ========  =======  ==========  ==========
 
 ``s_axi_rdata[0]`` is worst on its rising edge for the maximum and on its
@@ -55,11 +55,11 @@ falling edge for the minimum at both corners. The ``ce_data[0]`` arcs end at
 its pin register ``u_front/u_ingress/beat_data[0]`` and the
 ``s_axi_wdata[5]`` arcs at ``u_regs/wdata_q[5]``; the latter was the path
 that sign-off of run 25 found worst for hold at FF, and the same arcs were
-kept for run 47 so that the two runs compare.
+kept for runs 47 and 49 so that the runs compare.
 
 Every arc of the model is within 0.6 ps of the block once the derates are
 applied. As read from the file, the clock-to-output arcs are about 5% short
-of the block (561.07 against 588.70 ps for ``rpt_valid`` at SS in run 47) and the
+of the block (560.16 against 587.74 ps for ``rpt_valid`` at SS in run 49) and the
 minimum arcs about 5% long, while the setup and hold arcs agree within
 0.5 ps either way. The model therefore holds the delay arcs without on-chip
 variation and the setup and hold arcs with it. A chip that times the block
@@ -100,17 +100,17 @@ block session reports their worst slack between registers:
 ====================  ======  ============  ===========
 paths                 corner  setup slack   hold slack
 ====================  ======  ============  ===========
-axi_clk to core_clk   SS      617.84        77.42
-core_clk to axi_clk   SS      581.83        49.96
-axi_clk to core_clk   FF      765.63        20.78
-core_clk to axi_clk   FF      721.74        30.49
+axi_clk to core_clk   SS      618.02        74.13
+core_clk to axi_clk   SS      579.92        51.30
+axi_clk to core_clk   FF      765.78        19.04
+core_clk to axi_clk   FF      719.70        31.17
 ====================  ======  ============  ===========
 
 The hold slacks bound the phase of ``aclk`` at its pin against ``clk``: an
 ``aclk`` edge that comes early shortens the hold of the AXI-to-core paths,
 and one that comes late shortens that of the core-to-AXI paths. At FF in run
-47 ``aclk`` may lead ``clk`` by at most 20.8 ps and lag it by at most
-30.5 ps (20.1 and 51.6 ps in run 25).
+49 ``aclk`` may lead ``clk`` by at most 19.0 ps and lag it by at most
+31.2 ps (20.8 and 30.5 ps in run 47, 20.1 and 51.6 ps in run 25).
 
 Not compared
 ------------

@@ -67,7 +67,10 @@ Run 48
 ------
 
 Run 48 ran ``make route route-gcells``, then ``make finish``, of the budget
-on run 47's synthesized netlist. Its floorplan report and its scan and
+on run 47's synthesized netlist. Its flow was that of commit c1cfd94 without
+the reports of the paths from the network to the rank-2 evaluators, which
+were added after it and change no layout: run 49 of c1cfd94's successor
+wrote a global-route grid identical, byte for byte, to run 48's. Its floorplan report and its scan and
 placement DEFs were identical, byte for byte, to run 47's, so the route
 stage is the first that differs.
 

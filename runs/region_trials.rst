@@ -145,3 +145,12 @@ fast corner on extracted wires. The ECO stage, with a hold target of 10 ps
 5,113 nets again: hold +10.0 ps, setup +16.9 ps, 106,373 cells (2,204 more),
 0 router violations, in 61 s. The hold buffers come after the global route,
 so they do not change the region's figures, which are judged there.
+
+After these trials
+------------------
+
+Every trial above changed what the router is given to route, and the 16
+gcells of run 45 were each one track over beside gcells at about 30%. Run
+48 then gave the router the region's budget on the floorplan of run 45 and
+left no region gcell over 85% (runs/region_budget.rst), and run 49 is the
+whole run of that flow.

@@ -48,6 +48,12 @@ run; run 47 is ``make signoff`` of commit 08fa5b8 from an empty build folder,
 the run of release 1.0 (runs/whole_signoff.rst). Rows give the flow's own
 figures after the ECO; the sign-off figures are in that record.
 
+Run 48 gave the global router the network region's budget on run 47's
+placement and went on to the final database (runs/region_budget.rst), and
+run 49 is ``make signoff`` of commit 8d2e32c, which carries that budget,
+from an empty build folder, the run of release 1.1
+(runs/whole_signoff.rst).
+
 Run 25g is run 25's netlist built again with the power grid of commit
 1560dec, judged by sign-off only for IR drop, the grid, timing and electrical
 limits.
@@ -104,4 +110,6 @@ run  commit   record                 stage reached     WNS (ps)  TNS (ps)   hold
 45   03b5d1c  region_trials.rst      global route      +14.4     0.0        +6.8       0         -    not kept
 46   03b5d1c  region_trials.rst      global route      +12.4     0.0        +6.3       0         -    not kept
 47   08fa5b8  whole_signoff.rst      final database    +19.8     0.0        +10.0      0         0    16,234.3
+48   c1cfd94  region_budget.rst      final database    +19.8     0.0        +10.1      0         -    16,234.1
+49   8d2e32c  whole_signoff.rst      final database    +19.8     0.0        +10.1      0         0    16,234.1
 ===  =======  =====================  ================  ========  =========  =========  ========  ===  ==========

@@ -7,7 +7,7 @@ project's own checks: the scan flush, the four-state reset check, the
 floorplan check on the final DEF and the congestion figure. Run 12 took the
 flow of commit 9ef50ad, run 25 the flow of commit 734e169 with the beam-term
 file inside the network's fence. Both ran the frozen RTL of commit a2e2855.
-Runs 44 and 47 ran the RTL of commit b881996 with the term window.
+Runs 44, 47 and 49 ran the RTL of commit b881996 with the term window.
 
 Run 12
 ------
@@ -214,3 +214,72 @@ with the recorded ``runs/signoff.csv`` and documents), in 6,296 s::
 Every check of the release passed, the record among them. The project's
 congestion target, which the sign-off command does not judge, stays missed
 (``signoff/pending``).
+
+Run 49
+------
+
+Run 49 is ``make signoff SIGNOFF_FLAGS=--record`` of commit 8d2e32c in a
+clean clone with an empty build folder. Its flow is release 1.0's with the
+network region's budget for the global router (runs/region_budget.rst),
+the floorplan's procedures for both regions and the rank-2 region's guard.
+The layout took 279 s to the GDS (108,010 cells, cell area 16,234.1 um²,
+utilization 46.61% by the flow, SLVT 13.4%, 0 router violations; the ECO
+raised hold at FF to +10.1 ps on its own extraction, from +5.2 ps). The
+sign-off command passed every check that applies, in 5,053 s::
+
+    SIGNOFF PASS hawfinch_csi: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    setup/func/SS pass 0.027585 ns (at least 0), u_sweep/u_beam_xform/g_row[2].u_dot.part_k3[1]$_DFF_P_/QN to u_sweep/u_beam_xform/g_row[2].u_dot.y_sum[23]$_DFF_P_/D
+    hold/func/FF pass 0.008958 ns (at least 0), u_sweep/u_cand_net/pair_q[65]$_DFF_P_/QN to u_sweep/u_cand_net/beams_n[14]$_DFF_P_/SI
+    port_skew/func/SS/core_clk pass 0.017449 ns (at most 0.04705), u_front/u_cov_store/u_bank_2.wdata_q[59]$_DFF_P_/CLK at 0.3403, mean 0.3229; 0 of 16712 port registers over
+    slew/func/TT pass 27.416 ps (at most 60), u_sweep/u_beam_xform/g_pair[0].u_dot.y_re[12]$_DFF_P_/CLK; 0 of 17127 pins over
+    drop/VDD pass 2.1789 % (at most 3), 15.3 mV at u_front_u_cov_store_u_bank_0_clock_buffer (22.032, 179.01)
+    drop/VSS pass 1.6641 % (at most 3), 11.6 mV at u_front/u_cov_store/_2050_ (27.405, 168.48)
+    total pass 79.4 mW on the run test=workload, mode func, corner TT
+    all pass 96.667 % (at least 85), 29 of 30 caught (2 others proved equivalent)
+    control pass 85 % (at least 70), 17 of 20 caught (0 others proved equivalent)
+    lines pass 100 % (at least 90), 1158 of 1158 covered
+    deck pass ran 258 rules; drc_violations 0 (4,809 s)
+    lvs opens pass 0 of 120619 nets open; shorts: 0
+
+==========================  ======  ==================================================
+step                        result  figure
+==========================  ======  ==================================================
+scan shift                  pass    8 chains of 2,140 and 2,141 flops flushed
+four-state reset            pass    0 of 4 starts failed
+floorplan check, final DEF  pass    12 of 12 items; SLVT 14,435 of 108,010 cells,
+                                    13.4%
+keep-out, GDS and LEF       pass    no shape on M1 to M5 inside it in the GDS; none
+                                    of the LEF's 447 shapes on M1 to M5 over it
+congestion                  pass    0 region gcells over 85%, worst 77.8% on M4,
+                                    55.6% on M5, 83.3% on M6; overflow 0 tracks
+==========================  ======  ==================================================
+
+``make signoff`` therefore ended with "0 of 7 steps failed", and
+``signoff/pending`` is empty. The route stage's global-route grid is
+identical, byte for byte, to run 48's, so its congestion figures are those
+of ``runs/region_budget.rst``. ``runs/signoff.csv`` holds the figures that
+this run recorded. ``make handoff view-arcs`` ran on the same database (the
+record Hand-off views of run 49).
+
+==============================  ==================  ==================
+figure                          run 47              run 49
+==============================  ==================  ==================
+setup slack, func, SS           +27.4 ps            +27.6 ps
+hold slack, FF                  +8.9 ps             +9.0 ps
+port skew, core_clk, SS         18.5 ps             17.4 ps
+clock skew                      28.0 ps             28.0 ps
+clock slew, TT                  28.8 ps             27.4 ps
+IR drop, VDD / VSS              2.18% / 1.66%       2.18% / 1.66%
+power, typical, workload        79.39 mW            79.40 mW
+cells after routing             108,033             108,034
+global-route overflow           0                   0
+region gcells over 85%          16                  0
+worst region gcell, M4 / M6     88.9% / 100.0%      77.8% / 83.3%
+network to rank-2 evaluators,   not reported        +575.7 ps at global route,
+worst setup slack (flow)                            +570.0 ps after the ECO
+==============================  ==================  ==================
+
+Every figure of release 1.0 held or improved, but for the power (0.01 mW
+more) and the IR drop on VDD (2.1789% against 2.1786%), which moved in their
+last digits with the wires in the region. The track use in the network's
+region meets its target, so every target of the block is met in one run.

@@ -8,7 +8,7 @@ carrier on a 32-bit report stream. It is one flat ASAP7 hard macro,
 `hawfinch_csi`, with a 1.0625 GHz core clock and an AXI4-Lite register port
 at half that rate.
 
-![Placed and routed layout of run 47](runs/layout.png)
+![Placed and routed layout of run 49](runs/layout.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the design review is
@@ -21,38 +21,36 @@ for the chip are in [doc/integration.rst](doc/integration.rst). Runs are recorde
 The RTL is frozen at commit b881996, where a term window replaced the term
 file and its 16:1 selection after the first freeze
 ([doc/plan.rst](doc/plan.rst), Term window). Every figure below comes from
-run 47, `make signoff SIGNOFF_FLAGS=--record` of commit 08fa5b8 from an
-empty build folder, unless the row says otherwise. The sign-off command gave
-`SIGNOFF PASS hawfinch_csi: 28 passed`, and of the project's own steps of
-`make signoff` six passed and the congestion step failed.
+run 49, `make signoff SIGNOFF_FLAGS=--record` of commit 8d2e32c from an
+empty build folder. The sign-off command gave
+`SIGNOFF PASS hawfinch_csi: 28 passed`, and all seven steps of
+`make signoff` passed, the congestion step among them.
 
-**The block is not signed off.** The track use in the candidate network's
-region misses its target in 16 gcells (best figure of three kinds of
-attempt, run 47) and stands in [signoff/pending](signoff/pending).
-Everything else passes. Figures marked "sign-off" come from the sign-off
-command. Power and IR drop rest on the SRAM's typical-only Liberty, so they
-are estimates.
+**The block is signed off**: every target is met in that one run, and
+[signoff/pending](signoff/pending) is empty. Figures marked "sign-off" come
+from the sign-off command. Power and IR drop rest on the SRAM's
+typical-only Liberty, so they are estimates.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| core clock, setup at SS, 5% OCV, both modes | 941 ps, slack >= 0 | +27.4 ps worst, func at SS (sign-off, slack check) | 47 | 08fa5b8 |
-| hold at SS and FF, both modes | slack >= 0 | +8.9 ps worst, at FF (sign-off, slack check) | 47 | 08fa5b8 |
-| port budgets and port skew | per interface, port skew <= 47 ps | pass; port skew 18.5 ps, clock skew 28.0 ps (sign-off, clocks check) | 47 | 08fa5b8 |
-| clock slew | 60 ps | 28.8 ps (sign-off, clocks check) | 47 | 08fa5b8 |
-| two-carrier report | <= 3,800 cycles | 3,714 (bench `workload`, sign-off bench check) | 47 | 08fa5b8 |
-| bench, mutants, coverage | pass, 90% lines and branches | pass; 29 of 30 mutants caught and 17 of 20 in control logic, 4 survivors with written reasons ([runs/mutants.rst](runs/mutants.rst)); 100% of lines and branches (sign-off) | 47 | 08fa5b8 |
-| equivalence, gate-level bench, scan flush, four-state reset | pass | pass (sign-off equiv and gatesim; scan flush of 8 chains; reset from an unknown start) | 47 | 08fa5b8 |
-| DRC and LVS | no violation | 0 DRC violations of 258 rules, LVS clean (sign-off); 0 router violations | 47 | 08fa5b8 |
-| SLVT share | <= 32% of cells | 13.4% of the final cells | 47 | 08fa5b8 |
-| outline | 3:2 at 46% starting utilization, fixed | die 272.160 x 181.440 um (49,380.7 um²), core 266.328 x 176.040 um; the window's netlist starts at 43.40%, 46.95% after routing (sign-off) | 47 | 08fa5b8 |
-| keep-out | 16 x 16 um in the northeast quadrant, no cell, no M1 to M5 | (189.324, 101.790) to (205.362, 117.990); no shape on M1 to M5 inside it in the GDS or the LEF | 47 | 08fa5b8 |
-| pin edges, layers | estimates west, reports east, AXI and scan south; M1 to M7, M8 and M9 | floorplan check passes (12 of 12) on the final DEF | 47 | 08fa5b8 |
-| static IR drop | <= 3% per rail | 2.18% VDD, 1.66% VSS (sign-off, ir check, estimate) | 47 | 08fa5b8 |
-| power | recorded | 79.39 mW at TT on the workload (sign-off, estimate) | 47 | 08fa5b8 |
-| global-route overflow | 0 | 0 tracks, the router's own total (congestion step passes it) | 47 | 08fa5b8 |
-| region track use, M4 to M6 | <= 85% in every gcell | **missed**: gcells over 85% of the router's capacity M4 4, M5 0, M6 12 of 6,076; worst 100.0% on M6 ([runs/congestion.png](runs/congestion.png)); 123 in run 29, 23,842 in run 25 | 47 | 08fa5b8 |
-| scan | 8 chains, every flop | 8 chains of 2,140 and 2,141 flops, flushed | 47 | 08fa5b8 |
-| cells | about 50,000 estimated, 100,000 in the limits | 90,764 synthesized, 108,033 placed and routed | 47 | 08fa5b8 |
+| core clock, setup at SS, 5% OCV, both modes | 941 ps, slack >= 0 | +27.6 ps worst, func at SS (sign-off, slack check) | 49 | 8d2e32c |
+| hold at SS and FF, both modes | slack >= 0 | +9.0 ps worst, at FF (sign-off, slack check) | 49 | 8d2e32c |
+| port budgets and port skew | per interface, port skew <= 47 ps | pass; port skew 17.4 ps, clock skew 28.0 ps (sign-off, clocks check) | 49 | 8d2e32c |
+| clock slew | 60 ps | 27.4 ps (sign-off, clocks check) | 49 | 8d2e32c |
+| two-carrier report | <= 3,800 cycles | 3,714 (bench `workload`, sign-off bench check) | 49 | 8d2e32c |
+| bench, mutants, coverage | pass, 90% lines and branches | pass; 29 of 30 mutants caught and 17 of 20 in control logic, 4 survivors with written reasons ([runs/mutants.rst](runs/mutants.rst)); 100% of lines and branches (sign-off) | 49 | 8d2e32c |
+| equivalence, gate-level bench, scan flush, four-state reset | pass | pass (sign-off equiv and gatesim; scan flush of 8 chains; reset from an unknown start) | 49 | 8d2e32c |
+| DRC and LVS | no violation | 0 DRC violations of 258 rules, LVS clean (sign-off); 0 router violations | 49 | 8d2e32c |
+| SLVT share | <= 32% of cells | 13.4% of the final cells | 49 | 8d2e32c |
+| outline | 3:2 at 46% starting utilization, fixed | die 272.160 x 181.440 um (49,380.7 um²), core 266.328 x 176.040 um; the window's netlist starts at 43.40%, 46.95% after routing (sign-off) | 49 | 8d2e32c |
+| keep-out | 16 x 16 um in the northeast quadrant, no cell, no M1 to M5 | (189.324, 101.790) to (205.362, 117.990); no shape on M1 to M5 inside it in the GDS or the LEF | 49 | 8d2e32c |
+| pin edges, layers | estimates west, reports east, AXI and scan south; M1 to M7, M8 and M9 | floorplan check passes (12 of 12) on the final DEF | 49 | 8d2e32c |
+| static IR drop | <= 3% per rail | 2.18% VDD, 1.66% VSS (sign-off, ir check, estimate) | 49 | 8d2e32c |
+| power | recorded | 79.40 mW at TT on the workload (sign-off, estimate) | 49 | 8d2e32c |
+| global-route overflow | 0 | 0 tracks, the router's own total (congestion step passes it) | 49 | 8d2e32c |
+| region track use, M4 to M6 | <= 85% in every gcell | met: 0 of 6,076 region gcells over 85% of the capacity on each layer, with the global router given 85% there ([doc/plan.rst](doc/plan.rst), Congestion); worst 77.8% on M4, 55.6% on M5, 83.3% on M6 ([runs/congestion.png](runs/congestion.png)); 16 gcells over in run 47, 123 in run 29 | 49 | 8d2e32c |
+| scan | 8 chains, every flop | 8 chains of 2,140 and 2,141 flops, flushed | 49 | 8d2e32c |
+| cells | about 50,000 estimated, 100,000 in the limits | 90,764 synthesized, 108,034 placed and routed | 49 | 8d2e32c |
 
 ## Building
 
@@ -139,21 +137,22 @@ schedule that counts the bench's 3,714 cycles, the RTL at N_R2 = 2 with the
 term window, the self-checking bench (twelve runs, 100% line and branch
 coverage), the constraints of both modes, synthesis, scan, the designed
 clock tree, the layout flow from the floorplan to a routed, streamed layout
-with no global-route overflow, the hand-off views and their target, and a
-whole `make signoff` (run 47) in which the sign-off command passes.
+with no global-route overflow and the network's region within its track
+use, the hand-off views, and a whole `make signoff` (run 49) in which the
+sign-off command and every project step pass.
 
 Open:
 
-- The track use in the network's region: 16 gcells over 85% of the router's
-  capacity, within 5 um of the region's east edge, where the network's 423
-  output nets leave for the rank-2 evaluators, and in the buffer cross's row
-  ([runs/region_trials.rst](runs/region_trials.rst)).
 - The LEF abstract opens M1 to M5 over the monitor keep-out and closes M6 to
   M9, so a monitor wire cannot leave the keep-out; the chip team and the
   block must agree on a channel ([doc/integration.rst](doc/integration.rst)).
 - The Liberty models have no arc between `clk` and `aclk`; at FF `aclk` may
-  lead `clk` by at most 20.8 ps and lag it by at most 30.5 ps (run 47).
+  lead `clk` by at most 19.0 ps and lag it by at most 31.2 ps (run 49).
 
-Thin margins: hold +8.9 ps at FF, IR drop 2.18% of 3% (the chip's own drop
-adds to it), 86 cycles under the report bound. The cell count is 1.8 times
-the requirements' estimate, most of it in the beam transform.
+Thin margins: hold +9.0 ps at FF, IR drop 2.18% of 3% (the chip's own drop
+adds to it), 86 cycles under the report bound, and the network's region at
+83.3% on M6 and 77.8% on M4, which is as full as the router's budget lets a
+gcell get. The ring around the region is not judged, and 151 of its M4
+gcells are over 85%, 82 of them in the 5 um strip east of the region. The cell
+count is 1.8 times the requirements' estimate, most of it in the beam
+transform.
