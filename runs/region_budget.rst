@@ -147,4 +147,14 @@ Not checked here
 ----------------
 
 Run 48 ran no sign-off; run 49 (``runs/whole_signoff.rst``) is the whole
-run of the committed flow.
+run of the committed flow. In run 49 the new reports gave the worst setup
+path from the network to the rank-2 evaluators +575.7 ps at the global
+route and +570.0 ps after the ECO.
+
+The ECO stage gives the budget before its incremental global route, but
+whether the router applies a region cut to the nets that an incremental
+session routes again was not read. The region is judged on the route
+stage's global route, before the ECO, and the ECO's 5,119 rerouted nets are
+not judged by the congestion step. The readings of how the router applies
+the cut were taken on run 47's database only, with this version of the
+router.
