@@ -66,29 +66,47 @@ variation and the setup and hold arcs with it. A chip that times the block
 with the same 5% derate on cell delays gets the block's own figures, and one
 that times it without a derate is 5% optimistic on every clock-to-output arc.
 
-In run 25 the block sessions agreed with the sign-off command within 3.7 ps
-of slack at the same end points, as below. This cross-check was not repeated
-on run 47. The difference comes from the sign-off
-command's own extraction and libraries.
+Block sessions against sign-off
+-------------------------------
 
-===============================  ======  ===============  =============
-end point                        corner  sign-off slack   block session
-===============================  ======  ===============  =============
-ce_data[0] setup                 SS      331.01           328.31
-ce_data[0] hold                  SS      62.39            64.64
-s_axi_wdata[5] hold              SS      22.29            23.05
-rpt_valid output setup           SS      198.53           199.90
-rpt_valid output hold            SS      172.73           169.12
-s_axi_rdata[0] output setup      SS      657.90           654.47
-s_axi_rdata[0] output hold       SS      124.15           127.04
-ce_data[0] setup                 FF      426.80           423.33
-ce_data[0] hold                  FF      23.51            23.02
-s_axi_wdata[5] hold              FF      4.83             5.09
-rpt_valid output setup           FF      301.33           304.84
-rpt_valid output hold            FF      87.01            86.91
-s_axi_rdata[0] output setup      FF      736.97           735.52
-s_axi_rdata[0] output hold       FF      61.55            63.02
-===============================  ======  ===============  =============
+The block sessions' slacks were compared with the sign-off command's at the
+same end points, on run 25 and again on the release run of run 49's build
+(``signoff run --release``, see the record Whole sign-off runs). The
+sign-off figures are the worst slack of each end point in
+``build/signoff_release/timing/func/SS/sta.tsv`` and ``.../FF/sta.tsv``,
+read with ``awk`` from the ``slack`` lines; the block figures are the worst
+edge of the same arc in ``build/view_arcs/block_slow.tsv`` and
+``block_fast.tsv``. Each sign-off path starts at the port of its row, or
+for the outputs at the register that drives the port (``rpt_valid`` setup
+from the reset register ``port_rst``), as in the block session.
+
+===============================  ======  ==============  ==============  ==============  ==============
+end point                        corner  run 25,         run 25,         release run,    release run,
+                                         sign-off        block           sign-off        block
+===============================  ======  ==============  ==============  ==============  ==============
+ce_data[0] setup                 SS      331.01          328.31          339.25          341.69
+ce_data[0] hold                  SS      62.39           64.64           53.06           52.92
+s_axi_wdata[5] hold              SS      22.29           23.05           41.78           42.21
+rpt_valid output setup           SS      198.53          199.90          200.34          198.85
+rpt_valid output hold            SS      172.73          169.12          145.19          146.89
+s_axi_rdata[0] output setup      SS      657.90          654.47          671.86          670.02
+s_axi_rdata[0] output hold       SS      124.15          127.04          111.00          112.18
+ce_data[0] setup                 FF      426.80          423.33          426.14          425.80
+ce_data[0] hold                  FF      23.51           23.02           21.58           20.24
+s_axi_wdata[5] hold              FF      4.83            5.09            16.39           16.52
+rpt_valid output setup           FF      301.33          304.84          311.27          312.47
+rpt_valid output hold            FF      87.01           86.91           69.18           71.30
+s_axi_rdata[0] output setup      FF      736.97          735.52          744.41          743.68
+s_axi_rdata[0] output hold       FF      61.55           63.02           54.91           55.56
+===============================  ======  ==============  ==============  ==============  ==============
+
+On the release run the two agree within 2.44 ps at every end point (within
+3.7 ps in run 25), with neither side always the more pessimistic: the
+block session reads 1.34 ps less hold slack than sign-off at ``ce_data[0]``
+at FF and 2.12 ps more at ``rpt_valid``. The difference comes from the
+sign-off command's own extraction and libraries. It was not compared on
+run 47. Only these 14 end points were compared, not the block's worst
+paths, which the record Whole sign-off runs gives from sign-off alone.
 
 Paths between the clocks
 ------------------------

@@ -283,3 +283,20 @@ Every figure of release 1.0 held or improved, but for the power (0.01 mW
 more) and the IR drop on VDD (2.1789% against 2.1786%), which moved in their
 last digits with the wires in the region. The track use in the network's
 region meets its target, so every target of the block is met in one run.
+
+Release run of run 49
+---------------------
+
+After run 49, ``signoff run signoff/hawfinch_csi.toml --release -j 4 --out
+build/signoff_release`` ran on run 49's build folder in the same clone at
+commit 5542043 (run 49's flow with the recorded ``runs/signoff.csv``, the
+pictures and the emptied ``signoff/pending``), in 5,842 s::
+
+    PASS  drc          3 of 3 items passed, 5613 s
+    PASS  record       15 of 15 items passed, 0 s
+    SIGNOFF PASS hawfinch_csi: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every check of the release passed, the record among them. With run 49's
+project steps this is release 1.1. The slacks of this run were compared with
+the block's own timing sessions at 14 end points (the record Hand-off views
+of run 49): they agree within 2.44 ps.

@@ -110,6 +110,24 @@ recorded in [runs/handoff_views.rst](runs/handoff_views.rst).
 | `hawfinch_csi_func.sdc` | the functional constraints as the block applies them, with the port delays' reference pins | `func` |
 | `hawfinch_csi_shift.sdc` | the scan shift constraints, written the same way | `shift` |
 
+## Release 1.1
+
+Release 1.1 is commit 5542043 on main. Its flow and RTL are those of commit
+8d2e32c, which run 49 built from an empty build folder in a clean clone
+(`make signoff SIGNOFF_FLAGS=--record`, every step passing). On that build,
+at commit 5542043, which adds only `runs/signoff.csv` from run 49, the
+pictures and the emptied `signoff/pending`,
+`signoff run signoff/hawfinch_csi.toml --release` gave, in 5,842 s:
+
+    SIGNOFF PASS hawfinch_csi: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with the record check passing 15 of 15 figures against `runs/signoff.csv`.
+The commits after 5542043 change only documents and records. Release 1.1
+differs from release 1.0 by the network region's budget for the global
+router, which brings the region's track use within its target, and by the
+floorplan's checks of the rank-2 evaluators' region
+([runs/region_budget.rst](runs/region_budget.rst)).
+
 ## Release 1.0
 
 Release 1.0 is commit f2068df on main (the repository carries no tags). Its flow
@@ -125,10 +143,9 @@ with the record check passing 15 of 15 figures against `runs/signoff.csv`.
 The commits after 452efe1 change only documents, records,
 `signoff/pending`, the pictures and the congestion figure's titles.
 
-The sign-off command does not judge the project's own congestion target,
-which its `make signoff` step fails and `signoff/pending` lists. What is
-signed off and what is not is the table above: every check passes except the
-track use in the network's region, so the block is not signed off.
+Release 1.0 missed the track use in the network's region in 16 gcells
+(run 47), which the sign-off command does not judge, so it was not signed
+off.
 
 ## Status
 
