@@ -122,7 +122,7 @@ Checks and gaps
 
 After a2e2855 the sweep engine's unit bench passed at seeds 1 to 3 in both
 simulators, with every ``ev_terms`` word equal to the model's, ``make sim``
-passed all 12 runs, and ``make eqcheck-placed`` proved the placed netlist
+passed all 12 runs, and the equivalence check of the placed netlist proved it
 equal to the RTL. The equivalence job still treats x as don't-care, because
 the reference keeps one x finding (``x Index in csi_cov_accum``) outside
 the sweep engine. The clock tree, routing, the four-state top-level runs
