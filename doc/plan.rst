@@ -1035,3 +1035,100 @@ obstructions), so that the chip can see the macro and replace it by name with
 the memory's own layout. ``9_final.gds`` itself stays as the sign-off command
 reads it, with the SRAM as a black box.
 ``make layout-picture`` draws ``runs/layout.png`` from the final DEF.
+
+Monitor channel
+---------------
+
+Release 1.1 opens M1 to M5 over the keep-out in its LEF abstract, but its
+M6 and M7 wires and its M6 to M9 straps cross the keep-out, and M1 to M5 stay
+closed around it. A monitor placed in the keep-out can therefore not be wired
+to the chip. Release 1.2 adds a channel from the keep-out to the die's north
+edge. It comes after sign-off, so it is a change of metal alone, made by a
+script on release 1.1's final database (``eco/``): every cell keeps its
+master, place and orientation, fillers and taps included, and the frozen flow
+still builds release 1.1's database unchanged.
+
+Opening
+~~~~~~~
+
+===========  ===============================================  ==============================
+part         box (um)                                         layers open in the abstract
+===========  ===============================================  ==============================
+keep-out     (189.324, 101.790) to (205.362, 117.990)         M1 to M7
+channel      (189.368, 117.990) to (191.528, 181.440)         M6 and M7
+===========  ===============================================  ==============================
+
+The block draws no shape on M1 to M7, and no cut on V5 to V7, inside the
+keep-out, and no shape on M6 or M7 inside the channel. M8 and M9 stay closed
+over both, because the block's supply straps run there. M1 to M5 stay closed
+over the channel, because the block's cells and wires use them. The channel
+is straight and 63.45 um long, and the north edge has no pin, so nothing of
+the block meets the chip's wires there.
+
+The channel is sized for the monitor's connections as assumed here: 20
+signal wires of minimum width at the M7 pitch (0.032 um wires, 0.064 um
+pitch) and one supply pair of 0.352 um wires, each of which takes six
+tracks. That is 32 M7 tracks. A router keeps 0.072 um between a wire and the
+abstract's wide obstructions, so a 0.032 um wire's centre lies at least
+0.088 um inside each side. From 189.368 um the first track that the grid
+gives (0.016 um plus a multiple of 0.064 um) is at 189.456 um, and 32 tracks
+end at 191.440 um, which sets the east side at 191.528 um. The channel lies
+between the M7 strap pairs at 180.844 and 202.444 um and west of the M5
+straps at 197.556 and 197.748 um, so it cuts no M7 or M5 strap. The change
+stops if the channel holds fewer than 32 tracks at that spacing.
+
+What the block does not give the monitor, and the chip must provide:
+
+- a supply. The block has no pin for the monitor, and its own ``VDD`` and
+  ``VSS`` are not offered inside the keep-out. The chip brings the monitor's
+  supply pair through the channel on M7.
+- any signal. The block has no port for the monitor. Its wires enter the
+  channel from the north edge on M7, with M6 for jogs.
+- room above. The block's M8 and M9 straps cross the keep-out, so the
+  monitor's layout and wiring must stay on M1 to M7.
+
+Supply straps
+~~~~~~~~~~~~~
+
+The straps that cross the opening are cut over it, and every piece keeps a
+via of its net outside:
+
+=====  ==================================================  ==============================
+layer  straps                                              pieces fed through
+=====  ==================================================  ==============================
+M6     the ``VDD`` and ``VSS`` pair at y 111.6 to 112.3    V5 and V6 vias to the M5 and
+       um over the keep-out, and the six pairs at 122.4    M7 straps on either side
+       to 177.1 um over the channel
+M7     the ``VSS`` strap at x 205.044 to 205.588 um,       V7 vias to the M8 straps
+       which lies 0.3 um inside the keep-out's east        south and north of the keep-out
+       edge, over the keep-out
+=====  ==================================================  ==============================
+
+The vias of that M7 strap inside the keep-out (one V6 and two V7) go with
+it. The change stops if a piece next to the opening meets no via of its net.
+
+Wires and routing
+~~~~~~~~~~~~~~~~~
+
+Routing blockages on M6 and M7 cover the keep-out and the channel. Every
+signal net with an M6 or M7 wire, or a via onto M6 or M7, closer than 0.072
+um to the opening loses all its wires and is routed again, first globally
+in an incremental route under the network region's budget (see Congestion),
+then in detail on M2 to M7. An M6 wire that crossed the channel crosses it
+on M4 instead, since M5 and M7 run north and south. The change writes its
+own global-route grid and guides. No timing repair runs, because a repair
+would add or resize cells. A cell is added only for a sign-off miss (setup
+below zero at SS or hold below zero at FF), with every other cell locked and
+only the fillers under it removed, and each such cell and filler is listed
+as an exception of the frozen placement.
+
+Sign-off of the change
+~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/hawfinch_csi_monitor.toml`` takes the block's limits unchanged and
+holds the change's database to release 1.1's final one: the same ports,
+netlist, clock-tree cells and sinks, placement, pins and outline. Every
+target of the block holds on the changed database. The keep-out check covers
+the channel, in the GDS and in the LEF, reads the opening's width and M7
+track count from the LEF, and checks that the opening reaches the north edge.
+The network region's track use is judged on the change's own global route.
