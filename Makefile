@@ -34,12 +34,14 @@ NETLIST := $(SYNTH_DIR)/$(TOP).v
 include tools/tools.mk
 -include tools/pnr.mk
 -include tools/pnr_route.mk
+-include tools/eco.mk
 
 help:
 	@echo "targets: rtl-lint sim synth equiv equiv-placed model-test signoff-function signoff-early ci"
 	@echo "layout: floorplan power global-place scan place-ci place check-floorplan"
 	@echo "sign-off: signoff scan-shift reset-4state check-floorplan-final check-keepout route-congestion congestion-figure"
 	@echo "hand-off: handoff view-arcs"
+	@echo "release 1.2: monitor monitor-signoff monitor-handoff monitor-check-keepout monitor-route-congestion"
 
 # RTL checks
 rtl-lint: lint-synthesis
@@ -140,27 +142,37 @@ HANDOFF_CORNERS := slow fast
 HANDOFF_MODES := func shift
 
 $(HANDOFF_GDS): $(GDS_STAMP) scripts/merge_gds.py
-	mkdir -p $(HANDOFF_DIR)
-	@echo "hand-off: merging the SRAM abstract into $@, log in $(HANDOFF_DIR)/merge_gds.log"
-	klayout -zz -rd gds_file=$(FINAL_GDS) -rd out_file=$@ -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
-	    -rd lef_files="$(HANDOFF_LEFS)" -rd macros="$(HANDOFF_MACROS)" \
-	    -r scripts/merge_gds.py > $(HANDOFF_DIR)/merge_gds.log 2>&1 || { tail -20 $(HANDOFF_DIR)/merge_gds.log; rm -f $@; exit 1; }
-	@grep "^merge" $(HANDOFF_DIR)/merge_gds.log
+	$(call merge_handoff_gds,$(FINAL_GDS),$@)
 
+# Gather the views of a layout folder: its folder, view folder, hand-off folder and netlist.
 # The kit's extraction rules have one corner, so the SPEF of both corners is the same extraction.
-handoff: $(HANDOFF_GDS) $(VIEW_STAMP)
-	@echo "hand-off: gathering the views of $(PNR_DIR) in $(HANDOFF_DIR)"
-	cp $(PNR_DIR)/9_final.lef $(HANDOFF_DIR)/$(TOP).lef
-	cp $(FINAL_NETLIST) $(HANDOFF_DIR)/$(TOP).v
+define gather_handoff
+	@echo "hand-off: gathering the views of $(1) in $(3)"
+	cp $(1)/9_final.lef $(3)/$(TOP).lef
+	cp $(4) $(3)/$(TOP).v
 	for corner in $(HANDOFF_CORNERS); do \
-	    cp $(VIEW_DIR)/$(TOP)_$$corner.lib $(HANDOFF_DIR)/$(TOP)_$$corner.lib; \
-	    cp $(PNR_DIR)/9_final.spef $(HANDOFF_DIR)/$(TOP)_$$corner.spef; \
+	    cp $(2)/$(TOP)_$$corner.lib $(3)/$(TOP)_$$corner.lib; \
+	    cp $(1)/9_final.spef $(3)/$(TOP)_$$corner.spef; \
 	done
 	for mode in $(HANDOFF_MODES); do \
-	    cp $(VIEW_DIR)/$(TOP)_$$mode.sdc $(HANDOFF_DIR)/$(TOP)_$$mode.sdc; \
+	    cp $(2)/$(TOP)_$$mode.sdc $(3)/$(TOP)_$$mode.sdc; \
 	done
-	cd $(HANDOFF_DIR) && sha256sum $(TOP).* $(TOP)_* > SHA256SUMS
-	@echo "hand-off: $$(wc -l < $(HANDOFF_DIR)/SHA256SUMS) files in $(HANDOFF_DIR)"
+	cd $(3) && sha256sum $(TOP).* $(TOP)_* > SHA256SUMS
+	@echo "hand-off: $$(wc -l < $(3)/SHA256SUMS) files in $(3)"
+endef
+
+# Merge the SRAM abstract into a layout's GDS: the layout and the merged file
+define merge_handoff_gds
+	mkdir -p $(dir $(2))
+	@echo "hand-off: merging the SRAM abstract into $(2), log in $(dir $(2))merge_gds.log"
+	klayout -zz -rd gds_file=$(1) -rd out_file=$(2) -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    -rd lef_files="$(HANDOFF_LEFS)" -rd macros="$(HANDOFF_MACROS)" \
+	    -r scripts/merge_gds.py > $(dir $(2))merge_gds.log 2>&1 || { tail -20 $(dir $(2))merge_gds.log; rm -f $(2); exit 1; }
+	@grep "^merge" $(dir $(2))merge_gds.log
+endef
+
+handoff: $(HANDOFF_GDS) $(VIEW_STAMP)
+	$(call gather_handoff,$(PNR_DIR),$(VIEW_DIR),$(HANDOFF_DIR),$(FINAL_NETLIST))
 
 # Liberty arcs against the timing of the final netlist, one corner a session
 ARC_DIR := $(BUILD)/view_arcs
@@ -199,6 +211,65 @@ ci:
 equiv-placed:
 	@test -n "$(PLACE_STAMP)" || { echo "equiv-placed: the layout stages are missing"; exit 1; }
 	$(MAKE) equiv EQ_NETLIST=$(PLACE_NETLIST) EQ_AFTER=$(PLACE_STAMP) EQ_NAME=place
+
+# Release 1.2: the monitor channel, a change of metal alone on release 1.1's final database,
+# with its own sign-off configuration and its own copy of every sign-off step
+MONITOR_CONFIG := signoff/$(TOP)_monitor.toml
+MONITOR_GCELLS := $(ECO_DIR)/reports/route_gcells.csv
+MONITOR_HANDOFF_DIR := $(BUILD)/handoff_monitor
+MONITOR_STEPS := monitor-signoff-run monitor-scan-shift monitor-reset-4state monitor-check-floorplan \
+    monitor-check-keepout monitor-route-congestion
+
+monitor-signoff:
+	@STEP_LOG_DIR=$(BUILD)/monitor_steps BUILD_STEP=monitor BUILD_ARGS="ROUTE_ANYWAY=1" STEPS="$(MONITOR_STEPS)" \
+	    SIGNOFF_STEP=monitor-signoff-run MAKE="$(MAKE)" scripts/signoff_steps.sh
+
+monitor-signoff-run:
+	signoff run $(MONITOR_CONFIG) -j 4 $(SIGNOFF_FLAGS)
+
+monitor-scan-shift:
+	$(MAKE) scan-shift PNR_DIR=$(ECO_DIR) SCAN_DIR=$(BUILD)/monitor_scan_shift
+
+monitor-reset-4state:
+	$(MAKE) reset-4state PNR_DIR=$(ECO_DIR) RESET_DIR=$(BUILD)/monitor_reset_4state
+
+monitor-check-floorplan:
+	@test -f $(ECO_DIR)/9_final.def || { echo "monitor-check-floorplan: no DEF $(ECO_DIR)/9_final.def"; exit 1; }
+	CHECK_DEF=$(ECO_DIR)/9_final.def CHECK_FAULT=$(FAULT) PNR_DIR=$(ECO_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+	    openroad -no_splash -exit scripts/check_floorplan.tcl 2>&1 | grep -v "^\[INFO ODB"
+
+# FAULT=gds_m7, gds_via, lef_channel, lef_north or lef_narrow shows a failing channel check
+monitor-check-keepout:
+	@test -f $(ECO_GDS) || { echo "monitor-check-keepout: no GDS $(ECO_GDS)"; exit 1; }
+	CHECK_GDS=$(ECO_GDS) CHECK_LEF=$(ECO_DIR)/9_final.lef CHECK_DEF=$(ECO_DIR)/9_final.def \
+	    CHECK_FLOORPLAN=$(ECO_DIR)/reports/floorplan.txt CHECK_CHANNEL=$(ECO_DIR)/reports/monitor_channel.txt \
+	    CHECK_FAULT=$(FAULT) $(KEEPOUT_PYTHON) scripts/check_keepout.py
+
+monitor-route-congestion: monitor-route-gcells
+	tclsh scripts/route_congestion.tcl $(ECO_DIR)/reports/eco_global_route.log $(basename $(MONITOR_GCELLS)).txt \
+	    $(ROUTE_LOG_READER)
+
+$(MONITOR_HANDOFF_DIR)/$(TOP).gds: $(ECO_GDS_STAMP) scripts/merge_gds.py
+	$(call merge_handoff_gds,$(ECO_GDS),$@)
+
+monitor-handoff: $(MONITOR_HANDOFF_DIR)/$(TOP).gds $(ECO_VIEW_STAMP)
+	$(call gather_handoff,$(ECO_DIR),$(ECO_VIEW_DIR),$(MONITOR_HANDOFF_DIR),$(ECO_DIR)/9_final.v)
+
+# Pictures of the change: the block with its M6 and M7 wires, which leave the opening clear,
+# and the track use of the network's region on the change's global route
+monitor-layout-picture: $(MONITOR_STAMP)
+	PICTURE_DEF=$(ECO_DIR)/9_final.def PICTURE_FILE=$(abspath runs/monitor_layout.png) PICTURE_WIDTH=480 \
+	    PICTURE_ROUTING_LAYERS="M6 M7" QT_QPA_PLATFORM=offscreen \
+	    openroad -no_splash -exit scripts/layout_picture.tcl 2>&1 | grep "^picture"
+	@ls -l runs/monitor_layout.png
+
+monitor-congestion-figure: monitor-route-gcells
+	$(FIGURE_PYTHON) scripts/congestion_figure.py $(MONITOR_GCELLS) $(basename $(MONITOR_GCELLS)).txt \
+	    runs/monitor_congestion.png "$(CONGESTION_LABEL)"
+	@ls -l runs/monitor_congestion.png
+
+.PHONY: monitor-signoff monitor-signoff-run monitor-scan-shift monitor-reset-4state monitor-check-floorplan
+.PHONY: monitor-check-keepout monitor-route-congestion monitor-handoff monitor-layout-picture monitor-congestion-figure
 
 .PHONY: help rtl-lint sim synth equiv signoff-function signoff-early model-test ci equiv-placed
 .PHONY: signoff signoff-run check-floorplan-final route-congestion congestion-figure handoff view-arcs

@@ -65,6 +65,35 @@ foreach key [array names taken] {
   incr budget_tracks $cut($key)
 }
 puts "route gcells: the region's budget holds back $budget_tracks tracks in the window"
+
+# A route on a routed database, such as an incremental one, cuts only the share of the tracks
+# that the wires already there leave. Its cut is then read from a file of the same two routes of
+# no net on that database, in place of the empty grid's.
+set cut_file [env_or ROUTE_CUT ""]
+if {$cut_file ne ""} {
+  puts "route gcells: reading the budget's cut from $cut_file"
+  set in [open $cut_file r]
+  gets $in header
+  if {$header ne "layer,column,row,cut"} {
+    error "$cut_file starts with '$header'"
+  }
+  while {[gets $in line] >= 0} {
+    lassign [split $line ,] name column row edge_cut
+    if {[info exists taken($name,$column,$row)]} {
+      set read_cut($name,$column,$row) $edge_cut
+    }
+  }
+  close $in
+  set budget_tracks 0
+  foreach key [array names taken] {
+    if {![info exists read_cut($key)]} {
+      error "$cut_file gives no cut for edge $key"
+    }
+    set cut($key) $read_cut($key)
+    incr budget_tracks $cut($key)
+  }
+  puts "route gcells: the routed database's budget holds back $budget_tracks tracks in the window"
+}
 set grid [[block] getGCellGrid]
 set tech [[ord::get_db] getTech]
 foreach name $fence_layers {

@@ -5,6 +5,7 @@ set def_file $::env(PICTURE_DEF)
 set image_file $::env(PICTURE_FILE)
 set image_width [env_or PICTURE_WIDTH 900]
 set heat_map [env_or PICTURE_HEAT_MAP ""]
+set routing_layers [env_or PICTURE_ROUTING_LAYERS ""]
 
 puts "picture: reading $def_file"
 read_lef $tech_lef
@@ -14,7 +15,8 @@ foreach lef $cell_lefs {
 read_lef $sram_lef
 read_def $def_file
 
-# Draw the cells, macros and blockages in a window of its own, with the wires and the fill left out
+# Draw the cells, macros and blockages in a window of its own, with the fill left out, and the
+# wires too unless some layers are asked for
 proc draw_picture {} {
   gui::fit
   gui::set_display_controls "Shape Types/Routing/*" visible false
@@ -23,6 +25,13 @@ proc draw_picture {} {
   gui::set_display_controls "Misc/Instances/Names" visible false
   gui::set_display_controls "Misc/Instances/Blockages" visible true
   gui::set_display_controls "Misc/Detailed view" visible true
+  if {$::routing_layers ne ""} {
+    gui::set_display_controls "Shape Types/Routing/*" visible true
+    gui::set_display_controls "Layers/*" visible false
+    foreach layer $::routing_layers {
+      gui::set_display_controls "Layers/$layer" visible true
+    }
+  }
   if {$::heat_map ne ""} {
     gui::set_display_controls "Heat Maps/$::heat_map" visible true
   }
