@@ -1066,16 +1066,28 @@ is straight and 63.45 um long, and the north edge has no pin, so nothing of
 the block meets the chip's wires there.
 
 The channel is sized for the monitor's connections as assumed here: 20
-signal wires of minimum width at the M7 pitch (0.032 um wires, 0.064 um
-pitch) and one supply pair of 0.352 um wires, each of which takes six
-tracks. That is 32 M7 tracks. A router keeps 0.072 um between a wire and the
-abstract's wide obstructions, so a 0.032 um wire's centre lies at least
-0.088 um inside each side. From 189.368 um the first track that the grid
-gives (0.016 um plus a multiple of 0.064 um) is at 189.456 um, and 32 tracks
-end at 191.440 um, which sets the east side at 191.528 um. The channel lies
-between the M7 strap pairs at 180.844 and 202.444 um and west of the M5
-straps at 197.556 and 197.748 um, so it cuts no M7 or M5 strap. The change
-stops if the channel holds fewer than 32 tracks at that spacing.
+signal wires of minimum width on the M7 tracks (0.032 um wires at a 0.064 um
+pitch) and one supply pair of 0.288 um wires, the narrowest wide width in the
+M7 width table, for a monitor that draws up to 0.1 mA. A router keeps 0.072
+um between a wire and the abstract's wide obstructions, and between a wide
+wire and its neighbours, so a minimum wire's centre lies at least 0.088 um
+inside each side. From 189.368 um the first track that the block's grid gives
+(0.016 um plus a multiple of 0.064 um) is at 189.456 um, which is track 0.
+The supply wires take tracks 2 and 29, each with 0.072 um to the sides and
+0.096 um to the signals on tracks 6 to 25. That fills the channel to
+191.528 um, 32 tracks in all, with no track to spare. A 0.288 um M7 wire of
+63.45 um has about 88 ohm at the platform's 0.40 ohm a square (an estimate),
+so 0.1 mA drops about 9 mV on each rail, and the chip must confirm this
+against the monitor's own figures. The channel lies between the M7 straps at
+186.044 to 186.588 um and 205.044 to 205.588 um and west of the M5 straps at
+197.556 and 197.748 um, so it cuts no M7 or M5 strap. The change stops if the
+channel holds fewer than 32 minimum-width tracks at that spacing.
+
+The count holds only on the block's own M7 track grid, since a LEF abstract
+carries no tracks. The chip must place the block so that its M7 tracks fall
+on the block's, at x = 0.016 um plus a multiple of 0.064 um in block
+coordinates, in orientation R0 or MX. Shifted by a fraction of a pitch, or
+mirrored about the y axis, the channel holds 31 tracks.
 
 What the block does not give the monitor, and the chip must provide:
 
@@ -1090,8 +1102,8 @@ What the block does not give the monitor, and the chip must provide:
 Supply straps
 ~~~~~~~~~~~~~
 
-The straps that cross the opening are cut over it, and every piece keeps a
-via of its net outside:
+The straps that cross the opening are cut over it, each across its whole
+width, and every piece keeps a via of its net outside:
 
 =====  ==================================================  ==============================
 layer  straps                                              pieces fed through
@@ -1100,12 +1112,14 @@ M6     the ``VDD`` and ``VSS`` pair at y 111.6 to 112.3    V5 and V6 vias to the
        um over the keep-out, and the six pairs at 122.4    M7 straps on either side
        to 177.1 um over the channel
 M7     the ``VSS`` strap at x 205.044 to 205.588 um,       V7 vias to the M8 straps
-       which lies 0.3 um inside the keep-out's east        south and north of the keep-out
-       edge, over the keep-out
+       which lies 0.318 um inside the keep-out's east      south and north of the keep-out
+       edge, over the keep-out's height
 =====  ==================================================  ==============================
 
-The vias of that M7 strap inside the keep-out (one V6 and two V7) go with
-it. The change stops if a piece next to the opening meets no via of its net.
+No other M7 strap meets the keep-out. The vias of the cut M7 strap inside the
+keep-out (one V6 and two V7) go with it. The change stops if a piece next to
+the opening meets no via of its net. The abstract has no obstructions on the
+cut layers, so the vias between the open metals are open too.
 
 Wires and routing
 ~~~~~~~~~~~~~~~~~
@@ -1115,12 +1129,17 @@ signal net with an M6 or M7 wire, or a via onto M6 or M7, closer than 0.072
 um to the opening loses all its wires and is routed again, first globally
 in an incremental route under the network region's budget (see Congestion),
 then in detail on M2 to M7. An M6 wire that crossed the channel crosses it
-on M4 instead, since M5 and M7 run north and south. The change writes its
-own global-route grid and guides. No timing repair runs, because a repair
-would add or resize cells. A cell is added only for a sign-off miss (setup
-below zero at SS or hold below zero at FF), with every other cell locked and
-only the fillers under it removed, and each such cell and filler is listed
-as an exception of the frozen placement.
+on M4 instead, since M5 and M7 run north and south. Clock nets are among
+them and keep their routing rules. The change writes its own global-route
+grid and guides. No timing repair runs, because a repair would add or resize
+cells. A cell is added only for a sign-off miss of any kind, in either mode
+and at either corner. The change is then no longer one of metal alone: every
+other cell is locked, only the fillers under the new cell are removed, and
+each such cell and filler is listed as an exception of the frozen netlist,
+placement and base layers, with its reason. No such cell was needed.
+
+The change writes every hand-off view again from its own database: the GDS,
+the LEF abstract, the netlist, the SPEF and the Liberty models at SS and FF.
 
 Sign-off of the change
 ~~~~~~~~~~~~~~~~~~~~~~
