@@ -13,11 +13,12 @@ MONITOR_STAMP := $(ECO_DIR)/.stamp-monitor-$(call chain_hash,$(ECO_COMMON) eco/m
 EMPTY_GRID_STAMP := $(ECO_DIR)/.stamp-empty-$(call chain_hash,$(ECO_COMMON) eco/empty_grid.tcl,$(CTS_STAMP))
 ROUTE_CUT_STAMP := $(ECO_DIR)/.stamp-cut-$(call chain_hash,$(ECO_COMMON) eco/route_cut.tcl flow/fence_use.tcl,$(MONITOR_STAMP))
 
-# Run one script of the change in the change's folder; its log and run record go beside the others
+# Run one script of the change in the change's folder, with its flags and any more settings;
+# its log and run record go beside the others
 define eco_script
 	mkdir -p $(ECO_LOG_DIR) $(ECO_DIR)/reports
 	@echo "monitor channel: $(1), log in $(ECO_LOG_DIR)/$(1).log"
-	$(ECO_ENV) $(LAYOUT) $(2) --run-record $(ECO_LOG_DIR)/$(1).json -exit eco/$(1).tcl \
+	$(ECO_ENV) $(3) $(LAYOUT) $(2) --run-record $(ECO_LOG_DIR)/$(1).json -exit eco/$(1).tcl \
 	    > $(ECO_LOG_DIR)/$(1).log 2>&1 || { tail -20 $(ECO_LOG_DIR)/$(1).log; exit 1; }
 endef
 
@@ -35,9 +36,11 @@ $(EMPTY_GRID_STAMP): $(CTS_STAMP)
 	@grep -h "^empty grid\|The run ends" $(ECO_LOG_DIR)/empty_grid.log
 	touch $@
 
+# The budget's cut of the change's incremental route, read on the database that it started from
 $(ROUTE_CUT_STAMP): $(MONITOR_STAMP)
 	rm -f $(ECO_DIR)/.stamp-cut-*
-	$(call eco_script,route_cut,$(ECO_EMPTY_FLAGS))
+	$(call eco_script,route_cut,$(ECO_EMPTY_FLAGS),ROUTE_DB=$(ECO_DIR)/eco_start.odb \
+	    ROUTE_CUT=$(ECO_DIR)/reports/route_cut.csv ROUTE_WIRED=$(ECO_DIR)/reports/start_wired_grid.csv)
 	@grep -h "^route cut\|The run ends" $(ECO_LOG_DIR)/route_cut.log
 	touch $@
 
@@ -75,8 +78,7 @@ $(ECO_VIEW_STAMP): $(MONITOR_STAMP)
 	$(call eco_view_session,sdc,slow,shift)
 	touch $@
 
-# Track use of the network's region on the change's own global route, with the budget's cut
-# read on its routed database
+# Track use of the network's region on the change's own global route
 monitor-route-gcells: $(EMPTY_GRID_STAMP) $(ROUTE_CUT_STAMP)
 	@echo "monitor channel: route gcells, log in $(ECO_LOG_DIR)/route_gcells.log"
 	$(ECO_ENV) ROUTE_GRID=$(ECO_DIR)/reports/eco_route_grid.csv ROUTE_GUIDE=$(ECO_DIR)/9_final.guide \
@@ -85,7 +87,25 @@ monitor-route-gcells: $(EMPTY_GRID_STAMP) $(ROUTE_CUT_STAMP)
 	    > $(ECO_LOG_DIR)/route_gcells.log 2>&1 || { tail -20 $(ECO_LOG_DIR)/route_gcells.log; exit 1; }
 	@grep -h "^route gcells\|^region \|^ring \|^grid_\|^edges_" $(ECO_LOG_DIR)/route_gcells.log
 
+# Track use of the region by the routed wires of release 1.1 and of the change, each read on its
+# final database with the budget's cut read there too; a figure for the records, since the
+# limit is judged on the global route
+define wired_gcells
+	ROUTE_DB=$(2) ROUTE_CUT=$(ECO_DIR)/reports/wired_$(1)_cut.csv ROUTE_WIRED=$(ECO_DIR)/reports/wired_$(1)_grid.csv \
+	    $(ECO_ENV) $(LAYOUT) $(ECO_EMPTY_FLAGS) -exit eco/route_cut.tcl > $(ECO_LOG_DIR)/wired_$(1)_cut.log 2>&1 \
+	    || { tail -20 $(ECO_LOG_DIR)/wired_$(1)_cut.log; exit 1; }
+	$(ECO_ENV) ROUTE_GRID=$(ECO_DIR)/reports/wired_$(1)_grid.csv ROUTE_GUIDE=$(ECO_DIR)/9_final.guide \
+	    ROUTE_CUT=$(ECO_DIR)/reports/wired_$(1)_cut.csv ROUTE_GCELLS=$(ECO_DIR)/reports/wired_$(1)_gcells.csv \
+	    $(LAYOUT) $(ECO_EMPTY_FLAGS) -exit flow/route_gcells.tcl > $(ECO_LOG_DIR)/wired_$(1)_gcells.log 2>&1 \
+	    || { tail -20 $(ECO_LOG_DIR)/wired_$(1)_gcells.log; exit 1; }
+	@grep -h "^region " $(ECO_LOG_DIR)/wired_$(1)_gcells.log | sed 's/^/$(1) wires: /'
+endef
+
+monitor-wired-gcells: $(EMPTY_GRID_STAMP) $(MONITOR_STAMP)
+	$(call wired_gcells,release,$(PNR_DIR)/9_final.odb)
+	$(call wired_gcells,monitor,$(ECO_DIR)/9_final.odb)
+
 monitor: $(MONITOR_STAMP) $(ECO_GDS_STAMP)
 monitor-views: $(ECO_VIEW_STAMP)
 
-.PHONY: monitor monitor-views monitor-route-gcells
+.PHONY: monitor monitor-views monitor-route-gcells monitor-wired-gcells
