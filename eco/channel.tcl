@@ -338,3 +338,51 @@ proc open_abstract {lef_file boxes} {
   puts [format "abstract: keep-out open on %s, channel open on %s from x %.3f to %.3f um up to the north edge" \
     [join $::monitor_keepout_layers {, }] [join $::monitor_channel_layers {, }] $channel_x0 $channel_x1]
 }
+
+# Signal nets with a wire or via on one of the region's layers inside the region's gcells, each
+# with the layer and box of its first such shape
+proc nets_in_region {} {
+  lassign [gcell_span {*}[region_outline [fence_region]]] column0 column1 row0 row1
+  lassign [gcell_bounds] bounds_x bounds_y
+  set box [list [lindex $bounds_x $column0] [lindex $bounds_y $row0] [lindex $bounds_x $column1+1] [lindex $bounds_y $row1+1]]
+  set shape [odb::dbShape]
+  set shapes [odb::dbWireShapeItr]
+  set found {}
+  foreach net [[block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set bbox [$wire getBBox]
+    if {![overlaps $box [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]]} {
+      continue
+    }
+    $shapes begin $wire
+    set hit ""
+    while {$hit eq "" && [$shapes next $shape]} {
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set layers [via_layers $via]
+      } else {
+        set layers [list [[$shape getTechLayer] getName]]
+      }
+      foreach layer $layers {
+        if {$layer in $::fence_layers && [overlaps $box [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
+          set hit [format "%s %.3f %.3f %.3f %.3f" $layer [dbu_um [$shape xMin]] [dbu_um [$shape yMin]] \
+            [dbu_um [$shape xMax]] [dbu_um [$shape yMax]]]
+          break
+        }
+      }
+    }
+    if {$hit ne ""} {
+      lappend found [list $net $hit]
+    }
+  }
+  return $found
+}

@@ -37,22 +37,38 @@ foreach entry $crossing {
 }
 puts "channel: [llength $crossing] signal nets reach into the opening on M6 or M7, [llength $clock_nets] of them clock nets"
 
+# Find the nets with wires on M4 to M6 in the network region. Release 1.1's ECO stage routed
+# some of them again after the region was judged, under a budget that the router cut from the
+# tracks that the other wires left, and they crowd a few gcells over the limit. Routed again
+# with every other wire there taken off, they get the budget of the whole capacity.
+set region_nets {}
+foreach entry [nets_in_region] {
+  if {[lsearch -exact -index 0 $crossing [lindex $entry 0]] < 0} {
+    lappend region_nets $entry
+  }
+}
+puts "channel: [llength $region_nets] more nets have wires on [join $fence_layers {, }] in the network region"
+
 # Cut the straps over the opening and block M6 and M7 there
 set strap_lines [cut_straps $boxes]
 block_opening $boxes
 puts "channel: [llength $strap_lines] strap and via edits"
 
-# Take the crossing nets' wires off and route them again under the network region's budget.
+# Take the wires of both sets of nets off and route them again under the network region's budget.
 # On a routed database the router cuts the budget's share of the tracks that the other wires
 # leave, not of the whole capacity, so the region's own wires are not held to the limit here.
 budget_region_tracks
 global_route -start_incremental
-foreach entry $crossing {
+foreach entry [concat $crossing $region_nets] {
   set wire [[lindex $entry 0] getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
+
+# Keep the database that the incremental route starts from, on which the track-use measure
+# reads the budget's cut
+write_db $result_dir/eco_start.odb
 set guide_file $result_dir/9_final.guide
 set congestion_file $report_dir/eco_route_congestion.rpt
 file delete -force $congestion_file
@@ -108,7 +124,9 @@ set out [open $report_dir/monitor_channel.txt w]
 puts $out [format "keepout_um %.3f %.3f %.3f %.3f" {*}[lmap value $keepout_box {dbu_um $value}]]
 puts $out [format "channel_um %.3f %.3f %.3f %.3f" {*}[lmap value $channel_box {dbu_um $value}]]
 puts $out "channel_m7_tracks $channel_tracks"
-puts $out "nets_rerouted [llength $crossing]"
+puts $out "nets_rerouted [expr {[llength $crossing] + [llength $region_nets]}]"
+puts $out "channel_nets_rerouted [llength $crossing]"
+puts $out "region_nets_rerouted [llength $region_nets]"
 puts $out "clock_nets_rerouted [llength $clock_nets]"
 puts $out "strap_edits [llength $strap_lines]"
 puts $out "overflow_tracks $overflow"
@@ -125,10 +143,14 @@ foreach line $strap_lines {
 }
 foreach entry $crossing {
   lassign $entry net shape
-  puts $out "net [$net getName] [$net getSigType] $shape"
+  puts $out "net [$net getName] [$net getSigType] channel $shape"
+}
+foreach entry $region_nets {
+  lassign $entry net shape
+  puts $out "net [$net getName] [$net getSigType] region $shape"
 }
 close $out
 puts "channel: wrote $report_dir/monitor_channel.txt"
-stage_summary 9_final [list eco_nets_rerouted [llength $crossing] router_violations [router_violations $report_dir/eco_drc.rpt] \
+stage_summary 9_final [list eco_nets_rerouted [expr {[llength $crossing] + [llength $region_nets]}] router_violations [router_violations $report_dir/eco_drc.rpt] \
   network_to_rank2_ps [format %.1f $interface_slack]]
 stage_time monitor_channel $start

@@ -1,15 +1,17 @@
-# Region budget's cut on the changed database
+# Region budget's cut on a routed database
 
 source [file join [file dirname [info script]] settings.tcl]
 source $repo_dir/flow/common.tcl
 source $repo_dir/flow/fence_use.tcl
 
 # Route no net on the routed database without and with the region's budget. The router takes
-# the wires as used tracks and cuts the share of what they leave, as the change's incremental
-# route did, so the difference is the cut that its grid holds.
+# the wires as used tracks and cuts the share of what they leave, as an incremental route from
+# that database does, so the difference is the cut that such a route's grid holds.
+set database [env_or ROUTE_DB $result_dir/9_final.odb]
 set cut_file [env_or ROUTE_CUT $report_dir/route_cut.csv]
+puts "route cut: reading $database"
 load_lefs
-read_db $result_dir/9_final.odb
+read_db $database
 load_routing
 global_route -skip_large_fanout_nets 0 -allow_congestion
 set grid [[block] getGCellGrid]
