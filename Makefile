@@ -238,7 +238,7 @@ monitor-check-floorplan:
 	CHECK_DEF=$(ECO_DIR)/9_final.def CHECK_FAULT=$(FAULT) PNR_DIR=$(ECO_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
 	    openroad -no_splash -exit scripts/check_floorplan.tcl 2>&1 | grep -v "^\[INFO ODB"
 
-# FAULT=gds_m7, gds_via, lef_channel, lef_north or lef_narrow shows a failing channel check
+# FAULT=gds_m7, gds_via, lef_channel, lef_north, lef_narrow or lef_cut shows a failing channel check
 monitor-check-keepout:
 	@test -f $(ECO_GDS) || { echo "monitor-check-keepout: no GDS $(ECO_GDS)"; exit 1; }
 	CHECK_GDS=$(ECO_GDS) CHECK_LEF=$(ECO_DIR)/9_final.lef CHECK_DEF=$(ECO_DIR)/9_final.def \

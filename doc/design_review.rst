@@ -140,3 +140,73 @@ and a core reset in mid-report followed by a whole report on the stale
 records. The review's cycle trace cut the reset at 11 points with no fault,
 and the sweep unit bench cuts it at cycles 0, 1, 9, 17, 29, 1,200, 3,345 and
 3,420 of a report.
+
+Review of the monitor channel
+-----------------------------
+
+The plan's Monitor channel section was reviewed before the change's script
+was written, once against release 1.1's documents and scripts (DR-25 to
+DR-29) and once by a reviewer who had only the requirements and that section
+(DR-30 to DR-37). Runs are named as in ``runs/runs.rst``.
+
+=====  ===========================================  ========  ===========================================  ==================================
+ID     failing case                                 severity  fix                                          covered by
+=====  ===========================================  ========  ===========================================  ==================================
+DR-25  The ``VSS`` M7 strap at x 205.044 to         serious   The strap is cut over the keep-out's         ``make monitor-check-keepout``
+       205.588 um lies 0.318 um inside the                    height, its pieces fed by V7 vias to the     (M1 to M7 and V5 to V7 in the
+       keep-out, so "no M7 shape inside" and "no              M8 straps north and south; its one V6 and    GDS and the LEF), seen to fail
+       M7 strap cut" cannot both hold, and an                 two V7 vias inside go with it                with ``FAULT=gds_via``; the
+       opened M7 would let a chip wire short to it                                                         change's strap report (run 52)
+DR-26  A 2.048 um channel holds 30 M7 wires, not    serious   2.160 um, x 189.368 to 191.528 um, on the    the keep-out check reads the
+       32, with the 0.072 um that a router keeps              block's M7 track grid                        opening's width and M7 track
+       from wide obstructions                                                                              count from the LEF, seen to fail
+                                                                                                           with ``FAULT=lef_narrow``
+DR-27  The flow's ECO stage routes again only       serious   The change's own script routes every net     the change's report of nets
+       nets whose pins changed and does nothing               that reaches the opening on M6 or M7 within  rerouted; ``make
+       when its timing is clean, so it would route            0.072 um, under the region's budget, and     monitor-route-congestion`` on the
+       none of the displaced nets, and the region             writes its own grid and guides for the       change's grid (run 52)
+       check reads the route stage's grid                     region check
+DR-28  A timing repair would break the frozen       serious   No repair in the change. A cell only for a   the frozen check of the change's
+       placement: the ECO stage repairs hold                  sign-off miss, with every other cell         sign-off (run 52: no cell added,
+       below its own 10 ps margin and then places             locked and only the fillers under it         removed, resized or moved)
+       with nothing locked                                    removed, listed as frozen exceptions
+DR-29  Left open by that reading: the nets that     moderate  Counted on the change's first route: 239     the change's report (run 50a);
+       cross the channel on M6, whether a clock               nets reach the opening (201 signal and 8     sign-off clocks and slack at both
+       branch crosses the keep-out, and the                   clock nets on M6, 27 and 3 on M7), among     corners (run 52)
+       monitor's supply                                       them two clock leaf nets and one gated
+                                                              evaluator clock across the keep-out; the
+                                                              supply is the chip's (DR-31, DR-36)
+DR-30  The plan placed the M7 pairs at 180.844      serious   The plan gives the straps as the database    the change's strap report; the
+       and 202.444 um, computed from the grid's               holds them (186.044 and 205.044 um, and      keep-out check of the GDS
+       settings, so the strap at 202.444 um                   183.444 and 207.644 um), and every strap
+       seemed to cross the keep-out uncut                     is cut across its whole width
+DR-31  The 0.352 um supply wires are not in the     serious   Supply wires of 0.288 um on tracks 2 and     not run: a trial route of the
+       M7 width table and need 0.072 um to their              29, signals on tracks 6 to 25, which fills   assumed connections through the
+       neighbours, so 20 signals and the pair do              2.160 um exactly                             opening, with DRC, is left to
+       not fit in 2.160 um                                                                                 the chip
+DR-32  The 32 tracks hold only on the block's own   serious   The integration notes require the block to   not checked by the project: the
+       M7 grid: shifted by part of a pitch, or                be placed with its M7 tracks on the chip's,  keep-out check counts tracks on
+       mirrored about the y axis, the channel                 in orientation R0 or MX                      the block's grid only
+       holds 31
+DR-33  A cell added for a miss breaks "metal        moderate  A cell makes the change one of more than     the frozen check (run 52)
+       alone" and the frozen netlist, which the               metal, with exceptions of the frozen
+       section did not list                                   netlist, placement and base layers
+DR-34  Misses other than setup at SS and hold at    moderate  Any sign-off miss in either mode at either   the change's sign-off (run 52)
+       FF, such as a capacitance miss on a                    corner is treated alike
+       detoured net, had no allowed repair
+DR-35  Clock nets were not named, so a clock        moderate  Clock nets are among the nets routed again   sign-off clocks, slack and
+       branch over the keep-out could be skipped,             and keep their routing rules                 electrical at both corners, run
+       or rerouted with no bound on its delay                                                              52 against run 49
+DR-36  The supply wire's width was not derived      moderate  0.1 mA assumed, about 88 ohm and 9 mV on a   not run: the monitor's own
+       from any current                                       0.288 um wire over the channel's length      figures and the chip's IR check
+DR-37  The via layers of the abstract were not      moderate  The plan states that the abstract has no     the keep-out check fails on any
+       stated, so a V6 obstruction could close the            obstruction on any cut layer                 cut-layer shape over the opening
+       monitor's jogs while the check passes                                                               in the LEF, seen with
+                                                                                                           ``FAULT=lef_cut``
+=====  ===========================================  ========  ===========================================  ==================================
+
+These cases showed no fault: the keep-out's size (16.038 x 16.2 um) and
+place in the northeast quadrant, the channel's length (63.45 um) and first
+track (189.456 um), one M6 pair over the keep-out and six over the channel,
+every M6 piece meeting M5 and M7 straps of its net, crossings of the channel
+on M4, and no antenna rules in the kit's LEF to break by rerouting.

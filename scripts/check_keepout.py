@@ -166,6 +166,7 @@ coordinate = r"(-?[0-9.]+)"
 rect_pattern = re.compile(rf"RECT\s+{coordinate}\s+{coordinate}\s+{coordinate}\s+{coordinate}\s*;$")
 layer = None
 lef_shapes = []
+cut_shapes = []
 for line in text.splitlines():
     words = line.split()
     if len(words) >= 2 and words[0] == "LAYER":
@@ -181,6 +182,12 @@ for line in text.splitlines():
     elif layer in layers and words[:1] == ["POLYGON"]:
         print(f"FAIL keepout_lef: polygon on {layer} not read: {line.strip()}")
         sys.exit(1)
+    elif channel_file and layer and re.fullmatch(r"V[0-9]", layer) and words[:1] in (["RECT"], ["POLYGON"]):
+        match = rect_pattern.match(line.strip())
+        if match is None:
+            print(f"FAIL opening_cuts: shape on {layer} not read: {line.strip()}")
+            sys.exit(1)
+        cut_shapes.append((layer, *(float(value) for value in match.groups())))
 if not lef_shapes:
     print(f"FAIL keepout_lef: {lef_file} has no shape on {span}")
     sys.exit(1)
@@ -199,6 +206,9 @@ if channel_file:
     if fault == "lef_north":
         lef_shapes.append(("M6", round(cx0 - 0.5, 3), round(cy1 - 0.5, 3), round(cx1 + 0.5, 3), cy1))
         print("fault: closed M6 across the channel's north end in the abstract")
+    if fault == "lef_cut":
+        cut_shapes.append(("V6", cx0, round(cy0 + 10.0, 3), cx1, round(cy0 + 11.0, 3)))
+        print("fault: closed V6 over part of the channel in the abstract")
     if fault == "lef_narrow":
         for index, (name, left, bottom, right, top_edge) in enumerate(lef_shapes):
             if name == "M7" and abs(right - cx0) < 0.0005 and bottom < middle < top_edge:
@@ -216,6 +226,11 @@ if channel_file:
     channel_cover = [shape_text(shape) for shape in upper_shapes if overlaps(channel, *shape[1:])]
     check("channel_lef", not channel_cover,
           f"{len(channel_cover)} of {len(upper_shapes)} shapes on M6 and M7 cover the channel {channel_cover[:2]}")
+
+    # Find the abstract's cut-layer shapes over the opening, which would close the vias between its metals
+    cut_cover = [shape_text(shape) for shape in cut_shapes if overlaps(keepout, *shape[1:]) or overlaps(channel, *shape[1:])]
+    check("opening_cuts", not cut_cover,
+          f"{len(cut_cover)} of {len(cut_shapes)} shapes on cut layers cover the keep-out or the channel {cut_cover[:2]}")
 
     # Follow the opening to the die's north edge
     match = re.search(r"^\s*SIZE (\S+) BY (\S+) ;$", text, re.M)
