@@ -98,7 +98,7 @@ define wired_gcells
 	    ROUTE_CUT=$(ECO_DIR)/reports/wired_$(1)_cut.csv ROUTE_GCELLS=$(ECO_DIR)/reports/wired_$(1)_gcells.csv \
 	    $(LAYOUT) $(ECO_EMPTY_FLAGS) -exit flow/route_gcells.tcl > $(ECO_LOG_DIR)/wired_$(1)_gcells.log 2>&1 \
 	    || { tail -20 $(ECO_LOG_DIR)/wired_$(1)_gcells.log; exit 1; }
-	@grep -h "^region " $(ECO_LOG_DIR)/wired_$(1)_gcells.log | sed 's/^/$(1) wires: /'
+	@grep -h "^region M" $(ECO_LOG_DIR)/wired_$(1)_gcells.log | sed 's/^/$(1) wires: /'
 endef
 
 monitor-wired-gcells: $(EMPTY_GRID_STAMP) $(MONITOR_STAMP)
