@@ -41,7 +41,7 @@ help:
 	@echo "layout: floorplan power global-place scan place-ci place check-floorplan"
 	@echo "sign-off: signoff scan-shift reset-4state check-floorplan-final check-keepout route-congestion congestion-figure"
 	@echo "hand-off: handoff view-arcs"
-	@echo "release 1.2: monitor monitor-signoff monitor-handoff monitor-check-keepout monitor-route-congestion"
+	@echo "release 1.2: monitor monitor-signoff monitor-handoff monitor-view-arcs monitor-check-keepout monitor-route-congestion"
 
 # RTL checks
 rtl-lint: lint-synthesis
@@ -174,22 +174,27 @@ endef
 handoff: $(HANDOFF_GDS) $(VIEW_STAMP)
 	$(call gather_handoff,$(PNR_DIR),$(VIEW_DIR),$(HANDOFF_DIR),$(FINAL_NETLIST))
 
-# Liberty arcs against the timing of the final netlist, one corner a session
+# Liberty arcs against the timing of the final netlist, one corner a session: the hand-off
+# folder and the folder of the comparison
+define compare_arcs
+	rm -rf $(2)
+	mkdir -p $(2)
+	for corner in $(HANDOFF_CORNERS); do \
+	    for step in block model; do \
+	        echo "view arcs: $$step at $$corner, log in $(2)/$${step}_$$corner.log"; \
+	        ARC_CORNER=$$corner ARC_STEP=$$step HANDOFF_DIR=$(1) ARC_DIR=$(2) \
+	            sta -no_splash -threads 4 -exit scripts/view_arcs.tcl > $(2)/$${step}_$$corner.log 2>&1 \
+	            || { tail -20 $(2)/$${step}_$$corner.log; exit 1; }; \
+	        grep -h "^arcs" $(2)/$${step}_$$corner.log; \
+	        if grep -q "^Error" $(2)/$${step}_$$corner.log; then echo "view arcs: $$step at $$corner failed"; exit 1; fi; \
+	    done; \
+	done
+endef
+
 ARC_DIR := $(BUILD)/view_arcs
 
 view-arcs: handoff
-	rm -rf $(ARC_DIR)
-	mkdir -p $(ARC_DIR)
-	for corner in $(HANDOFF_CORNERS); do \
-	    for step in block model; do \
-	        echo "view arcs: $$step at $$corner, log in $(ARC_DIR)/$${step}_$$corner.log"; \
-	        ARC_CORNER=$$corner ARC_STEP=$$step HANDOFF_DIR=$(HANDOFF_DIR) ARC_DIR=$(ARC_DIR) \
-	            sta -no_splash -threads 4 -exit scripts/view_arcs.tcl > $(ARC_DIR)/$${step}_$$corner.log 2>&1 \
-	            || { tail -20 $(ARC_DIR)/$${step}_$$corner.log; exit 1; }; \
-	        grep -h "^arcs" $(ARC_DIR)/$${step}_$$corner.log; \
-	        if grep -q "^Error" $(ARC_DIR)/$${step}_$$corner.log; then echo "view arcs: $$step at $$corner failed"; exit 1; fi; \
-	    done; \
-	done
+	$(call compare_arcs,$(HANDOFF_DIR),$(ARC_DIR))
 
 # Model tests
 model-test:
@@ -255,6 +260,9 @@ $(MONITOR_HANDOFF_DIR)/$(TOP).gds: $(ECO_GDS_STAMP) scripts/merge_gds.py
 monitor-handoff: $(MONITOR_HANDOFF_DIR)/$(TOP).gds $(ECO_VIEW_STAMP)
 	$(call gather_handoff,$(ECO_DIR),$(ECO_VIEW_DIR),$(MONITOR_HANDOFF_DIR),$(ECO_DIR)/9_final.v)
 
+monitor-view-arcs: monitor-handoff
+	$(call compare_arcs,$(MONITOR_HANDOFF_DIR),$(BUILD)/view_arcs_monitor)
+
 # Pictures of the change: the block with its M6 and M7 wires, which leave the opening clear,
 # and the track use of the network's region on the change's global route
 monitor-layout-picture: $(MONITOR_STAMP)
@@ -269,7 +277,8 @@ monitor-congestion-figure: monitor-route-gcells
 	@ls -l runs/monitor_congestion.png
 
 .PHONY: monitor-signoff monitor-signoff-run monitor-scan-shift monitor-reset-4state monitor-check-floorplan
-.PHONY: monitor-check-keepout monitor-route-congestion monitor-handoff monitor-layout-picture monitor-congestion-figure
+.PHONY: monitor-check-keepout monitor-route-congestion monitor-handoff monitor-view-arcs monitor-layout-picture
+.PHONY: monitor-congestion-figure
 
 .PHONY: help rtl-lint sim synth equiv signoff-function signoff-early model-test ci equiv-placed
 .PHONY: signoff signoff-run check-floorplan-final route-congestion congestion-figure handoff view-arcs

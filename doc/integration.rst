@@ -83,8 +83,47 @@ its wiring can use those layers inside it. M6 to M9 stay closed over it,
 because the block uses them there, so you must route nothing of the chip on
 M6 and above over the keep-out. Note that the opening is enclosed on M1 to M5
 by the block's obstructions and covered on M6 to M9. A wire of the monitor
-therefore cannot leave the keep-out in this version of the abstract, and the
-monitor's connections need a channel that the block does not yet provide.
+therefore cannot leave the keep-out in release 1.1's abstract. Release 1.2
+adds the channel below.
+
+Monitor channel (release 1.2)
+-----------------------------
+
+Release 1.2 is release 1.1 with a change of metal alone: every cell, pin
+and the outline are the same, and the block's wires and straps leave the
+keep-out and a channel from it to the north edge. Take the hand-off views of
+release 1.2 from ``make monitor-handoff`` (``build/handoff_monitor``).
+
+===========  ===============================================  =====================  ==================
+part         box (um)                                         open in the LEF        block shapes inside
+===========  ===============================================  =====================  ==================
+keep-out     (189.324, 101.790) to (205.362, 117.990)         M1 to M7               none on M1 to M7,
+                                                                                     none on V5 to V7
+channel      (189.368, 117.990) to (191.528, 181.440)         M6, M7                 none on M6, M7
+===========  ===============================================  =====================  ==================
+
+M8 and M9 stay closed over both, because the block's supply straps cross
+them there, so the monitor's own layout and wiring must stay on M1 to M7.
+M1 to M5 stay closed over the channel. The abstract has no obstruction on
+any cut layer, so vias between the open metals are free.
+
+The channel is 2.160 um wide and holds 32 M7 tracks of 0.032 um wires at
+the 0.064 um pitch, with 0.072 um from each side, on the block's own M7
+track grid at x = 0.016 + 0.064 k um (tracks 189.456 to 191.440 um). You
+must place the block so that your M7 tracks fall on those, in orientation R0
+or MX: placed a fraction of a pitch off, or mirrored about the y axis, the
+channel holds 31 tracks. It was sized for 20 signal wires of minimum width
+(tracks 6 to 25) and one supply pair of 0.288 um wires (tracks 2 and 29),
+which fills it exactly. The block gives the monitor no supply and no signal,
+and the north edge has no pin, so you bring the monitor's supply and signals
+through the channel on M7, with M6 for jogs. At 0.1 mA a 0.288 um M7 wire
+over the channel's length drops about 9 mV (0.40 ohm a square, an
+estimate), so check this against the monitor's own current.
+
+The block's M6 and M7 wires come no closer than 0.072 um to the channel's
+sides, and its M4 and M5 wires run beneath it. The block's SPEF and Liberty
+models cannot show the coupling between those and your wires in the channel,
+so extract it at the chip level.
 
 Power
 -----

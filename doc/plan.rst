@@ -1128,7 +1128,12 @@ Routing blockages on M6 and M7 cover the keep-out and the channel. Every
 signal net with an M6 or M7 wire, or a via onto M6 or M7, closer than 0.072
 um to the opening loses all its wires and is routed again, first globally
 in an incremental route under the network region's budget (see Congestion),
-then in detail on M2 to M7. An M6 wire that crossed the channel crosses it
+then in detail on M2 to M7. So does every net with a wire or via on M4 to
+M6 inside the network region's gcells. On a routed database the router cuts
+the budget from the tracks that the kept wires leave, so only a region with
+no wire left on M4 to M6 gets the budget of its whole capacity. Without
+them, release 1.1's own wires, which its ECO stage routed again after the
+region was judged, put 25 region gcells on M4 over the limit. An M6 wire that crossed the channel crosses it
 on M4 instead, since M5 and M7 run north and south. Clock nets are among
 them and keep their routing rules. The change writes its own global-route
 grid and guides. No timing repair runs, because a repair would add or resize
@@ -1150,4 +1155,5 @@ netlist, clock-tree cells and sinks, placement, pins and outline. Every
 target of the block holds on the changed database. The keep-out check covers
 the channel, in the GDS and in the LEF, reads the opening's width and M7
 track count from the LEF, and checks that the opening reaches the north edge.
-The network region's track use is judged on the change's own global route.
+The network region's track use is judged on the change's own global route,
+with the budget's cut read on the database that the route started from.
