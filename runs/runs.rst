@@ -54,6 +54,16 @@ run 49 is ``make signoff`` of commit 8d2e32c, which carries that budget,
 from an empty build folder, the run of release 1.1
 (runs/whole_signoff.rst).
 
+Runs 50a to 50d ran the monitor channel change of release 1.2 on run 49's
+build, each with a different set of nets routed again; runs 50b and 50c ran
+commit 68f00bf's script with the selections that the record gives, which
+were not committed. Run 51 was
+``make monitor-signoff`` of commit c9f2ccf, stopped after its layout when
+run 50d changed the change's script. Run 52 is ``make monitor-signoff`` of
+commit 4720cb4 from an empty build folder, the run of release 1.2
+(runs/monitor_channel.rst). Their rows give the change's own figures on its
+extracted wires; its overflow is that of its incremental global route.
+
 Run 25g is run 25's netlist built again with the power grid of commit
 1560dec, judged by sign-off only for IR drop, the grid, timing and electrical
 limits.
@@ -112,4 +122,10 @@ run  commit   record                 stage reached     WNS (ps)  TNS (ps)   hold
 47   08fa5b8  whole_signoff.rst      final database    +19.8     0.0        +10.0      0         0    16,234.3
 48   c1cfd94  region_budget.rst      final database    +19.8     0.0        +10.1      0         -    16,234.1
 49   8d2e32c  whole_signoff.rst      final database    +19.8     0.0        +10.1      0         0    16,234.1
+50a  68f00bf  monitor_channel.rst    channel change    +19.8     0.0        +9.8       0         0    16,234.1
+50b  68f00bf  monitor_channel.rst    channel change    +19.8     0.0        +10.1      0         0    16,234.1
+50c  68f00bf  monitor_channel.rst    channel change    +19.8     0.0        +10.1      0         0    16,234.1
+50d  4720cb4  monitor_channel.rst    channel change    +19.9     0.0        +10.0      0         0    16,234.1
+51   c9f2ccf  monitor_channel.rst    channel change    +19.8     0.0        +9.8       0         0    16,234.1
+52   4720cb4  monitor_channel.rst    channel change    +19.9     0.0        +10.0      0         0    16,234.1
 ===  =======  =====================  ================  ========  =========  =========  ========  ===  ==========

@@ -12,3 +12,16 @@ hawfinch_csi,setup_slack_ns,0.027585
 hawfinch_csi,synth_cells,90764
 hawfinch_csi,timed_endpoints,87113
 hawfinch_csi,wire_length_um,650892
+hawfinch_csi_monitor,bench_report_cycles,3714
+hawfinch_csi_monitor,cell_area_um2,16235.2
+hawfinch_csi_monitor,core_area_um2,46884.4
+hawfinch_csi_monitor,die_area_um2,49380.7
+hawfinch_csi_monitor,excepted_endpoints,0
+hawfinch_csi_monitor,exceptions,1
+hawfinch_csi_monitor,hold_slack_ns,0.008994
+hawfinch_csi_monitor,period_ns,0.941
+hawfinch_csi_monitor,power_mw,79.4077
+hawfinch_csi_monitor,setup_slack_ns,0.027793
+hawfinch_csi_monitor,synth_cells,90764
+hawfinch_csi_monitor,timed_endpoints,87113
+hawfinch_csi_monitor,wire_length_um,651934
