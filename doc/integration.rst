@@ -120,6 +120,20 @@ through the channel on M7, with M6 for jogs. At 0.1 mA a 0.288 um M7 wire
 over the channel's length drops about 9 mV (0.40 ohm a square, an
 estimate), so check this against the monitor's own current.
 
+Release 1.2's figures come from run 52, ``make monitor-signoff`` of commit
+4720cb4 from an empty build folder. Its ports, netlist, clock tree and
+placement are release 1.1's, and the figures of the other sections hold for
+it within these differences:
+
+==================================  ======================  ======================
+figure                              release 1.1 (run 49)    release 1.2 (run 52)
+==================================  ======================  ======================
+setup at SS, hold at FF             +27.6 ps, +8.96 ps      +27.8 ps, +8.99 ps
+mean core clock insertion, SS / FF  322.9 / 199.3 ps        323.3 / 199.7 ps
+IR drop, VDD / VSS (estimate)       2.18% / 1.66%           2.18% / 1.66%
+Liberty arcs against the block      within 0.46 ps          within 0.46 ps
+==================================  ======================  ======================
+
 The block's M6 and M7 wires come no closer than 0.072 um to the channel's
 sides, and its M4 and M5 wires run beneath it. The block's SPEF and Liberty
 models cannot show the coupling between those and your wires in the channel,
