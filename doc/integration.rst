@@ -129,7 +129,7 @@ it within these differences:
 figure                              release 1.1 (run 49)    release 1.2 (run 52)
 ==================================  ======================  ======================
 setup at SS, hold at FF             +27.6 ps, +8.96 ps      +27.8 ps, +8.99 ps
-mean core clock insertion, SS / FF  322.9 / 199.3 ps        323.3 / 199.7 ps
+core clock arrival SS/FF, sign-off  322.9 / 199.3 ps        323.3 / 199.7 ps
 IR drop, VDD / VSS (estimate)       2.18% / 1.66%           2.18% / 1.66%
 Liberty arcs against the block      within 0.46 ps          within 0.46 ps
 ==================================  ======================  ======================
