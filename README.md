@@ -8,7 +8,7 @@ carrier on a 32-bit report stream. It is one flat ASAP7 hard macro,
 `hawfinch_csi`, with a 1.0625 GHz core clock and an AXI4-Lite register port
 at half that rate.
 
-![Placed and routed layout of run 49](runs/layout.png)
+![M6 and M7 wires of release 1.2 (run 52), with the monitor keep-out and its channel to the north edge left clear](runs/monitor_layout.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the design review is
@@ -20,37 +20,44 @@ for the chip are in [doc/integration.rst](doc/integration.rst). Runs are recorde
 
 The RTL is frozen at commit b881996, where a term window replaced the term
 file and its 16:1 selection after the first freeze
-([doc/plan.rst](doc/plan.rst), Term window). Every figure below comes from
-run 49, `make signoff SIGNOFF_FLAGS=--record` of commit 8d2e32c from an
-empty build folder. The sign-off command gave
-`SIGNOFF PASS hawfinch_csi: 28 passed`, and all seven steps of
-`make signoff` passed, the congestion step among them.
+([doc/plan.rst](doc/plan.rst), Term window). Release 1.2 is release 1.1
+with a routing channel from the monitor keep-out to the north edge, made as a
+change of metal alone on release 1.1's final database
+([doc/plan.rst](doc/plan.rst), Monitor channel). The figures of release 1.2
+come from run 52, `make monitor-signoff SIGNOFF_FLAGS=--record` of commit
+4720cb4 from an empty build folder, which builds release 1.1 again and then
+the change. The sign-off command gave
+`SIGNOFF PASS hawfinch_csi_monitor: 29 passed`, and all seven steps passed.
+Those of release 1.1 come from run 49, `make signoff SIGNOFF_FLAGS=--record`
+of commit 8d2e32c (`SIGNOFF PASS hawfinch_csi: 28 passed`, all seven steps
+passing).
 
-**The block is signed off**: every target is met in that one run, and
-[signoff/pending](signoff/pending) is empty. Figures marked "sign-off" come
-from the sign-off command. Power and IR drop rest on the SRAM's
-typical-only Liberty, so they are estimates.
+**Both releases are signed off**, and [signoff/pending](signoff/pending) is
+empty. Figures marked "sign-off" come from the sign-off command. Power and
+IR drop rest on the SRAM's typical-only Liberty, so they are estimates.
 
-| target | limit | measured | run | commit |
-|---|---|---|---|---|
-| core clock, setup at SS, 5% OCV, both modes | 941 ps, slack >= 0 | +27.6 ps worst, func at SS (sign-off, slack check) | 49 | 8d2e32c |
-| hold at SS and FF, both modes | slack >= 0 | +9.0 ps worst, at FF (sign-off, slack check) | 49 | 8d2e32c |
-| port budgets and port skew | per interface, port skew <= 47 ps | pass; port skew 17.4 ps, clock skew 28.0 ps (sign-off, clocks check) | 49 | 8d2e32c |
-| clock slew | 60 ps | 27.4 ps (sign-off, clocks check) | 49 | 8d2e32c |
-| two-carrier report | <= 3,800 cycles | 3,714 (bench `workload`, sign-off bench check) | 49 | 8d2e32c |
-| bench, mutants, coverage | pass, 90% lines and branches | pass; 29 of 30 mutants caught and 17 of 20 in control logic, 4 survivors with written reasons ([runs/mutants.rst](runs/mutants.rst)); 100% of lines and branches (sign-off) | 49 | 8d2e32c |
-| equivalence, gate-level bench, scan flush, four-state reset | pass | pass (sign-off equiv and gatesim; scan flush of 8 chains; reset from an unknown start) | 49 | 8d2e32c |
-| DRC and LVS | no violation | 0 DRC violations of 258 rules, LVS clean (sign-off); 0 router violations | 49 | 8d2e32c |
-| SLVT share | <= 32% of cells | 13.4% of the final cells | 49 | 8d2e32c |
-| outline | 3:2 at 46% starting utilization, fixed | die 272.160 x 181.440 um (49,380.7 um²), core 266.328 x 176.040 um; the window's netlist starts at 43.40%, 46.95% after routing (sign-off) | 49 | 8d2e32c |
-| keep-out | 16 x 16 um in the northeast quadrant, no cell, no M1 to M5 | (189.324, 101.790) to (205.362, 117.990); no shape on M1 to M5 inside it in the GDS or the LEF | 49 | 8d2e32c |
-| pin edges, layers | estimates west, reports east, AXI and scan south; M1 to M7, M8 and M9 | floorplan check passes (12 of 12) on the final DEF | 49 | 8d2e32c |
-| static IR drop | <= 3% per rail | 2.18% VDD, 1.66% VSS (sign-off, ir check, estimate) | 49 | 8d2e32c |
-| power | recorded | 79.40 mW at TT on the workload (sign-off, estimate) | 49 | 8d2e32c |
-| global-route overflow | 0 | 0 tracks, the router's own total (congestion step passes it) | 49 | 8d2e32c |
-| region track use, M4 to M6 | <= 85% in every gcell | met: 0 of 6,076 region gcells over 85% of the capacity on each layer, with the global router given 85% there ([doc/plan.rst](doc/plan.rst), Congestion); worst 77.8% on M4, 55.6% on M5, 83.3% on M6 ([runs/congestion.png](runs/congestion.png)); 16 gcells over in run 47, 123 in run 29 | 49 | 8d2e32c |
-| scan | 8 chains, every flop | 8 chains of 2,140 and 2,141 flops, flushed | 49 | 8d2e32c |
-| cells | about 50,000 estimated, 100,000 in the limits | 90,764 synthesized, 108,034 placed and routed | 49 | 8d2e32c |
+| target | limit | release 1.2, run 52 (4720cb4) | release 1.1, run 49 (8d2e32c) |
+|---|---|---|---|
+| core clock, setup at SS, 5% OCV, both modes | 941 ps, slack >= 0 | +27.8 ps worst, func at SS (sign-off) | +27.6 ps (sign-off) |
+| hold at SS and FF, both modes | slack >= 0 | +9.0 ps worst, at FF (sign-off) | +9.0 ps (sign-off) |
+| port budgets and port skew | per interface, port skew <= 47 ps | pass; port skew 17.0 ps, clock skew 28.0 ps (sign-off) | pass; 17.4 ps, 28.0 ps |
+| clock slew | 60 ps | 27.5 ps (sign-off) | 27.4 ps |
+| two-carrier report | <= 3,800 cycles | 3,714 (bench `workload`, sign-off) | 3,714 |
+| bench, mutants, coverage | pass, 90% lines and branches | pass; 29 of 30 mutants caught and 17 of 20 in control logic, 4 survivors with written reasons ([runs/mutants.rst](runs/mutants.rst)); 100% of lines and branches (sign-off) | the same |
+| equivalence, gate-level bench, scan flush, four-state reset | pass | pass (sign-off equiv and gatesim; scan flush of 8 chains; reset from an unknown start) | pass |
+| DRC and LVS | no violation | 0 DRC violations of 258 rules, LVS clean (sign-off); 0 router violations | the same |
+| SLVT share | <= 32% of cells | 13.4% of the final cells | 13.4% |
+| outline | 3:2 at 46% starting utilization, fixed | die 272.160 x 181.440 um (49,380.7 um²), core 266.328 x 176.040 um; 46.95% after routing (sign-off) | the same |
+| keep-out | 16 x 16 um in the northeast quadrant, no cell, no M1 to M5 | (189.324, 101.790) to (205.362, 117.990); no shape on M1 to M7 or V5 to V7 inside it in the GDS or the LEF | no shape on M1 to M5 |
+| monitor channel | (release 1.2) an opening from the keep-out to the north edge | (189.368, 117.990) to (191.528, 181.440), open on M6 and M7 in the LEF to the north edge, 32 M7 tracks; no M6 or M7 shape inside it; 14 M6 straps and 1 M7 strap cut, every piece fed | none: M6 to M9 closed over the keep-out |
+| frozen design | (release 1.2) metal alone | ports, netlist, clock tree, placement, base layers, pins, outline unchanged; 0 cells added, removed, resized or moved; 2,191 nets with new wiring (sign-off) | - |
+| pin edges, layers | estimates west, reports east, AXI and scan south; M1 to M7, M8 and M9 | floorplan check passes (12 of 12) on the final DEF | the same |
+| static IR drop | <= 3% per rail | 2.18% VDD, 1.66% VSS (sign-off, estimate) | the same |
+| power | recorded | 79.41 mW at TT on the workload (sign-off, estimate) | 79.40 mW |
+| global-route overflow | 0 | 0 tracks on the change's incremental route | 0 on the route stage |
+| region track use, M4 to M6 | <= 85% in every gcell | 0 of 6,076 region gcells over 85% on each layer of the change's own global route, with the budget's cut read on the database that it started from; worst 77.8% on M4, 55.6% on M5, 83.3% on M6 ([runs/monitor_congestion.png](runs/monitor_congestion.png)) | 0 over on the route stage's global route, the same worst figures ([runs/congestion.png](runs/congestion.png)) |
+| scan | 8 chains, every flop | 8 chains of 2,140 and 2,141 flops, flushed | the same |
+| cells | about 50,000 estimated, 100,000 in the limits | 90,764 synthesized, 108,034 placed and routed | the same |
 
 ## Building
 
@@ -84,6 +91,10 @@ and the floorplan check. Other targets:
 | `make equiv`, `make equiv-placed` | equivalence of the synthesized or placed netlist with the RTL |
 | `make check-floorplan` | the floorplan and scan check on the placed DEF |
 | `make model-test` | the reference model's tests |
+| `make monitor` | release 1.2's change on release 1.1's final database, into `build/eco/`, with its GDS (release 1.1's stages first) |
+| `make monitor-signoff` | every stage of both, the whole sign-off command on `signoff/hawfinch_csi_monitor.toml` and release 1.2's own copy of each step: scan flush, four-state reset, floorplan check, keep-out and channel check (`FAULT=gds_m7`, `gds_via`, `lef_channel`, `lef_north`, `lef_narrow` or `lef_cut` shows it failing) and the region's track use on the change's global route |
+| `make monitor-handoff`, `make monitor-view-arcs` | release 1.2's hand-off views in `build/handoff_monitor/`, and their Liberty arcs against its timing |
+| `make monitor-wired-gcells` | a reading of the region's track use by the final wires of both releases, for the records |
 
 Make `build/` a link to a folder of your own under `/var/cache` before the
 first build. Each stage is redone when the content of its inputs changes.
@@ -109,6 +120,36 @@ recorded in [runs/handoff_views.rst](runs/handoff_views.rst).
 | `hawfinch_csi_fast.spef` | the same extraction, because the kit's extraction rules have one corner | FF |
 | `hawfinch_csi_func.sdc` | the functional constraints as the block applies them, with the port delays' reference pins | `func` |
 | `hawfinch_csi_shift.sdc` | the scan shift constraints, written the same way | `shift` |
+
+`make monitor-handoff` writes the same files for release 1.2 from the
+change's database in `build/eco/` into `build/handoff_monitor/`. Its LEF is
+open on M1 to M7 over the keep-out and on M6 and M7 over the channel to the
+north edge. Run 52's Liberty arcs agreed with its block timing within
+0.46 ps at SS and FF.
+
+## Release 1.2
+
+Release 1.2 is commit 8e13c00 on main. Its flow and RTL are those of commit
+4720cb4, which run 52 built from an empty build folder in a clean clone
+(`make monitor-signoff SIGNOFF_FLAGS=--record`, every step passing); release
+1.1's stages in that run gave a final DEF identical to run 49's. The
+commits from 4720cb4 to 8e13c00 add `runs/signoff.csv` from run 52, its
+pictures, the runs table, documents, a make target for the Liberty arcs, a
+change to the lines that the wired reading prints, and a check that no
+cut-layer shape of the abstract lies over the opening, which passed on run
+52's files at commit 8e13c00. On run 52's build, at commit 8e13c00,
+`signoff run signoff/hawfinch_csi_monitor.toml --release` gave, in 6,187 s:
+
+    SIGNOFF PASS hawfinch_csi_monitor: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+with the record check passing 15 of 15 figures against `runs/signoff.csv`
+and the frozen check 8 of 8. The commits after 8e13c00 change only
+documents and records.
+
+Release 1.2 differs from release 1.1 only in metal: the keep-out is clear of
+the block's shapes on M1 to M7 and the channel on M6 and M7, the straps
+over them are cut, and 2,499 nets were routed again, those in the network
+region among them ([runs/monitor_channel.rst](runs/monitor_channel.rst)).
 
 ## Release 1.1
 
@@ -155,21 +196,28 @@ term window, the self-checking bench (twelve runs, 100% line and branch
 coverage), the constraints of both modes, synthesis, scan, the designed
 clock tree, the layout flow from the floorplan to a routed, streamed layout
 with no global-route overflow and the network's region within its track
-use, the hand-off views, and a whole `make signoff` (run 49) in which the
-sign-off command and every project step pass.
+use, the hand-off views, a whole `make signoff` (run 49) and, for release
+1.2, a whole `make monitor-signoff` (run 52) in which the sign-off command
+and every project step pass.
 
 Open:
 
-- The LEF abstract opens M1 to M5 over the monitor keep-out and closes M6 to
-  M9, so a monitor wire cannot leave the keep-out; the chip team and the
-  block must agree on a channel ([doc/integration.rst](doc/integration.rst)).
 - The Liberty models have no arc between `clk` and `aclk`; at FF `aclk` may
   lead `clk` by at most 19.0 ps and lag it by at most 31.2 ps (run 49).
+- The channel's 32 M7 tracks hold only if the chip places the block with its
+  M7 tracks on the block's, in orientation R0 or MX, and no route of the
+  assumed monitor connections through it was made
+  ([doc/integration.rst](doc/integration.rst), Monitor channel).
+- Read on the final databases, the routed wires put 28 region gcells on M4
+  over 85% in release 1.2 and 25 on M4 and 2 on M6 in release 1.1, because
+  the detailed router leaves the global route's guides in places; the limit
+  is judged on the global route ([runs/monitor_channel.rst](runs/monitor_channel.rst)).
+- The sign-off command's DRC checks 107 of the die's 532 windows of 10 um,
+  and which ones it drew over the opening's edges was not read.
 
 Thin margins: hold +9.0 ps at FF, IR drop 2.18% of 3% (the chip's own drop
 adds to it), 86 cycles under the report bound, and the network's region at
 83.3% on M6 and 77.8% on M4, which is as full as the router's budget lets a
-gcell get. The ring around the region is not judged, and 151 of its M4
-gcells are over 85%, 82 of them in the 5 um strip east of the region. The cell
-count is 1.8 times the requirements' estimate, most of it in the beam
-transform.
+gcell get. The ring around the region is not judged, and 150 of its M4
+gcells are over 85% in release 1.2 (151 in release 1.1). The cell count is
+1.8 times the requirements' estimate, most of it in the beam transform.
