@@ -4,8 +4,9 @@ Monitor channel (runs 50 to 52)
 Release 1.2 opens the monitor keep-out on M1 to M7 and a 2.160 um channel
 from it to the north edge on M6 and M7, as a change of metal alone on release
 1.1's final database (the specification, Monitor channel). Runs 50a to 50d
-ran the change's stage on run 49's build, which is release 1.1's, with
-``make monitor monitor-route-congestion``. Run 51 was ``make
+ran the change's stage and the track-use measure on a copy of run 49's
+build, which is release 1.1's, with the commands that ``make monitor
+monitor-route-congestion`` runs. Run 51 was ``make
 monitor-signoff`` of commit c9f2ccf from an empty build folder, stopped after
 the layout when run 50d changed the stage. Run 52 is ``make monitor-signoff
 SIGNOFF_FLAGS=--record`` of commit 4720cb4 from an empty build folder in a
