@@ -56,7 +56,7 @@ puts "channel: [llength $strap_lines] strap and via edits"
 
 # Take the wires of both sets of nets off and route them again under the network region's budget.
 # On a routed database the router cuts the budget's share of the tracks that the other wires
-# leave, not of the whole capacity, so the region's own wires are not held to the limit here.
+# leave, so the region's M4 to M6 edges, with no wire left on them, keep floor(0.85 C) tracks.
 budget_region_tracks
 global_route -start_incremental
 foreach entry [concat $crossing $region_nets] {

@@ -143,8 +143,12 @@ cut-layer shape of the abstract lies over the opening, which passed on run
     SIGNOFF PASS hawfinch_csi_monitor: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 with the record check passing 15 of 15 figures against `runs/signoff.csv`
-and the frozen check 8 of 8. The commits after 8e13c00 change only
-documents and records.
+and the frozen check 8 of 8. The commits after 8e13c00 change documents and
+records, and one comment in `eco/monitor_channel.tcl` that had said the
+region's own wires were not held to the limit. That comment is part of the
+change's stage, so `make monitor` redoes the stage; on run 50d's build it then
+wrote a DEF, LEF and global-route grid identical, byte for byte, to run 52's,
+and a GDS that differs only in its dates.
 
 Release 1.2 differs from release 1.1 only in metal: the keep-out is clear of
 the block's shapes on M1 to M7 and the channel on M6 and M7, the straps
