@@ -128,6 +128,18 @@ An occasion is the run of beats up to and including a beat with ``ce_last``.
   release of ``ce_ready`` after a further reference beat. It never stalls
   accumulation otherwise.
 
+Covariance store
+~~~~~~~~~~~~~~~~
+
+The beats are averaged in eight 256x64 SRAM banks, two sets of four, which no
+port or register reads directly. Their contents are unknown after power-up and
+are used only for subbands whose flag is set. From release 1.3 each bank's
+macro is clocked only in the cycles that access it (the specification,
+section SRAM clock gates). Between accesses its read data therefore holds the
+last word read instead of turning unknown, and nothing reads the data then.
+No port, cycle count or stored value changes, so everything that this
+document specifies holds for release 1.3 as for release 1.2.
+
 Report stream
 -------------
 

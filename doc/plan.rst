@@ -42,7 +42,8 @@ registers           ``csi_regs``        AXI4-Lite slave, configuration, status
 Wrappers hold every library cell that the RTL names: ``csi_sram_256x64``
 (registered request in front of ``fakeram_256x64``) and ``csi_clock_gate``
 (integrated clock gate, test enable on ``scan_en``). There is no synchronizer,
-because both clocks come from one source.
+because both clocks come from one source. From release 1.3 the SRAM wrapper
+also clocks its macro through a ``csi_clock_gate`` (see SRAM clock gates).
 
 Number formats
 --------------
@@ -349,7 +350,9 @@ Unit interfaces
 The units meet at three boundaries. Every signal below is on the core clock
 unless named otherwise. ``rst`` is the registered core reset (active high)
 and ``arst`` the registered AXI reset; every unit takes ``scan_en`` for its
-clock gates, whose enables are forced on while ``rst`` is high. ``port_rst``
+clock gates, whose enables are forced on while ``rst`` is high. The SRAM
+banks' clock gates of release 1.3 are the one exception, and their enables
+are not forced on (see SRAM clock gates). ``port_rst``
 and ``port_arst`` are second registered copies of the same two resets, taken
 by ``csi_front``, ``csi_evaluation`` and ``csi_regs`` only to hold their
 handshake outputs (``ce_ready``, ``rpt_valid``, ``rpt_last`` and the AXI
@@ -830,6 +833,9 @@ of their own. Once the tree stands, each SRAM gets a BUFx6f beside its
 ``clk`` pin. Its input joins the register tree two levels above the leaf
 that clocks the bank's request registers, so the macro is clocked at about
 the time of those registers and its 25 fF pin does not load a shared leaf.
+This is the tree of releases 1.1 and 1.2. Release 1.3 puts a clock gate in
+each buffer's place, so that a macro is clocked only in the cycles that
+access it (see SRAM clock gates).
 
 ``axi_clk`` has its own tree from ``aclk``. Its root is delayed by a chain
 of BUFx2 buffers until its mean latency is within 10 ps of the core tree's
@@ -1157,3 +1163,187 @@ the channel, in the GDS and in the LEF, reads the opening's width and M7
 track count from the LEF, and checks that the opening reaches the north edge.
 The network region's track use is judged on the change's own global route,
 with the budget's cut read on the database that the route started from.
+
+SRAM clock gates
+----------------
+
+Release 1.3 clocks each SRAM bank's macro through a clock gate, so that the
+macro gets a clock edge only in a cycle that reads or writes it. It is a
+change for power, made as an ECO on release 1.2's final database. In
+releases 1.1 and 1.2 the covariance store has no clock gate, and all eight
+macros are clocked in every cycle. The macro's Liberty charges 1.345 pJ at
+each rising and each falling edge of ``clk``, whatever ``ce_in`` is, so a
+bank draws about 2.86 mW whether it is accessed or not, and the SRAMs take
+half of the power that sign-off simulates.
+
+Gated macro clock
+~~~~~~~~~~~~~~~~~
+
+In ``csi_sram_256x64`` the macro's ``clk`` comes from a ``csi_clock_gate``
+on the core clock. Its enable is ``req_q``, the registered request that the
+macro samples as ``ce_in`` at the same edge, and its test enable is
+``scan_en``, so in ``shift`` the macro is clocked as before. The path from
+``req_q`` to the gate's enable has a full cycle. No port, cycle count or
+stored value changes. Between accesses the macro's read data holds the last
+word read instead of turning unknown, and nothing reads it then.
+
+Unlike every other clock gate of the block, this gate's enable is not forced
+on while ``rst`` is high, because the macro holds no state that a reset
+clears. The four-state reset simulation must show the enable known once the
+reset has acted.
+
+The request registers (``req_q``, ``write_q``, ``addr_q`` and ``wdata_q``)
+stay on the free clock. A gate of their own in each bank would save about
+0.35 mW, but it would also move their clock, and with it the hold of every
+macro input, which the change keeps as close to release 1.2 as it can.
+
+Change on the database
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2's RTL, flow and database stay as they are, and make still builds
+them. The RTL change is ``eco/sram_clock_gates.patch``, which make applies to
+a copy of the frozen RTL in ``build/power/rtl``. ``eco/power_design.json``
+names the patched copy as the design.
+
+A script in ``eco/`` makes the same change on release 1.2's final database.
+There each macro is clocked through a BUFx6f_ASAP7_75t_L beside its ``clk``
+pin (``u_front_u_cov_store_u_bank_0_clock_buffer`` for bank 0), whose input
+joins the register tree two levels above the leaf that clocks the bank's
+request registers (see Clock tree). The script replaces each of the eight
+buffers by a clock gate, connected as follows:
+
+=====  ======================================================================
+pin    net
+=====  ======================================================================
+CLK    the buffer's input net (tap 0, chosen by the timing reading below)
+GCLK   the buffer's output net, which drives the macro's ``clk`` pin
+ENA    the net on the macro's ``ce_in`` pin (``req_q``)
+SE     the ``scan_en`` net of the bank's request register
+=====  ======================================================================
+
+The gate (ICGx5_ASAP7_75t_SL, 22 sites against the buffer's 10) is placed
+over the buffer's sites and the nearest sites beside them in the same row,
+and only the fillers under it are removed (six a gate, 48 in all). A site
+that it leaves free would be filled again, but none is left. Every other
+instance keeps its master, place and orientation. The touched nets are
+routed again, and so are the nets of the network region, as release 1.2
+does, so that the region is judged on the change's own global route. The
+keep-out and the monitor channel stay exactly as in release 1.2. The change
+writes every hand-off view again from its own database.
+
+Timing
+~~~~~~
+
+The change moves the macro's clock by D, the gate's clock-to-output delay
+less the buffer's, with the 5% late derate included. A later macro clock
+(D above zero) changes the slack of the paths at the macro as follows:
+
+==============================================  ======  ============
+check                                           corner  slack
+==============================================  ======  ============
+hold at the 592 macro inputs                    FF      less by D
+setup of the read data                          SS      less by D
+setup at the macro inputs                       SS      more by D
+hold of the read data                           FF      more by D
+==============================================  ======  ============
+
+The 592 inputs are the 74 pins of each of the 8 banks: request, write,
+8 address and 64 data bits. The block's hold margin at FF in release 1.2 is
+9.0 ps. D is read at SS and FF on release 1.2's database before the change
+(``make gate-delay``), with placement estimates on every net, for 16 gates
+(ICGx2 to ICGx5 and the four DC sizes, in LVT and SLVT) on the buffer's
+input net (tap 0) and on the net one tree level higher (tap 1). The reading
+also gives the worst slack of the whole block and the worst rising slew at
+the macro ``clk`` pins, because a gate loads its tap net and drives the
+macro's 25 fF pin. A tap one level higher pulls D below zero but loads a
+net that clocks many other registers, so the change keeps tap 0 and takes
+the gate with the least D there:
+
+=============================  ========  ========  ===============================
+gate at tap 0                  D at SS   D at FF   worst macro-input hold at FF
+=============================  ========  ========  ===============================
+BUFx6f (release 1.2)           0         0         12.2 ps
+ICGx5_ASAP7_75t_L              +17.3 ps  +11.7 ps  3.2 ps
+ICGx4_ASAP7_75t_SL             +7.9 ps   +7.8 ps   7.0 ps
+ICGx5_ASAP7_75t_SL (chosen)    +5.4 ps   +7.4 ps   7.5 ps
+ICGx8DC_ASAP7_75t_SL           +4.8 ps   +14.1 ps  1.9 ps
+=============================  ========  ========  ===============================
+
+D here is the late arrival's change, the largest over the eight banks. The
+SRAM has a typical view only, so the figures at the macro pins are
+estimates.
+
+Hold cells on the macro inputs are added only if sign-off hold misses at FF,
+and each is listed in the exceptions of the [frozen] table with its reason.
+Setup and hold are judged in both modes at SS and FF on the change's own
+extraction.
+
+Power
+~~~~~
+
+Release 1.2 draws 79.41 mW at TT on the workload (run 52, in the run record
+"Monitor channel (runs 50 to 52)"). Of that, 32.0 mW is the 4 mW for each
+SRAM that the limits add, and 47.4 mW is simulated. Leakage, 1.4 mW in all,
+is included in each group:
+
+=========================================  ========
+group                                      power
+=========================================  ========
+eight SRAMs                                24.3 mW
+flops                                      9.8 mW
+combinational cells                        9.7 mW
+clock buffers and gates                    3.7 mW
+simulated                                  47.4 mW
+the limits' 4 mW for each SRAM             32.0 mW
+sign-off power                             79.41 mW
+=========================================  ========
+
+Run 52's power by instance and its sign-off activity (25,670 core cycles of
+the ``workload`` run) give each bank these figures:
+
+=========  ========  =======  ========  =====================================
+banks      internal  leakage  in all    ``ce_in`` high
+=========  ========  =======  ========  =====================================
+0 to 3     2.87 mW   0.13 mW  3.05 mW   57.9% of cycles (about 14,868)
+4 to 7     2.86 mW   0.13 mW  3.01 mW   29.9% of cycles (about 7,668)
+=========  ========  =======  ========  =====================================
+
+The internal power is almost all clock-pin energy, which the gate saves in
+every cycle in which ``ce_in`` is low:
+4 x 2.87 x (1 - 0.579) + 4 x 2.86 x (1 - 0.299) = 4.83 + 8.02 = 12.85 mW,
+so the block is expected to draw about 66.6 mW. This corrects an earlier
+estimate, which took the accumulating set as busy in nearly every cycle and
+counted only the snapshot set's idle edges,
+4 x 2.86 x (1 - 470/3,714) = 10.0 mW, or about 69.4 mW for the block. Both
+figures rest on the SRAM's typical-only Liberty, so they are estimates.
+
+The target is a sign-off power of at most 71.0 mW at TT on the workload,
+with every target of the block kept.
+
+Sign-off of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/hawfinch_csi_power.toml`` includes the locked
+``signoff/hawfinch_csi_power.limits.toml``, which takes the block's limits
+unchanged. Its design is the patched RTL, and ``files.synth`` is the
+synthesized patched copy, so equivalence, the testbench and the gate-level
+runs are all on the patched design. Its [frozen] table starts from release
+1.2's final DEF (``build/eco/9_final.def``) and keeps ports, netlist, clock
+tree, placement, base layers, pins, pin order and outline. Every cell that
+the change adds or removes is listed in the table's exceptions with its
+reason: the 8 buffers removed, the 8 clock gates added and the 48 fillers
+removed under the gates. The change's own goals are ``power_mw`` at most
+71.0 and ``cells_moved`` 0.
+
+The testbench is frozen for this change. It must pass unchanged on the
+patched RTL and on the change's netlist. A mutant that changes only a RAM's
+pins while the RAM is idle, such as one that holds the gate's enable high,
+is set aside by the sign-off command. The unchanged bench must meet the
+mutant bars on its own, because a test in a new bench file counts for the
+mutant check only outside a release. A survivor that no locked test can
+reach is listed with its reason.
+
+``make power-signoff`` builds releases 1.1, 1.2 and 1.3 from an empty build
+folder and runs the sign-off with the project's own steps: the scan flush of
+the 8 chains, the four-state reset, the floorplan check, the keep-out and
+channel check, and the region's track use on the change's own global route.
