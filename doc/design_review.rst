@@ -210,3 +210,69 @@ place in the northeast quadrant, the channel's length (63.45 um) and first
 track (189.456 um), one M6 pair over the keep-out and six over the channel,
 every M6 piece meeting M5 and M7 straps of its net, crossings of the channel
 on M4, and no antenna rules in the kit's LEF to break by rerouting.
+
+Review of the SRAM clock gates
+------------------------------
+
+The plan's SRAM clock gates section was reviewed before the change's script
+was written. DR-38 to DR-41 come from a first reading of the section. DR-42
+to DR-46 come from a reviewer who had only the requirements and the section,
+and who worked the cases with the kit's Liberty and LEF. The D figures are
+those of ``make gate-delay`` on release 1.2's database, with placement
+estimates on every net.
+
+=====  ===========================================  ========  ===========================================  ==================================
+ID     failing case                                 severity  fix                                          covered by
+=====  ===========================================  ========  ===========================================  ==================================
+DR-38  The gate costs hold at the macro inputs.     serious   D read on release 1.2's database before the  ``make gate-delay``; the change's
+       The request registers and the macro share a            change for 16 gates at two tap points;       sign-off hold at FF and setup at
+       tree net two levels above the registers'               ICGx5_ASAP7_75t_SL on the buffer's input     SS in both modes, with D and the
+       leaf, and only the macro's side moves, from            net gives the least, +5.4 ps at SS and +7.4  worst macro-input hold before and
+       the buffer's delay to the gate's: each of              ps at FF. Hold cells on macro inputs only    after in
+       the 592 macro-input paths at FF loses D                for a sign-off miss, each a frozen           ``runs/sram_clock_gates.rst``
+       against a block margin of 9.0 ps, and                  exception
+       read-data setup at SS loses D too
+DR-39  The power target rests on the access duty.   serious   Target at most 71.0 mW. Access counts read   the change's sign-off power, with
+       Taken as busy in nearly every cycle, the               from run 52's workload activity before the   the counts and the power by group
+       accumulating set saves nothing and the                 change: ce_in high in 57.9% of cycles in     before and after in
+       snapshot set about 10.0 mW, which left 0.6             banks 0 to 3 and 29.9% in banks 4 to 7,      ``runs/sram_clock_gates.rst``
+       mW to a 70 mW target                                   about 12.9 mW saved, 66.6 mW expected
+DR-40  Every other clock gate is forced on in       moderate  The plan states the exception and its        ``make power-reset-4state``, seen
+       reset, so a reset could leave this gate's              reason (the macro holds no reset state).     to fail when the enables are
+       enable unknown without any rule saying so              The four-state reset run of the change       checked from the start state
+                                                              checks the eight enables from the second
+                                                              clk edge after the reset ends
+DR-41  The request registers are left on the free   moderate  The plan gives the true reason: gating the   the plan's derivation
+       clock for a wrong reason: one clock gate a             request registers moves their clock too,
+       bank (enable req or req_q) would cost 8                which changes hold at every macro input for
+       cells, not 584 multiplexers, and save about            a saving under 1 mW, so they stay on the
+       0.35 mW                                                free clock
+DR-42  A gate chosen on D alone can break the       moderate  The reading also gives each candidate's      the reading's slew column;
+       clock-pin slew limit: ICGx3 one level up               worst rising slew at the macro clk pins,     sign-off clocks and electrical on
+       gives D near zero but about 71 ps at the               and the chosen gate is the largest non-DC    the change
+       macro clk pins at TT, against sign-off's 60            size
+       ps
+DR-43  D leaves out the load of a gate on its tap   moderate  The gate taps the buffer's own input net.    the reading's block columns; the
+       net, which slows every other sink of the               The reading times the whole block with each  change's sign-off slack
+       tap's driver, and the common path that a               candidate and gives its worst hold at FF
+       higher tap shortens                                    and setup at SS beside D
+DR-44  A test for a mutant survivor in a new bench  moderate  The unchanged bench must meet the mutant     the change's sign-off and its
+       file counts for the mutant check only                  bars on its own; a survivor is listed with   release run
+       outside a release                                      its reason if no locked test can reach it
+DR-45  The frozen table named no kinds to keep, so  moderate  The table keeps ports, netlist, clock tree,  the frozen check of the change's
+       a moved pin or a changed tree driver would             placement, base layers, pins, pin order and  sign-off
+       pass                                                   outline, with the 8 buffers, 8 gates and 48
+                                                              fillers as the only exceptions
+DR-46  The listed steps did not show overflow of    moderate  The congestion step reads the overflow of    ``make power-route-congestion``,
+       the whole block, the SLVT share, or a model            the change's global route, the floorplan     ``make power-check-floorplan``,
+       of the new gate master for the netlist                 check gives the SLVT share, and the netlist  ``make power-scan-shift``
+       simulations                                            runs copy the clock gate model for every
+                                                              ICG master that the netlist names
+=====  ===========================================  ========  ===========================================  ==================================
+
+
+These cases showed no fault: the bank's clock power (1.345 pJ at each edge,
+2.86 mW), the access rates and the saving, the 592 macro inputs, the enable's
+timing (``req_q`` changes only while the gate's latch is closed, and has a
+full cycle to the next edge), scan shift and capture, a reset in mid-traffic,
+and equivalence against the synthesized patched RTL.
