@@ -2,7 +2,11 @@
 
 # Walk the keys and list indexes that the arguments name
 package require json
-set file [open design.json]
+set name design.json
+if {[info exists env(DESIGN_FILE)]} {
+    set name $env(DESIGN_FILE)
+}
+set file [open $name]
 set value [json::json2dict [read $file]]
 close $file
 foreach key $argv {

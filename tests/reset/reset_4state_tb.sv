@@ -78,6 +78,10 @@ module reset_4state_tb;
   int first_wrong [OUTPUTS];
   int errors = 0;
 
+`ifdef SRAM_CLOCK_GATES
+  `include "gate_enables.svh"
+`endif
+
   // Record an unknown control output, and a value that the reset or the idle inputs forbid
   task automatic sample_outputs();
     samples++;
@@ -216,6 +220,9 @@ module reset_4state_tb;
         end
       end
     end
+`ifdef SRAM_CLOCK_GATES
+    errors += report_gate_enables();
+`endif
     if (errors > 0) begin
       $error("RESET 4STATE FAIL: %0d errors", errors);
     end else begin
