@@ -31,10 +31,18 @@ content_hash = $(shell { echo '$(1)'; cat $(1); } 2>/dev/null | sha256sum | cut 
 SYNTH_DIR := $(BUILD)/syn
 NETLIST := $(SYNTH_DIR)/$(TOP).v
 
+# Release 1.3 changes release 1.2's final database. Its RTL change is a patch, applied to a
+# copy of the frozen RTL that eco/power_design.json names.
+POWER_DIR := $(BUILD)/power
+POWER_DESIGN := eco/power_design.json
+POWER_PATCH := eco/sram_clock_gates.patch
+POWER_RTL := $(shell DESIGN_FILE=$(POWER_DESIGN) tclsh scripts/design_field.tcl files)
+
 include tools/tools.mk
 -include tools/pnr.mk
 -include tools/pnr_route.mk
 -include tools/eco.mk
+-include tools/power.mk
 
 help:
 	@echo "targets: rtl-lint sim synth equiv equiv-placed model-test signoff-function signoff-early ci"
@@ -42,6 +50,7 @@ help:
 	@echo "sign-off: signoff scan-shift reset-4state check-floorplan-final check-keepout route-congestion congestion-figure"
 	@echo "hand-off: handoff view-arcs"
 	@echo "release 1.2: monitor monitor-signoff monitor-handoff monitor-view-arcs monitor-check-keepout monitor-route-congestion"
+	@echo "release 1.3: power-rtl power-lint power-sim power-synth power power-signoff power-handoff power-view-arcs"
 
 # RTL checks
 rtl-lint: lint-synthesis
@@ -201,10 +210,11 @@ model-test:
 	python3 -m pytest -q tests/model/
 
 # CI sequence
-# The function checks need no build, so they run beside the layout chain. A step
-# behind a failed synthesis or placement is counted failed without a run.
-CI_BACKGROUND := signoff-function
-CI_STEPS := model-test synth place-ci equiv-placed signoff-early check-floorplan
+# The function checks and the bench of release 1.3's patched RTL need no build, so they run
+# beside the layout chain. A step behind a failed synthesis or placement is counted failed
+# without a run.
+CI_BACKGROUND := signoff-function power-sim
+CI_STEPS := model-test power-lint synth place-ci equiv-placed signoff-early check-floorplan
 CI_LAYOUT := synth place-ci
 CI_AFTER_LAYOUT := place-ci equiv-placed signoff-early check-floorplan
 
@@ -279,6 +289,97 @@ monitor-congestion-figure: monitor-route-gcells
 .PHONY: monitor-signoff monitor-signoff-run monitor-scan-shift monitor-reset-4state monitor-check-floorplan
 .PHONY: monitor-check-keepout monitor-route-congestion monitor-handoff monitor-view-arcs monitor-layout-picture
 .PHONY: monitor-congestion-figure
+
+# Release 1.3: clock gates on the SRAM banks
+POWER_RTL_STAMP := $(POWER_DIR)/rtl/.stamp-$(call content_hash,$(RTL) $(POWER_PATCH))
+
+$(POWER_RTL_STAMP):
+	rm -rf $(POWER_DIR)/rtl
+	mkdir -p $(POWER_DIR)/rtl
+	cp $(RTL) $(POWER_DIR)/rtl/
+	@echo "power: patching the RTL copy in $(POWER_DIR)/rtl"
+	patch -p1 -d $(POWER_DIR) --no-backup-if-mismatch < $(POWER_PATCH)
+	@for file in $(POWER_RTL); do test -f $$file || { echo "power: $(POWER_DESIGN) names $$file, which the copy lacks"; exit 1; }; done
+	touch $@
+
+power-rtl: $(POWER_RTL_STAMP)
+
+power-lint: $(POWER_RTL_STAMP)
+	$(MAKE) rtl-lint RTL="$(POWER_RTL)"
+
+power-sim: $(POWER_RTL_STAMP)
+	$(MAKE) sim RTL="$(POWER_RTL)" SIM_DIR=$(POWER_DIR)/sim
+
+power-synth: $(POWER_RTL_STAMP)
+	$(MAKE) synth RTL="$(POWER_RTL)" SYNTH_DIR=$(POWER_DIR)/syn
+
+# Build releases 1.1, 1.2 and 1.3, then sign the change off with its own copy of every step
+POWER_CONFIG := signoff/$(TOP)_power.toml
+POWER_HANDOFF_DIR := $(BUILD)/handoff_power
+POWER_STEPS := power-signoff-run power-scan-shift power-reset-4state power-check-floorplan \
+    power-check-keepout power-route-congestion
+
+power-build: power-synth power
+
+power-signoff:
+	@STEP_LOG_DIR=$(BUILD)/power_steps BUILD_STEP=power-build BUILD_ARGS="ROUTE_ANYWAY=1" STEPS="$(POWER_STEPS)" \
+	    SIGNOFF_STEP=power-signoff-run MAKE="$(MAKE)" scripts/signoff_steps.sh
+
+power-signoff-run:
+	signoff run $(POWER_CONFIG) -j 4 $(SIGNOFF_FLAGS)
+
+power-scan-shift:
+	$(MAKE) scan-shift PNR_DIR=$(POWER_PNR_DIR) SCAN_DIR=$(BUILD)/power_scan_shift
+
+# The reset run also checks that each bank's gate enable is known once the reset has acted
+power-reset-4state:
+	$(MAKE) reset-4state PNR_DIR=$(POWER_PNR_DIR) RESET_DIR=$(BUILD)/power_reset_4state \
+	    RESET_ARGS="-D SRAM_CLOCK_GATES +incdir+tests/reset"
+
+power-check-floorplan:
+	@test -f $(POWER_PNR_DIR)/9_final.def || { echo "power-check-floorplan: no DEF $(POWER_PNR_DIR)/9_final.def"; exit 1; }
+	CHECK_DEF=$(POWER_PNR_DIR)/9_final.def CHECK_FAULT=$(FAULT) PNR_DIR=$(POWER_PNR_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+	    openroad -no_splash -exit scripts/check_floorplan.tcl 2>&1 | grep -v "^\[INFO ODB"
+
+power-check-keepout:
+	@test -f $(POWER_GDS) || { echo "power-check-keepout: no GDS $(POWER_GDS)"; exit 1; }
+	CHECK_GDS=$(POWER_GDS) CHECK_LEF=$(POWER_PNR_DIR)/9_final.lef CHECK_DEF=$(POWER_PNR_DIR)/9_final.def \
+	    CHECK_FLOORPLAN=$(POWER_PNR_DIR)/reports/floorplan.txt CHECK_CHANNEL=$(POWER_PNR_DIR)/reports/monitor_channel.txt \
+	    CHECK_FAULT=$(FAULT) $(KEEPOUT_PYTHON) scripts/check_keepout.py
+
+power-route-congestion: power-route-gcells
+	tclsh scripts/route_congestion.tcl $(POWER_PNR_DIR)/reports/eco_global_route.log $(basename $(POWER_GCELLS)).txt \
+	    $(ROUTE_LOG_READER)
+
+$(POWER_HANDOFF_DIR)/$(TOP).gds: $(POWER_GDS_STAMP) scripts/merge_gds.py
+	$(call merge_handoff_gds,$(POWER_GDS),$@)
+
+power-handoff: $(POWER_HANDOFF_DIR)/$(TOP).gds $(POWER_VIEW_STAMP)
+	$(call gather_handoff,$(POWER_PNR_DIR),$(POWER_VIEW_DIR),$(POWER_HANDOFF_DIR),$(POWER_PNR_DIR)/9_final.v)
+
+power-view-arcs: power-handoff
+	$(call compare_arcs,$(POWER_HANDOFF_DIR),$(BUILD)/view_arcs_power)
+
+# Access counts of the SRAM banks from a sign-off run's workload activity, release 1.3's by default
+BANK_ACTIVITY ?= $(BUILD)/signoff/$(TOP)_power/activity
+
+bank-access:
+	tclsh scripts/bank_access.tcl $(BANK_ACTIVITY)
+
+# Pictures of the change: the block with the clock gates, and the region's track use
+power-layout-picture: $(POWER_STAMP)
+	PICTURE_DEF=$(POWER_PNR_DIR)/9_final.def PICTURE_FILE=$(abspath runs/power_layout.png) PICTURE_WIDTH=480 \
+	    QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl 2>&1 | grep "^picture"
+	@ls -l runs/power_layout.png
+
+power-congestion-figure: power-route-gcells
+	$(FIGURE_PYTHON) scripts/congestion_figure.py $(POWER_GCELLS) $(basename $(POWER_GCELLS)).txt \
+	    runs/power_congestion.png "$(CONGESTION_LABEL)"
+	@ls -l runs/power_congestion.png
+
+.PHONY: power-rtl power-lint power-sim power-synth power-build power-signoff power-signoff-run power-scan-shift
+.PHONY: power-reset-4state power-check-floorplan power-check-keepout power-route-congestion power-handoff
+.PHONY: power-view-arcs bank-access power-layout-picture power-congestion-figure
 
 .PHONY: help rtl-lint sim synth equiv signoff-function signoff-early model-test ci equiv-placed
 .PHONY: signoff signoff-run check-floorplan-final route-congestion congestion-figure handoff view-arcs
