@@ -366,11 +366,18 @@ BANK_ACTIVITY ?= $(BUILD)/signoff/$(TOP)_power/activity
 bank-access:
 	tclsh scripts/bank_access.tcl $(BANK_ACTIVITY)
 
-# Pictures of the change: the block with the clock gates, and the region's track use
+# Pictures of the change: the block, the clock gates of banks 0 and 1 beside the north-west SRAM
+# pair's channel, and the region's track use
+POWER_GATES := u_front/u_cov_store/u_bank_*.u_gate.u_icg
+
 power-layout-picture: $(POWER_STAMP)
 	PICTURE_DEF=$(POWER_PNR_DIR)/9_final.def PICTURE_FILE=$(abspath runs/power_layout.png) PICTURE_WIDTH=480 \
-	    QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl 2>&1 | grep "^picture"
-	@ls -l runs/power_layout.png
+	    PICTURE_HIGHLIGHT="$(POWER_GATES)" QT_QPA_PLATFORM=offscreen \
+	    openroad -no_splash -exit scripts/layout_picture.tcl 2>&1 | grep "^picture"
+	PICTURE_DEF=$(POWER_PNR_DIR)/9_final.def PICTURE_FILE=$(abspath runs/power_gates.png) PICTURE_WIDTH=480 \
+	    PICTURE_HIGHLIGHT="$(POWER_GATES)" PICTURE_AREA="19.5 174 29.5 180" QT_QPA_PLATFORM=offscreen \
+	    openroad -no_splash -exit scripts/layout_picture.tcl 2>&1 | grep "^picture"
+	@ls -l runs/power_layout.png runs/power_gates.png
 
 power-congestion-figure: power-route-gcells
 	$(FIGURE_PYTHON) scripts/congestion_figure.py $(POWER_GCELLS) $(basename $(POWER_GCELLS)).txt \

@@ -6,6 +6,8 @@ set image_file $::env(PICTURE_FILE)
 set image_width [env_or PICTURE_WIDTH 900]
 set heat_map [env_or PICTURE_HEAT_MAP ""]
 set routing_layers [env_or PICTURE_ROUTING_LAYERS ""]
+set highlight [env_or PICTURE_HIGHLIGHT ""]
+set area [env_or PICTURE_AREA ""]
 
 puts "picture: reading $def_file"
 read_lef $tech_lef
@@ -32,10 +34,17 @@ proc draw_picture {} {
       gui::set_display_controls "Layers/$layer" visible true
     }
   }
+  if {$::highlight ne ""} {
+    select -type Inst -name $::highlight -highlight 0
+  }
   if {$::heat_map ne ""} {
     gui::set_display_controls "Heat Maps/$::heat_map" visible true
   }
   puts "picture: writing $::image_file"
-  save_image -width $::image_width $::image_file
+  if {$::area ne ""} {
+    save_image -area $::area -width $::image_width $::image_file
+  } else {
+    save_image -width $::image_width $::image_file
+  }
 }
 gui::show draw_picture false
