@@ -139,6 +139,40 @@ sides, and its M4 and M5 wires run beneath it. The block's SPEF and Liberty
 models cannot show the coupling between those and your wires in the channel,
 so extract it at the chip level.
 
+SRAM clock gates (release 1.3)
+------------------------------
+
+Release 1.3 is release 1.2 with each SRAM bank's macro clocked through a
+clock gate on its registered request, so that a macro gets a clock edge only
+in a cycle that accesses it. Its ports, pins, outline, keep-out and monitor
+channel are release 1.2's, and its LEF is open exactly as release 1.2's.
+Take its hand-off views from ``make power-handoff``
+(``build/handoff_power``).
+
+Inside, eight BUFx6f clock buffers became ICGx5_ASAP7_75t_SL clock gates in
+the same rows, and 48 fillers under them were removed. No port, cycle count
+or register value changes, so the port budgets, resets and scan chains below
+hold unchanged. In ``shift`` the gates pass the clock, because their test
+enable is ``scan_en``.
+
+Release 1.3's figures come from run 54, ``make power-signoff`` of commit
+d7ba63e from an empty build folder, and differ from release 1.2's as
+follows:
+
+==================================  ======================  ======================
+figure                              release 1.2 (run 52)    release 1.3 (run 54)
+==================================  ======================  ======================
+power at TT on the workload         79.41 mW                66.51 mW
+setup at SS, hold at FF             +27.8 ps, +8.99 ps      +27.7 ps, +8.06 ps
+core clock arrival SS/FF, sign-off  323.3 / 199.7 ps        324.0 / 200.1 ps
+IR drop, VDD / VSS (estimate)       2.18% / 1.66%           1.92% / 1.52%
+Liberty arcs against the block      within 0.46 ps          within 0.46 ps
+==================================  ======================  ======================
+
+The worst hold path at FF now ends at a macro input (bank 7's address), whose
+clock arrives about 5 ps later than through the buffer. Power and IR drop
+rest on the SRAM's typical-only Liberty and are estimates.
+
 Power
 -----
 
@@ -178,7 +212,11 @@ northwest corner. If the chip's limit for the total drop at a cell is N%,
 your grid may drop at most N - 2.18% to the ``VDD`` pins and N - 1.66% to
 the ``VSS`` pins. Both figures are estimates, because they take each SRAM
 at 4 mW from its typical-only Liberty. The block drew 79.4 mW at the typical
-corner on the testbench workload, also an estimate.
+corner on the testbench workload, also an estimate. Release 1.3 draws
+66.5 mW on the same workload and drops 1.92% (13.4 mV) on ``VDD`` and 1.52%
+(10.7 mV) on ``VSS`` (run 54), its worst ``VDD`` point a clock buffer at
+(27.16, 163.35) um, so the figures above, which are release 1.1's and
+1.2's, bound it.
 
 Clocks
 ------

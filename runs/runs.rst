@@ -64,6 +64,12 @@ commit 4720cb4 from an empty build folder, the run of release 1.2
 (runs/monitor_channel.rst). Their rows give the change's own figures on its
 extracted wires; its overflow is that of its incremental global route.
 
+Run 53 ran release 1.3's SRAM clock gate change on a copy of run 52's build,
+with the change script of commit db3c254, and the sign-off command on it in
+groups. Run 54 is ``make power-signoff`` of commit d7ba63e from an empty
+build folder, the run of release 1.3 (runs/sram_clock_gates.rst). Their rows
+give the change's own figures on its extracted wires, as for runs 50 to 52.
+
 Run 25g is run 25's netlist built again with the power grid of commit
 1560dec, judged by sign-off only for IR drop, the grid, timing and electrical
 limits.
@@ -128,4 +134,6 @@ run  commit   record                 stage reached     WNS (ps)  TNS (ps)   hold
 50d  4720cb4  monitor_channel.rst    channel change    +19.9     0.0        +10.0      0         0    16,234.1
 51   c9f2ccf  monitor_channel.rst    channel change    +19.8     0.0        +9.8       0         0    16,234.1
 52   4720cb4  monitor_channel.rst    channel change    +19.9     0.0        +10.0      0         0    16,234.1
+53   db3c254  sram_clock_gates.rst   gate change       +19.7     0.0        +9.4       0         0    16,235.5
+54   d7ba63e  sram_clock_gates.rst   gate change       +19.7     0.0        +9.4       0         0    16,235.5
 ===  =======  =====================  ================  ========  =========  =========  ========  ===  ==========

@@ -25,3 +25,16 @@ hawfinch_csi_monitor,setup_slack_ns,0.027793
 hawfinch_csi_monitor,synth_cells,90764
 hawfinch_csi_monitor,timed_endpoints,87113
 hawfinch_csi_monitor,wire_length_um,651934
+hawfinch_csi_power,bench_report_cycles,3714
+hawfinch_csi_power,cell_area_um2,16236.6
+hawfinch_csi_power,core_area_um2,46884.4
+hawfinch_csi_power,die_area_um2,49380.7
+hawfinch_csi_power,excepted_endpoints,0
+hawfinch_csi_power,exceptions,1
+hawfinch_csi_power,hold_slack_ns,0.008059
+hawfinch_csi_power,period_ns,0.941
+hawfinch_csi_power,power_mw,66.5065
+hawfinch_csi_power,setup_slack_ns,0.027689
+hawfinch_csi_power,synth_cells,90571
+hawfinch_csi_power,timed_endpoints,87137
+hawfinch_csi_power,wire_length_um,651966
