@@ -154,6 +154,16 @@ as for release 1.2. The pictures ``runs/power_layout.png``,
 ``runs/power_gates.png`` and ``runs/power_congestion.png`` are drawn from
 run 54's DEF and global route.
 
+On run 54's build, at commit ade8b74, which adds run 54's rows to
+``runs/signoff.csv``, ``signoff run signoff/hawfinch_csi_power.toml
+--release`` gave, in 6,134 s:
+
+::
+
+    SIGNOFF PASS hawfinch_csi_power: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+with the record check 15 of 15 and the frozen check 9 of 9.
+
 Release 1.2's sign-off report lists ten hold paths at FF, from +9.0 to
 +12.2 ps, and none of them ends at a macro input, so its worst macro-input
 hold was not read there.

@@ -8,7 +8,7 @@ carrier on a 32-bit report stream. It is one flat ASAP7 hard macro,
 `hawfinch_csi`, with a 1.0625 GHz core clock and an AXI4-Lite register port
 at half that rate.
 
-![M6 and M7 wires of release 1.2 (run 52), with the monitor keep-out and its channel to the north edge left clear](runs/monitor_layout.png)
+![Release 1.3 (run 54): standard cells, the eight SRAMs and the supply straps; runs/power_gates.png shows the clock gates of banks 0 and 1 beside their SRAM pair](runs/power_layout.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the design review is
@@ -23,41 +23,46 @@ file and its 16:1 selection after the first freeze
 ([doc/plan.rst](doc/plan.rst), Term window). Release 1.2 is release 1.1
 with a routing channel from the monitor keep-out to the north edge, made as a
 change of metal alone on release 1.1's final database
-([doc/plan.rst](doc/plan.rst), Monitor channel). The figures of release 1.2
-come from run 52, `make monitor-signoff SIGNOFF_FLAGS=--record` of commit
-4720cb4 from an empty build folder, which builds release 1.1 again and then
-the change. The sign-off command gave
-`SIGNOFF PASS hawfinch_csi_monitor: 29 passed`, and all seven steps passed.
-Those of release 1.1 come from run 49, `make signoff SIGNOFF_FLAGS=--record`
-of commit 8d2e32c (`SIGNOFF PASS hawfinch_csi: 28 passed`, all seven steps
-passing).
+([doc/plan.rst](doc/plan.rst), Monitor channel). Release 1.3 is release 1.2
+with a clock gate on each SRAM bank's macro, made as a change on release
+1.2's final database with the RTL change as a patch
+([doc/plan.rst](doc/plan.rst), SRAM clock gates).
 
-**Both releases are signed off**, and [signoff/pending](signoff/pending) is
-empty. Figures marked "sign-off" come from the sign-off command. Power and
+The figures of release 1.3 come from run 54, `make power-signoff
+SIGNOFF_FLAGS=--record` of commit d7ba63e from an empty build folder, which
+builds releases 1.1 and 1.2 again and then the change. The sign-off command
+gave `SIGNOFF PASS hawfinch_csi_power: 29 passed`, and all seven steps
+passed. Those of release 1.2 come
+from run 52, `make monitor-signoff SIGNOFF_FLAGS=--record` of commit 4720cb4
+(`SIGNOFF PASS hawfinch_csi_monitor: 29 passed`, all seven steps passing),
+and release 1.1's from run 49 (see Release 1.1).
+
+**All three releases are signed off**, and [signoff/pending](signoff/pending)
+is empty. Figures marked "sign-off" come from the sign-off command. Power and
 IR drop rest on the SRAM's typical-only Liberty, so they are estimates.
 
-| target | limit | release 1.2, run 52 (4720cb4) | release 1.1, run 49 (8d2e32c) |
+| target | limit | release 1.3, run 54 (d7ba63e) | release 1.2, run 52 (4720cb4) |
 |---|---|---|---|
-| core clock, setup at SS, 5% OCV, both modes | 941 ps, slack >= 0 | +27.8 ps worst, func at SS (sign-off) | +27.6 ps (sign-off) |
-| hold at SS and FF, both modes | slack >= 0 | +9.0 ps worst, at FF (sign-off) | +9.0 ps (sign-off) |
-| port budgets and port skew | per interface, port skew <= 47 ps | pass; port skew 17.0 ps, clock skew 28.0 ps (sign-off) | pass; 17.4 ps, 28.0 ps |
-| clock slew | 60 ps | 27.5 ps (sign-off) | 27.4 ps |
-| two-carrier report | <= 3,800 cycles | 3,714 (bench `workload`, sign-off) | 3,714 |
-| bench, mutants, coverage | pass, 90% lines and branches | pass; 29 of 30 mutants caught and 17 of 20 in control logic, 4 survivors with written reasons ([runs/mutants.rst](runs/mutants.rst)); 100% of lines and branches (sign-off) | the same |
-| equivalence, gate-level bench, scan flush, four-state reset | pass | pass (sign-off equiv and gatesim; scan flush of 8 chains; reset from an unknown start) | pass |
-| DRC and LVS | no violation | 0 DRC violations of 258 rules, LVS clean (sign-off); 0 router violations | the same |
-| SLVT share | <= 32% of cells | 13.4% of the final cells | 13.4% |
-| outline | 3:2 at 46% starting utilization, fixed | die 272.160 x 181.440 um (49,380.7 um²), core 266.328 x 176.040 um; 46.95% after routing (sign-off) | the same |
-| keep-out | 16 x 16 um in the northeast quadrant, no cell, no M1 to M5 | (189.324, 101.790) to (205.362, 117.990); no shape on M1 to M7 or V5 to V7 inside it in the GDS or the LEF | no shape on M1 to M5 |
-| monitor channel | (release 1.2) an opening from the keep-out to the north edge | (189.368, 117.990) to (191.528, 181.440), open on M6 and M7 in the LEF to the north edge, 32 M7 tracks; no M6 or M7 shape inside it; 14 M6 straps and 1 M7 strap cut, every piece fed | none: M6 to M9 closed over the keep-out |
-| frozen design | (release 1.2) metal alone | ports, netlist, clock tree, placement, base layers, pins, outline unchanged; 0 cells added, removed, resized or moved; 2,191 nets with new wiring (sign-off) | - |
+| power at TT on the workload | (release 1.3) at most 71.0 mW | 66.51 mW, 12.90 mW under release 1.2 (sign-off, estimate) | 79.41 mW (sign-off, estimate) |
+| core clock, setup at SS, 5% OCV, both modes | 941 ps, slack >= 0 | +27.7 ps worst, func at SS (sign-off) | +27.8 ps (sign-off) |
+| hold at SS and FF, both modes | slack >= 0 | +8.1 ps worst, at FF, at an SRAM address input (sign-off) | +9.0 ps worst, at FF (sign-off) |
+| port budgets and port skew | per interface, port skew <= 47 ps | pass; port skew 20.6 ps, clock skew 29.9 ps (sign-off) | pass; port skew 17.0 ps, clock skew 28.0 ps (sign-off) |
+| clock slew | 60 ps | 27.5 ps (sign-off) | 27.5 ps (sign-off) |
+| two-carrier report | <= 3,800 cycles | 3,714 (bench `workload`, sign-off) | 3,714 (bench `workload`, sign-off) |
+| bench, mutants, coverage | pass, 90% lines and branches | pass on the patched RTL with the unchanged bench; 29 of 30 mutants caught and 17 of 20 in control logic; 100% of lines and branches (sign-off) | pass; 29 of 30 mutants caught and 17 of 20 in control logic ([runs/mutants.rst](runs/mutants.rst)); 100% of lines and branches (sign-off) |
+| equivalence, gate-level bench, scan flush, four-state reset | pass | pass (sign-off equiv against the synthesized patched RTL, rtl and gatesim; scan flush of 8 chains; reset from an unknown start, with the eight gate enables known from the second edge after reset) | pass (sign-off equiv and gatesim; scan flush of 8 chains; reset from an unknown start) |
+| DRC and LVS | no violation | 0 DRC violations of 258 rules, LVS clean (sign-off); 0 router violations | 0 DRC violations of 258 rules, LVS clean (sign-off); 0 router violations |
+| SLVT share | <= 32% of cells | 13.4% of the final cells | 13.4% of the final cells |
+| outline | 3:2 at 46% starting utilization, fixed | the same die and core; 46.96% after routing (sign-off) | die 272.160 x 181.440 um (49,380.7 um²), core 266.328 x 176.040 um; 46.95% after routing (sign-off) |
+| keep-out | 16 x 16 um in the northeast quadrant, no cell, no M1 to M5 | (189.324, 101.790) to (205.362, 117.990); no shape on M1 to M7 or V5 to V7 inside it in the GDS or the LEF | the same |
+| monitor channel | (from release 1.2) an opening from the keep-out to the north edge | (189.368, 117.990) to (191.528, 181.440), open on M6 and M7 in the LEF to the north edge, 32 M7 tracks, no M6 or M7 shape inside | the same |
+| frozen design | (release 1.3) no cell moved; (release 1.2) metal alone | ports, netlist, clock tree, placement, base layers, pins, outline unchanged but for the listed cells: 8 gates added, 8 buffers and 48 fillers removed, the 8 SRAMs clocked by the gates; 0 cells moved or resized; 1,333 nets with new wiring (sign-off) | ports, netlist, clock tree, placement, base layers, pins, outline unchanged; 0 cells added, removed, resized or moved; 2,191 nets with new wiring (sign-off) |
 | pin edges, layers | estimates west, reports east, AXI and scan south; M1 to M7, M8 and M9 | floorplan check passes (12 of 12) on the final DEF | the same |
-| static IR drop | <= 3% per rail | 2.18% VDD, 1.66% VSS (sign-off, estimate) | the same |
-| power | recorded | 79.41 mW at TT on the workload (sign-off, estimate) | 79.40 mW |
-| global-route overflow | 0 | 0 tracks on the change's incremental route | 0 on the route stage |
-| region track use, M4 to M6 | <= 85% in every gcell | 0 of 6,076 region gcells over 85% on each layer of the change's own global route, with the budget's cut read on the database that it started from; worst 77.8% on M4, 55.6% on M5, 83.3% on M6 ([runs/monitor_congestion.png](runs/monitor_congestion.png)) | 0 over on the route stage's global route, the same worst figures ([runs/congestion.png](runs/congestion.png)) |
+| static IR drop | <= 3% per rail | 1.92% VDD, 1.52% VSS (sign-off, estimate) | 2.18% VDD, 1.66% VSS (sign-off, estimate) |
+| global-route overflow | 0 | 0 tracks on the change's incremental route | the same |
+| region track use, M4 to M6 | <= 85% in every gcell | 0 of 6,076 region gcells over 85% on each layer of the change's own global route, with the budget's cut read on the database that it started from; worst 77.8% on M4, 55.6% on M5, 83.3% on M6 ([runs/power_congestion.png](runs/power_congestion.png)) | the same figures on its own change's route ([runs/monitor_congestion.png](runs/monitor_congestion.png)) |
 | scan | 8 chains, every flop | 8 chains of 2,140 and 2,141 flops, flushed | the same |
-| cells | about 50,000 estimated, 100,000 in the limits | 90,764 synthesized, 108,034 placed and routed | the same |
+| cells | about 50,000 estimated, 100,000 in the limits | 90,571 synthesized (patched RTL), 108,034 placed and routed | 90,764 synthesized, 108,034 placed and routed |
 
 ## Building
 
@@ -72,9 +77,9 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the sign-off command's lock, design, bench, mutant and coverage checks, the
-model's tests, synthesis, the layout flow through scan stitching, the
-equivalence check of that netlist, the early sign-off run on the placed DEF,
-and the floorplan check. Other targets:
+model's tests, the lint and the bench of release 1.3's patched RTL, synthesis,
+the layout flow through scan stitching, the equivalence check of that
+netlist, the early sign-off run on the placed DEF, and the floorplan check. Other targets:
 
 | target | does |
 |---|---|
@@ -95,6 +100,12 @@ and the floorplan check. Other targets:
 | `make monitor-signoff` | every stage of both, the whole sign-off command on `signoff/hawfinch_csi_monitor.toml` and release 1.2's own copy of each step: scan flush, four-state reset, floorplan check, keep-out and channel check (`FAULT=gds_m7`, `gds_via`, `lef_channel`, `lef_north`, `lef_narrow` or `lef_cut` shows it failing) and the region's track use on the change's global route |
 | `make monitor-handoff`, `make monitor-view-arcs` | release 1.2's hand-off views in `build/handoff_monitor/`, and their Liberty arcs against its timing |
 | `make monitor-wired-gcells` | a reading of the region's track use by the final wires of both releases, for the records |
+| `make power-lint`, `make power-sim`, `make power-synth` | release 1.3's patched copy of the RTL in `build/power/rtl/`: lint, the twelve bench runs, and synthesis into `build/power/syn/` |
+| `make gate-delay` | the reading of each candidate clock gate's delay against the buffer's on release 1.2's database, into `build/power/pnr/reports/gate_delay.txt` |
+| `make power` | release 1.3's change on release 1.2's final database, into `build/power/pnr/`, with its GDS (the stages of releases 1.1 and 1.2 first) |
+| `make power-signoff` | releases 1.1, 1.2 and 1.3 from an empty build folder, the whole sign-off command on `signoff/hawfinch_csi_power.toml` and release 1.3's own copy of each step: scan flush, four-state reset with the gate enables, floorplan check, keep-out and channel check and the region's track use on the change's global route |
+| `make power-handoff`, `make power-view-arcs` | release 1.3's hand-off views in `build/handoff_power/`, and their Liberty arcs against its timing |
+| `make bank-access` | the SRAM banks' access counts from a sign-off run's workload activity (`BANK_ACTIVITY=folder`) |
 
 Make `build/` a link to a folder of your own under `/var/cache` before the
 first build. Each stage is redone when the content of its inputs changes.
@@ -126,6 +137,36 @@ change's database in `build/eco/` into `build/handoff_monitor/`. Its LEF is
 open on M1 to M7 over the keep-out and on M6 and M7 over the channel to the
 north edge. Run 52's Liberty arcs agreed with its block timing within
 0.46 ps at SS and FF.
+
+`make power-handoff` writes them for release 1.3 from the change's database
+in `build/power/pnr/` into `build/handoff_power/`. Its LEF is open exactly as
+release 1.2's. Run 54's Liberty arcs agreed with its block timing within
+0.46 ps at SS and FF.
+
+## Release 1.3
+
+Release 1.3 is commit ade8b74 on main. Its flow, RTL patch and change are
+those of commit d7ba63e, which run 54 built from an empty build folder in a
+clean clone (`make power-signoff SIGNOFF_FLAGS=--record`, every step
+passing); releases 1.1 and 1.2 in that run gave final DEFs identical to runs
+49 and 52. The commits from d7ba63e to ade8b74 add `runs/signoff.csv`
+rows from run 54, its pictures and records, documents, and a picture option
+of `scripts/layout_picture.tcl` with the make target that uses it. On run
+54's build, at commit ade8b74, `signoff run signoff/hawfinch_csi_power.toml --release` gave, in 6,134 s:
+
+    SIGNOFF PASS hawfinch_csi_power: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+with the record check passing 15 of 15 figures against `runs/signoff.csv`
+and the frozen check 9 of 9. The commits after ade8b74 change only this
+README and the run record.
+
+Release 1.3 differs from release 1.2 by eight clock gates: each SRAM bank's
+macro clock buffer became an ICGx5_ASAP7_75t_SL gate on the bank's
+registered request, 48 fillers under the gates were removed, and 2,111 nets
+were routed again, 2,087 of them in the network region
+([runs/sram_clock_gates.rst](runs/sram_clock_gates.rst)). Its RTL is the
+frozen RTL with `eco/sram_clock_gates.patch`, which make applies to a copy in
+`build/power/rtl/`.
 
 ## Release 1.2
 
@@ -200,9 +241,10 @@ term window, the self-checking bench (twelve runs, 100% line and branch
 coverage), the constraints of both modes, synthesis, scan, the designed
 clock tree, the layout flow from the floorplan to a routed, streamed layout
 with no global-route overflow and the network's region within its track
-use, the hand-off views, a whole `make signoff` (run 49) and, for release
-1.2, a whole `make monitor-signoff` (run 52) in which the sign-off command
-and every project step pass.
+use, the hand-off views, a whole `make signoff` (run 49), for release 1.2 a
+whole `make monitor-signoff` (run 52) and for release 1.3 a whole `make
+power-signoff` (run 54), in each of which the sign-off command and every
+project step pass.
 
 Open:
 
@@ -218,10 +260,18 @@ Open:
   is judged on the global route ([runs/monitor_channel.rst](runs/monitor_channel.rst)).
 - The sign-off command's DRC checks 107 of the die's 532 windows of 10 um,
   and which ones it drew over the opening's edges was not read.
+- Release 1.3's power figures rest on the SRAM's typical-only Liberty, which
+  charges a fixed energy at each clock edge, and on the bench's workload, in
+  which the first set of banks is accessed in 57.9% of the cycles and the
+  second in 29.9%; other traffic gives other savings.
+- Release 1.3 did not read the routed wires' track use in the region, as
+  `make monitor-wired-gcells` did for releases 1.1 and 1.2.
 
-Thin margins: hold +9.0 ps at FF, IR drop 2.18% of 3% (the chip's own drop
-adds to it), 86 cycles under the report bound, and the network's region at
-83.3% on M6 and 77.8% on M4, which is as full as the router's budget lets a
-gcell get. The ring around the region is not judged, and 150 of its M4
-gcells are over 85% in release 1.2 (151 in release 1.1). The cell count is
+Thin margins: hold +8.1 ps at FF in release 1.3, now at an SRAM input
+(+9.0 ps in releases 1.1 and 1.2), IR drop 1.92% of 3% (2.18% in release
+1.2; the chip's own drop adds to it), 86 cycles under the report bound, and
+the network's region at 83.3% on M6 and 77.8% on M4, which is as full as
+the router's budget lets a gcell get. The ring around the region is not
+judged, and 149 of its M4 gcells are over 85% in release 1.3 (150 in
+release 1.2, 151 in release 1.1). The cell count is
 1.8 times the requirements' estimate, most of it in the beam transform.
