@@ -273,12 +273,16 @@ monitor-handoff: $(MONITOR_HANDOFF_DIR)/$(TOP).gds $(ECO_VIEW_STAMP)
 monitor-view-arcs: monitor-handoff
 	$(call compare_arcs,$(MONITOR_HANDOFF_DIR),$(BUILD)/view_arcs_monitor)
 
+# Draw a picture of a DEF, 480 pixels wide: the DEF, the picture and more picture settings
+define layout_picture
+	PICTURE_DEF=$(1) PICTURE_FILE=$(abspath $(2)) PICTURE_WIDTH=480 $(3) QT_QPA_PLATFORM=offscreen \
+	    openroad -no_splash -exit scripts/layout_picture.tcl 2>&1 | grep "^picture"
+endef
+
 # Pictures of the change: the block with its M6 and M7 wires, which leave the opening clear,
 # and the track use of the network's region on the change's global route
 monitor-layout-picture: $(MONITOR_STAMP)
-	PICTURE_DEF=$(ECO_DIR)/9_final.def PICTURE_FILE=$(abspath runs/monitor_layout.png) PICTURE_WIDTH=480 \
-	    PICTURE_ROUTING_LAYERS="M6 M7" QT_QPA_PLATFORM=offscreen \
-	    openroad -no_splash -exit scripts/layout_picture.tcl 2>&1 | grep "^picture"
+	$(call layout_picture,$(ECO_DIR)/9_final.def,runs/monitor_layout.png,PICTURE_ROUTING_LAYERS="M6 M7")
 	@ls -l runs/monitor_layout.png
 
 monitor-congestion-figure: monitor-route-gcells
@@ -371,12 +375,9 @@ bank-access:
 POWER_GATES := u_front/u_cov_store/u_bank_*.u_gate.u_icg
 
 power-layout-picture: $(POWER_STAMP)
-	PICTURE_DEF=$(POWER_PNR_DIR)/9_final.def PICTURE_FILE=$(abspath runs/power_layout.png) PICTURE_WIDTH=480 \
-	    PICTURE_HIGHLIGHT="$(POWER_GATES)" QT_QPA_PLATFORM=offscreen \
-	    openroad -no_splash -exit scripts/layout_picture.tcl 2>&1 | grep "^picture"
-	PICTURE_DEF=$(POWER_PNR_DIR)/9_final.def PICTURE_FILE=$(abspath runs/power_gates.png) PICTURE_WIDTH=480 \
-	    PICTURE_HIGHLIGHT="$(POWER_GATES)" PICTURE_AREA="19.5 174 29.5 180" QT_QPA_PLATFORM=offscreen \
-	    openroad -no_splash -exit scripts/layout_picture.tcl 2>&1 | grep "^picture"
+	$(call layout_picture,$(POWER_PNR_DIR)/9_final.def,runs/power_layout.png,PICTURE_HIGHLIGHT="$(POWER_GATES)")
+	$(call layout_picture,$(POWER_PNR_DIR)/9_final.def,runs/power_gates.png,PICTURE_HIGHLIGHT="$(POWER_GATES)" \
+	    PICTURE_AREA="19.5 174 29.5 180")
 	@ls -l runs/power_layout.png runs/power_gates.png
 
 power-congestion-figure: power-route-gcells

@@ -41,10 +41,10 @@ proc draw_picture {} {
     gui::set_display_controls "Heat Maps/$::heat_map" visible true
   }
   puts "picture: writing $::image_file"
+  set options [list -width $::image_width]
   if {$::area ne ""} {
-    save_image -area $::area -width $::image_width $::image_file
-  } else {
-    save_image -width $::image_width $::image_file
+    lappend options -area $::area
   }
+  save_image {*}$options $::image_file
 }
 gui::show draw_picture false
