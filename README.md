@@ -158,7 +158,8 @@ of `scripts/layout_picture.tcl` with the make target that uses it. On run
 
 with the record check passing 15 of 15 figures against `runs/signoff.csv`
 and the frozen check 9 of 9. The commits after ade8b74 change only this
-README and the run record.
+README, the run record, and the picture recipes, which redraw the same
+pictures.
 
 Release 1.3 differs from release 1.2 by eight clock gates: each SRAM bank's
 macro clock buffer became an ICGx5_ASAP7_75t_SL gate on the bank's
