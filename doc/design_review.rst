@@ -276,3 +276,69 @@ These cases showed no fault: the bank's clock power (1.345 pJ at each edge,
 timing (``req_q`` changes only while the gate's latch is closed, and has a
 full cycle to the next edge), scan shift and capture, a reset in mid-traffic,
 and equivalence against the synthesized patched RTL.
+
+Review of the speed grade
+-------------------------
+
+The plan's section on the 1.125 GHz grade was reviewed before the change's
+script was written. DR-47 to DR-50 come from a first reading of the section.
+DR-51 to DR-55 come from a reviewer who had only the requirements and the
+section, and who worked the cases with the kit's Liberty and LEF.
+
+=====  ===========================================  ========  ===========================================  ==================================
+ID     failing case                                 severity  fix                                          covered by
+=====  ===========================================  ========  ===========================================  ==================================
+DR-47  The workload would run at the old clock.     serious   The grade's own design file at 0.888 and     ``make fast-check-files``, seen to
+       Release 1.3's design file sets 0.941 and               1.776 ns. ``make fast-check-files`` fails    fail on a changed uncertainty
+       1.882 ns, the bench takes its period from              unless it and the grade's constraints        line; the grade's sign-off power
+       it, and the power check needs the                      differ from the frozen files only in the     and bench, with the workload's
+       constraints' period within 1%, while                   periods, and CI runs it                      period in the record
+       941/888 is 6.0% off
+DR-48  Routing only the touched nets puts the       serious   A change that routes takes the region's M4   ``make fast-route-congestion`` on
+       region over 85%: in run 50a, 25 region M4              to M6 wires off and routes them again under  the route that the grade judges
+       gcells ended at 8 of 9 or 7 of 8 tracks                the budget. Swaps alone route nothing and
+                                                              are judged on release 1.3's route, as the
+                                                              record says
+DR-49  Hold repaired only below zero spends the FF  serious   After each batch the hold slack through      the grade's sign-off hold at FF in
+       margin. An SLVT FAx1 is 3.0 to 4.8 ps                  every swapped cell is read at both corners,  both modes, with the worst hold
+       faster at FF than its LVT twin, so a short             and a swap that leaves it below 9.56 ps      path before and after in the
+       path through two swapped stages falls from             (+8.06 ps and a 1.5 ps guard) is taken back  record
+       +8.06 ps to between +2.1 and -1.5 ps                   and not tried again. Goal: hold at least
+                                                              +8.0 ps
+DR-50  The AXI4-Lite, ``aresetn`` and               moderate  The plan's figures are mended. The           the grade's sign-off port budgets;
+       ``scan_in[7]`` shares shrink by 106 ps, not            selection times the block again after each   the swap report
+       53; a swap gains 7 to 10 ps at SS, and an              batch, so the added load is in every figure
+       SLVT input loads its driver 3 to 5% more;              it reads
+       FAx1 has no larger size, and a resized cell
+       grows east
+DR-51  The plan told the chip that it changes only  serious   The plan and the integration notes state     not covered by a check; the
+       its clocks. A chip that kept release 1.3's             that the chip takes every view of the grade  integration notes
+       GDS, netlist, SPEF and Liberty would run               but the LEF, which is the same. The grade's
+       release 1.3's cells at 888 ps (WNS -25.3               views are gathered in a folder of their
+       ps), and no chip-level check would see it,             own. The Liberty header carries no grade
+       because the abstract is the same                       marker, because the view script is shared
+                                                              with the frozen releases
+DR-52  Nothing checked that no wire changes,        moderate  The [frozen] table also keeps the wires and  the frozen and goal checks of the
+       though the region is judged on release                 vias of M1 to M7, and a goal holds           grade's sign-off
+       1.3's route because of it                              ``nets_rerouted`` at 0
+DR-53  The port-skew bar tightens to 44.4 ps, and   moderate  The plan gives release 1.3's port skew,      the grade's sign-off clocks check
+       no step of the method can change port skew             20.6 ps (run 54), against the new bar
+DR-54  The stopping rule ignored the SLVT limit,    moderate  The script stops before the SLVT count       the floorplan check's SLVT share;
+       so a run could close setup at more than 32%            passes 32% of the cells and reports what     the swap report
+       SLVT                                                   still fails
+DR-55  The selection read hold in the functional    moderate  The change reads hold in the shift mode      the shift reading in the change's
+       mode only, while the D-pin hold arc of                 after the swaps, and sign-off judges both    log; the grade's sign-off hold
+       SDFHx1 has no condition, so the shift mode             modes
+       times the swapped paths too
+=====  ===========================================  ========  ===========================================  ==================================
+
+These cases showed no fault: the periods (888 ps rounds 888.9 ps down, and
+1,776 ps is exactly twice it), the port shares, the SLVT budget (about
+20,100 swaps), the power estimate (about 69 mW with at most 0.4 mW of added
+leakage, which 20,000 FAx1 swaps would not reach), IR drop (about 2.0%),
+the SLVT to LVT delay ratio at SS (0.81 to 0.83), the gain of a swapped FAx1
+stage (7.8 to 10.1 ps at SS, 2.7 to 4.3 ps at FF), hold at SS (the FF floor
+binds first), the LEF of the 212 LVT and SLVT pairs (only the threshold
+layers differ, and abutting flavours are clean under the kit's rules), the
+SRAM's minimum period (157 ps), and the loop's end (each cell is swapped at
+most once, and a cell taken back is not tried again).

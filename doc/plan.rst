@@ -1347,3 +1347,195 @@ reach is listed with its reason.
 folder and runs the sign-off with the project's own steps: the scan flush of
 the 8 chains, the four-state reset, the floorplan check, the keep-out and
 channel check, and the region's track use on the change's own global route.
+
+Speed grade at 1.125 GHz
+------------------------
+
+Release 1.4 is a second grade of release 1.3 for a modem that runs the
+engine's clock source one step higher. The core clock is 1.125 GHz and the
+AXI4-Lite clock is half of it, from the same source. The grade has the same
+RTL (the frozen RTL with ``eco/sram_clock_gates.patch``), outline, pins,
+keep-out, monitor channel and abstract as release 1.3. The chip keeps its
+floorplan and its wiring to the block, and takes every other view of the
+grade with the new clocks: the GDS, the netlist, the SPEF and the Liberty
+models. Keeping release 1.3's views would run its slower cells at 888 ps,
+and no chip-level check would see it, because the abstract is the same.
+Release 1.3 stays the 1.0625 GHz hand-off, and make builds both.
+
+Clocks and targets
+~~~~~~~~~~~~~~~~~~
+
+========  ============  =========  ==========================================
+clock     port          mode       period
+========  ============  =========  ==========================================
+core_clk  ``clk``       func       888 ps (1.125 GHz, rounded down to the ps)
+axi_clk   ``aclk``      func       1,776 ps, exactly twice the core period
+both      both          shift      5,000 ps (200 MHz), as before
+========  ============  =========  ==========================================
+
+Uncertainty (30 ps setup, 8 ps hold) and the 5% OCV derate are unchanged.
+Every other target of the block holds as it stands. The port budgets stay in
+ps, because the neighbours have not moved, so the block's own share of a
+core-clock port path shrinks by 53 ps and that of an AXI4-Lite, ``aresetn``
+or ``scan_in[7]`` path by 106 ps. The port-skew bar is 5% of the core period,
+44.4 ps instead of 47.0 ps. No step of the change moves a clock, so port
+skew stays at release 1.3's 20.6 ps (run 54). The grade also keeps the SLVT limit of 32% of
+cells, the IR-drop limit of 3% per rail, zero global-route overflow, at most
+85% track use on M4 to M6 in the network region, 3,800 report cycles, the
+keep-out and channel, DRC and LVS.
+
+The grade has two targets of its own: no cell moves, and hold at FF stays at
+least +8.0 ps, so that the chip gets no less hold margin from the grade than
+from release 1.3 (+8.06 ps at sign-off, run 54).
+
+Timing before the change
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3's final database, timed on its own SS extraction with the two
+periods set to 888 and 1,776 ps, misses setup as follows:
+
+=========================  =====================
+figure                     value
+=========================  =====================
+WNS                        -25.3 ps
+TNS                        -3.30 ns
+failing endpoints          353
+below -20 ps               14
+above -10 ps               192
+hold at SS                 +24.2 ps
+=========================  =====================
+
+=====================================  ===================
+unit                                   failing endpoints
+=====================================  ===================
+beam transform (dot products)          278
+accumulator                            43
+rank-2 evaluators                      21
+covariance store                       6
+CQI                                    5
+=====================================  ===================
+
+The worst path is a 17-stage FAx1 carry chain in a dot product, 11 of whose
+stages are LVT. Hold does not depend on the period, and no pulse-width or
+period check fails at 888 ps. The SRAM read paths keep about 206 ps.
+``make fast-reading`` repeats this reading on the database that the build
+made, and the run record gives its figures.
+
+Method
+~~~~~~
+
+The grade is a change on release 1.3's final database, because every failing
+path can be made faster without moving a cell. The LVT and SLVT cells of the
+kit differ only in their threshold implant layers. They have the same
+footprint and pin shapes, so a cell swapped for its twin keeps its place and
+its wires, and only the GDS changes. At SS an SLVT cell takes 0.81 to 0.83 of
+its LVT twin's delay at equal slew and load, so a swapped FAx1 stage gains 7
+to 10 ps, and three or four swaps close the worst path. FAx1 has no larger
+size, so the carry chains can only be swapped.
+
+The change script takes these steps:
+
+1. It times the database at SS and FF with the grade's constraints and the
+   release's extraction.
+2. It takes the worst path of each endpoint that misses setup at SS, plus a
+   small margin, and scores every LVT cell on those paths by the delay that
+   its swap is expected to save, summed over the paths through it. It swaps
+   the cells with the largest score first, a batch at a time, and times the
+   block again after each batch.
+3. A swap also speeds every short path through the cell, by 3 to 5 ps a
+   stage at FF, so two swapped stages on one short path would take a
+   +8.06 ps hold path to about zero. After each batch the script reads the
+   hold slack through every cell of the batch at both corners and takes
+   back each swap whose cell now lies on a hold path below 9.56 ps
+   (+8.06 ps and a guard of 1.5 ps, because the flow's timing reads hold at
+   FF about 1 ps better than sign-off does). Such a cell is not tried again.
+4. It stops when no endpoint misses setup at SS, when no candidate is left,
+   or before the SLVT count passes 32% of the cells, and reports what is
+   left.
+
+The script reads hold in the functional mode. The D-pin hold arc of the scan
+flops has no condition, so the shift mode times the same paths, and the
+change reads the shift mode's hold after the swaps. Setup is closed on the
+flow's own extraction, which puts about 20% more capacitance on a net than
+sign-off's and reads setup at SS about 8 ps worse (run 54: +19.7 ps against
+sign-off's +27.7 ps at 941 ps), so the margin is on the safe side.
+
+Upsizing of cells other than carry cells, and delay cells for hold, come only
+if swaps cannot close. A larger cell grows east from its origin and needs
+free sites there, and any change that routes nets again takes the network
+region's M4 to M6 wires off and routes them with the touched nets under the
+region's budget, as release 1.3's change does. Routing the touched nets alone
+left 25 region gcells over 85% in run 50a. If the change makes swaps alone,
+no wire changes, and the region is judged on release 1.3's route. The clock
+tree, the SRAM clock gates and every register stay as they are.
+
+The change also gives back the SLVT share, the cells swapped by unit and by
+kind, and the nets routed again (none for swaps alone).
+
+Budgets
+~~~~~~~
+
+Release 1.3 has 14,435 SLVT cells of 108,009 (13.4%), so the 32% limit
+leaves about 20,100 swaps, against an expected 3,000 to 6,000. An SLVT input
+also loads its driver 3 to 5% more, which the timing after each batch
+includes.
+
+Dynamic power rises with the clock by 941/888, or 6.0%. Of release 1.3's
+66.51 mW, 32.0 mW is the fixed allowance of 4 mW a SRAM, so about 34.5 mW
+scales to 36.6 mW. With at most 0.4 mW of added leakage, the grade should
+draw about 69 mW at TT on the workload. There is no power target. IR drop
+scales with the current, from 1.92% to about 2.0%. The SRAM keeps its
+typical-only view and its 10% derate, so paths through a macro are sped up
+only on their logic, and the power and IR figures are estimates.
+
+Constraints and design file
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The frozen constraints, design file and flow stay as they are, so that
+releases 1.1 to 1.3 build as before. The grade has its own functional
+constraints, ``constraints/fast_func.sdc``, which differ from
+``constraints/func.sdc`` only in the two periods, and its own design file,
+``eco/fast_design.json``, which differs from ``eco/power_design.json`` only
+in the two clocks' ``period_ns`` and ``target_ns`` (0.888 and 1.776). The
+testbench, and with it the sign-off workload that gives the power, runs at
+the design file's period, and the power check needs the constraints' period
+within 1%. ``make fast-check-files`` fails if either file differs in
+anything else, and CI runs it. The shift constraints serve both grades.
+
+Sign-off and hand-off
+~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/hawfinch_csi_fast.toml`` includes the locked
+``signoff/hawfinch_csi_fast.limits.toml``, which holds the block's limits at
+the new periods. Its design is the grade's design file on release 1.3's
+patched RTL, and ``files.synth`` is release 1.3's synthesis. Its [frozen]
+table starts from release 1.3's final DEF and keeps ports, logic, clock tree,
+placement, pins, pin order and outline. A Vt swap is a change of size in the
+logic check's terms. Any cell that the change adds or removes is listed in
+the table's exceptions with its reason. For swaps alone the table also
+keeps the wires and vias of M1 to M7, because the region is then judged on
+release 1.3's route. The grade's goals are ``cells_moved`` at most 0,
+``nets_rerouted`` at most 0 and ``hold_slack_ns`` at least 0.008.
+The testbench is locked and must pass unchanged.
+
+``make fast-signoff`` builds releases 1.1, 1.2 and 1.3 and the grade from an
+empty build folder and runs the sign-off with the project's own steps: the
+scan flush of the 8 chains on the grade's netlist, the four-state reset, the
+floorplan check of its DEF (with the SLVT share), the keep-out and channel
+check of its GDS and LEF, and the region's track use on the route that the
+grade judges.
+
+The hand-off is the GDS, the LEF (which must equal release 1.3's, and make
+checks that), the netlist with its SPEF, Liberty models at SS and FF, and the
+SDC of each mode at the new periods.
+
+If the change cannot close
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+If swaps and the allowed repairs cannot close setup within the SLVT limit and
+the hold target, the second attempt is a new placement onward at the new
+clocks on the same floorplan, in its own build folder and configuration. The
+third is a change of the limiting path's RTL, with its reason from the
+report, under the locked testbench and the 3,800-cycle bound. A target that
+all three miss is listed as pending with its best figure, its run and what
+limits it.
