@@ -4,8 +4,11 @@ LAYOUT := laypnr
 PNR_DIR := $(BUILD)/pnr
 PNR_LOG_DIR := $(PNR_DIR)/logs
 PNR_HOOK_DIR := tools/pnr_hooks
-PNR_COMMON := flow/settings.tcl flow/common.tcl constraints/func.sdc tools/pnr.mk $(wildcard $(PNR_HOOK_DIR)/*.tcl)
-PNR_ENV := NETLIST=$(NETLIST) SDC=constraints/func.sdc PNR_DIR=$(PNR_DIR) PNR_HOOK_DIR=$(PNR_HOOK_DIR) \
+
+# The layout's functional constraints; the 1.125 GHz grade's placement attempt gives its own
+FLOW_SDC ?= constraints/func.sdc
+PNR_COMMON := flow/settings.tcl flow/common.tcl $(FLOW_SDC) tools/pnr.mk $(wildcard $(PNR_HOOK_DIR)/*.tcl)
+PNR_ENV := NETLIST=$(NETLIST) SDC=$(FLOW_SDC) PNR_DIR=$(PNR_DIR) PNR_HOOK_DIR=$(PNR_HOOK_DIR) \
     PLATFORM_DIR=$(PLATFORM_DIR) PNR_THREADS=4
 
 # Each stage stops on any input that the tool would drop or guess, a constraint that
