@@ -38,11 +38,18 @@ POWER_DESIGN := eco/power_design.json
 POWER_PATCH := eco/sram_clock_gates.patch
 POWER_RTL := $(shell DESIGN_FILE=$(POWER_DESIGN) tclsh scripts/design_field.tcl files)
 
+# Release 1.4, the 1.125 GHz grade, changes release 1.3's final database. Its constraints and
+# design file differ from the frozen ones only in the clock periods.
+FAST_DIR := $(BUILD)/fast
+FAST_SDC := constraints/fast_func.sdc
+FAST_DESIGN := eco/fast_design.json
+
 include tools/tools.mk
 -include tools/pnr.mk
 -include tools/pnr_route.mk
 -include tools/eco.mk
 -include tools/power.mk
+-include tools/fast.mk
 
 help:
 	@echo "targets: rtl-lint sim synth equiv equiv-placed model-test signoff-function signoff-early ci"
@@ -51,6 +58,7 @@ help:
 	@echo "hand-off: handoff view-arcs"
 	@echo "release 1.2: monitor monitor-signoff monitor-handoff monitor-view-arcs monitor-check-keepout monitor-route-congestion"
 	@echo "release 1.3: power-rtl power-lint power-sim power-synth power power-signoff power-handoff power-view-arcs"
+	@echo "release 1.4: fast-check-files fast-reading fast fast-signoff fast-handoff fast-view-arcs fast-check-lef"
 
 # RTL checks
 rtl-lint: lint-synthesis
@@ -214,7 +222,7 @@ model-test:
 # beside the layout chain. A step behind a failed synthesis or placement is counted failed
 # without a run.
 CI_BACKGROUND := signoff-function power-sim
-CI_STEPS := model-test power-lint synth place-ci equiv-placed signoff-early check-floorplan
+CI_STEPS := model-test power-lint fast-check-files synth place-ci equiv-placed signoff-early check-floorplan
 CI_LAYOUT := synth place-ci
 CI_AFTER_LAYOUT := place-ci equiv-placed signoff-early check-floorplan
 
@@ -388,6 +396,69 @@ power-congestion-figure: power-route-gcells
 .PHONY: power-rtl power-lint power-sim power-synth power-build power-signoff power-signoff-run power-scan-shift
 .PHONY: power-reset-4state power-check-floorplan power-check-keepout power-route-congestion power-handoff
 .PHONY: power-view-arcs bank-access power-layout-picture power-congestion-figure
+
+# Release 1.4: the 1.125 GHz grade
+# The grade's constraints and design file may differ from the frozen ones only in the periods.
+# FAST_SDC=FILE or FAST_DESIGN=FILE checks another copy.
+fast-check-files:
+	tclsh scripts/check_grade_files.tcl constraints/func.sdc $(FAST_SDC) 2 \
+	    "-period 941 " "-period 888 " "-period 1882 " "-period 1776 "
+	tclsh scripts/check_grade_files.tcl $(POWER_DESIGN) $(FAST_DESIGN) 4 \
+	    '"period_ns": 0.941' '"period_ns": 0.888' '"target_ns": 0.941' '"target_ns": 0.888' \
+	    '"period_ns": 1.882' '"period_ns": 1.776' '"target_ns": 1.882' '"target_ns": 1.776'
+
+# The grade's abstract must equal release 1.3's
+fast-check-lef: $(FAST_STAMP)
+	cmp $(POWER_PNR_DIR)/9_final.lef $(FAST_PNR_DIR)/9_final.lef
+	@echo "speed grade: the abstract equals release 1.3's"
+
+# Build releases 1.1 to 1.3 and the grade, then sign the grade off with its own copy of every step
+FAST_CONFIG := signoff/$(TOP)_fast.toml
+FAST_HANDOFF_DIR := $(BUILD)/handoff_fast
+FAST_STEPS := fast-signoff-run fast-scan-shift fast-reset-4state fast-check-floorplan fast-check-keepout \
+    fast-check-lef fast-route-congestion
+
+fast-build: fast-check-files power-synth fast
+
+fast-signoff:
+	@STEP_LOG_DIR=$(BUILD)/fast_steps BUILD_STEP=fast-build BUILD_ARGS="ROUTE_ANYWAY=1" STEPS="$(FAST_STEPS)" \
+	    SIGNOFF_STEP=fast-signoff-run MAKE="$(MAKE)" scripts/signoff_steps.sh
+
+fast-signoff-run:
+	signoff run $(FAST_CONFIG) -j 4 $(SIGNOFF_FLAGS)
+
+fast-scan-shift:
+	$(MAKE) scan-shift PNR_DIR=$(FAST_PNR_DIR) SCAN_DIR=$(BUILD)/fast_scan_shift
+
+fast-reset-4state:
+	$(MAKE) reset-4state PNR_DIR=$(FAST_PNR_DIR) RESET_DIR=$(BUILD)/fast_reset_4state \
+	    RESET_ARGS="-D SRAM_CLOCK_GATES +incdir+tests/reset"
+
+fast-check-floorplan:
+	@test -f $(FAST_PNR_DIR)/9_final.def || { echo "fast-check-floorplan: no DEF $(FAST_PNR_DIR)/9_final.def"; exit 1; }
+	CHECK_DEF=$(FAST_PNR_DIR)/9_final.def CHECK_FAULT=$(FAULT) PNR_DIR=$(FAST_PNR_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+	    openroad -no_splash -exit scripts/check_floorplan.tcl 2>&1 | grep -v "^\[INFO ODB"
+
+fast-check-keepout:
+	@test -f $(FAST_GDS) || { echo "fast-check-keepout: no GDS $(FAST_GDS)"; exit 1; }
+	CHECK_GDS=$(FAST_GDS) CHECK_LEF=$(FAST_PNR_DIR)/9_final.lef CHECK_DEF=$(FAST_PNR_DIR)/9_final.def \
+	    CHECK_FLOORPLAN=$(FAST_PNR_DIR)/reports/floorplan.txt CHECK_CHANNEL=$(FAST_PNR_DIR)/reports/monitor_channel.txt \
+	    CHECK_FAULT=$(FAULT) $(KEEPOUT_PYTHON) scripts/check_keepout.py
+
+# The swaps route no net, so the region is judged on release 1.3's route, which the grade keeps
+fast-route-congestion: power-route-congestion
+
+$(FAST_HANDOFF_DIR)/$(TOP).gds: $(FAST_GDS_STAMP) scripts/merge_gds.py
+	$(call merge_handoff_gds,$(FAST_GDS),$@)
+
+fast-handoff: $(FAST_HANDOFF_DIR)/$(TOP).gds $(FAST_VIEW_STAMP)
+	$(call gather_handoff,$(FAST_PNR_DIR),$(FAST_VIEW_DIR),$(FAST_HANDOFF_DIR),$(FAST_PNR_DIR)/9_final.v)
+
+fast-view-arcs: fast-handoff
+	$(call compare_arcs,$(FAST_HANDOFF_DIR),$(BUILD)/view_arcs_fast)
+
+.PHONY: fast-check-files fast-check-lef fast-build fast-signoff fast-signoff-run fast-scan-shift fast-reset-4state
+.PHONY: fast-check-floorplan fast-check-keepout fast-route-congestion fast-handoff fast-view-arcs
 
 .PHONY: help rtl-lint sim synth equiv signoff-function signoff-early model-test ci equiv-placed
 .PHONY: signoff signoff-run check-floorplan-final route-congestion congestion-figure handoff view-arcs
