@@ -57,6 +57,12 @@ $(FAST_GDS_STAMP): $(FAST_STAMP)
 	@grep "^stream" $(FAST_LOG_DIR)/stream_gds.log
 	touch $@
 
+# Bound on what upsizing could add to the swaps on the endpoints that still fail, read on the
+# grade's database without changing it
+fast-upsize-reading: $(FAST_STAMP)
+	$(call fast_script,upsize_reading,$(FAST_FLAGS))
+	@grep -h "^upsize" $(FAST_LOG_DIR)/upsize_reading.log
+
 # Timing views of the change, one corner a session, from the grade's functional constraints.
 # The view script names a view by its constraints, so the functional one is renamed as the
 # hand-off names it.
@@ -90,4 +96,4 @@ fast: $(FAST_STAMP) $(FAST_GDS_STAMP)
 fast-reading: $(FAST_READING_STAMP)
 fast-views: $(FAST_VIEW_STAMP)
 
-.PHONY: fast fast-reading fast-views fast-wired-gcells
+.PHONY: fast fast-reading fast-views fast-wired-gcells fast-upsize-reading

@@ -63,9 +63,13 @@ $(POWER_GDS_STAMP): $(POWER_STAMP)
 	@grep "^stream" $(POWER_LOG_DIR)/stream_gds.log
 	touch $@
 
-# Timing views of the change, one corner a session
+# Timing views of the change, one corner a session. The view script names the functional view
+# by its constraints, which the grade's placement attempt gives as fast_func, so that view is
+# renamed as the hand-off names it.
+FUNC_VIEW_MODE ?= func
 POWER_VIEW_DIR := $(POWER_PNR_DIR)/views
-POWER_VIEW_STAMP := $(POWER_VIEW_DIR)/.stamp-$(call chain_hash,flow/views.tcl tools/power.mk constraints/shift.sdc,$(POWER_STAMP))
+POWER_VIEW_STAMP := $(POWER_VIEW_DIR)/.stamp-$(call chain_hash,flow/views.tcl tools/power.mk constraints/$(FUNC_VIEW_MODE).sdc \
+    constraints/shift.sdc,$(POWER_STAMP))
 
 define power_view_session
 	$(POWER_ENV) VIEW_KIND=$(1) VIEW_CORNER=$(2) VIEW_MODE=$(3) $(LAYOUT) $(LAYOUT_FLAGS) \
@@ -77,10 +81,11 @@ endef
 $(POWER_VIEW_STAMP): $(POWER_STAMP)
 	mkdir -p $(POWER_VIEW_DIR)
 	rm -f $(POWER_VIEW_DIR)/.stamp-*
-	$(call power_view_session,liberty,slow,func)
-	$(call power_view_session,liberty,fast,func)
-	$(call power_view_session,sdc,slow,func)
+	$(call power_view_session,liberty,slow,$(FUNC_VIEW_MODE))
+	$(call power_view_session,liberty,fast,$(FUNC_VIEW_MODE))
+	$(call power_view_session,sdc,slow,$(FUNC_VIEW_MODE))
 	$(call power_view_session,sdc,slow,shift)
+	test $(FUNC_VIEW_MODE) = func || mv $(POWER_VIEW_DIR)/$(TOP)_$(FUNC_VIEW_MODE).sdc $(POWER_VIEW_DIR)/$(TOP)_func.sdc
 	touch $@
 
 # Track use of the network's region on the change's own global route, against the capacity of

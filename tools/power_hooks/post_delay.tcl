@@ -1,0 +1,3 @@
+# Run checks on the database that the gate reading times
+
+check_run {placement routed clocked timed}
