@@ -59,6 +59,7 @@ help:
 	@echo "release 1.2: monitor monitor-signoff monitor-handoff monitor-view-arcs monitor-check-keepout monitor-route-congestion"
 	@echo "release 1.3: power-rtl power-lint power-sim power-synth power power-signoff power-handoff power-view-arcs"
 	@echo "release 1.4: fast-check-files fast-reading fast fast-signoff fast-handoff fast-view-arcs fast-check-lef"
+	@echo "release 1.4, placed again: fast-place fast-place-signoff fast-place-handoff fast-place-view-arcs"
 
 # RTL checks
 rtl-lint: lint-synthesis
@@ -192,14 +193,14 @@ handoff: $(HANDOFF_GDS) $(VIEW_STAMP)
 	$(call gather_handoff,$(PNR_DIR),$(VIEW_DIR),$(HANDOFF_DIR),$(FINAL_NETLIST))
 
 # Liberty arcs against the timing of the final netlist, one corner a session: the hand-off
-# folder and the folder of the comparison
+# folder, the folder of the comparison and any more settings
 define compare_arcs
 	rm -rf $(2)
 	mkdir -p $(2)
 	for corner in $(HANDOFF_CORNERS); do \
 	    for step in block model; do \
 	        echo "view arcs: $$step at $$corner, log in $(2)/$${step}_$$corner.log"; \
-	        ARC_CORNER=$$corner ARC_STEP=$$step HANDOFF_DIR=$(1) ARC_DIR=$(2) \
+	        ARC_CORNER=$$corner ARC_STEP=$$step HANDOFF_DIR=$(1) ARC_DIR=$(2) $(3) \
 	            sta -no_splash -threads 4 -exit scripts/view_arcs.tcl > $(2)/$${step}_$$corner.log 2>&1 \
 	            || { tail -20 $(2)/$${step}_$$corner.log; exit 1; }; \
 	        grep -h "^arcs" $(2)/$${step}_$$corner.log; \
@@ -455,7 +456,42 @@ fast-handoff: $(FAST_HANDOFF_DIR)/$(TOP).gds $(FAST_VIEW_STAMP)
 	$(call gather_handoff,$(FAST_PNR_DIR),$(FAST_VIEW_DIR),$(FAST_HANDOFF_DIR),$(FAST_PNR_DIR)/9_final.v)
 
 fast-view-arcs: fast-handoff
-	$(call compare_arcs,$(FAST_HANDOFF_DIR),$(BUILD)/view_arcs_fast)
+	$(call compare_arcs,$(FAST_HANDOFF_DIR),$(BUILD)/view_arcs_fast,ARC_SDC=$(FAST_SDC))
+
+# Second attempt at the grade: the layout of releases 1.1 to 1.3 placed again from the same
+# floorplan and netlist at the grade's clocks, in a build folder of its own. Its steps are release
+# 1.3's, run in that folder.
+FAST_PLACE_BUILD := $(BUILD)/fast_place
+FAST_PLACE_CONFIG := signoff/$(TOP)_fast_place.toml
+FAST_PLACE_ARGS := BUILD=$(FAST_PLACE_BUILD) SYNTH_DIR=$(SYNTH_DIR) FLOW_SDC=$(FAST_SDC) FUNC_VIEW_MODE=fast_func \
+    ARC_SDC=$(FAST_SDC)
+FAST_PLACE_STEPS := fast-place-signoff-run fast-place-scan-shift fast-place-reset-4state fast-place-check-floorplan \
+    fast-place-check-keepout fast-place-check-lef fast-place-route-congestion
+
+fast-place: synth
+	$(MAKE) power $(FAST_PLACE_ARGS)
+
+fast-place-build: fast-check-files power-synth power fast-place
+
+fast-place-signoff:
+	@STEP_LOG_DIR=$(BUILD)/fast_place_steps BUILD_STEP=fast-place-build BUILD_ARGS="ROUTE_ANYWAY=1" \
+	    STEPS="$(FAST_PLACE_STEPS)" SIGNOFF_STEP=fast-place-signoff-run MAKE="$(MAKE)" scripts/signoff_steps.sh
+
+fast-place-signoff-run:
+	signoff run $(FAST_PLACE_CONFIG) -j 4 $(SIGNOFF_FLAGS)
+
+fast-place-scan-shift fast-place-reset-4state fast-place-check-floorplan fast-place-check-keepout \
+fast-place-route-congestion fast-place-handoff fast-place-view-arcs:
+	$(MAKE) $(patsubst fast-place-%,power-%,$@) $(FAST_PLACE_ARGS)
+
+# The attempt's abstract must equal release 1.3's
+fast-place-check-lef: power
+	cmp $(POWER_PNR_DIR)/9_final.lef $(FAST_PLACE_BUILD)/power/pnr/9_final.lef
+	@echo "speed grade: the placement attempt's abstract equals release 1.3's"
+
+.PHONY: fast-place fast-place-build fast-place-signoff fast-place-signoff-run fast-place-scan-shift
+.PHONY: fast-place-reset-4state fast-place-check-floorplan fast-place-check-keepout fast-place-route-congestion
+.PHONY: fast-place-handoff fast-place-view-arcs fast-place-check-lef
 
 .PHONY: fast-check-files fast-check-lef fast-build fast-signoff fast-signoff-run fast-scan-shift fast-reset-4state
 .PHONY: fast-check-floorplan fast-check-keepout fast-route-congestion fast-handoff fast-view-arcs

@@ -56,3 +56,7 @@ close $out
 puts "gate delay: wrote $report_dir/gate_delay.txt, change of arrival at the macro clk pins, the largest over the banks,"
 puts "gate delay: worst slacks at the macros and in the block, and the worst rising slew at the macro clk pins"
 stage_time gate_delay $start
+
+# The reading changes nothing and its slacks rest on placement estimates, so its run is not
+# judged on setup
+run_hook post_delay

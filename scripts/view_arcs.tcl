@@ -98,7 +98,7 @@ foreach lib [corner_libs [dict get $corners $corner]] {
   read_liberty $lib
 }
 read_liberty $sram_lib
-set sdc_file $repo_dir/constraints/func.sdc
+set sdc_file [env_or ARC_SDC $repo_dir/constraints/func.sdc]
 
 if {$step eq "block"} {
 

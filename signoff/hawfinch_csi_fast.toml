@@ -54,7 +54,7 @@ reason = "the registers are whole words, so the byte address bits [1:0] are igno
 [frozen]
 start = "build/power/pnr/9_final.def"
 keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
-layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "via"]
+layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "V1", "V2", "V3", "V4", "V5", "V6", "V7"]
 reason = "the grade changes only the threshold flavour of cells on failing paths, which keeps every footprint, pin shape and wire"
 
 # The grade's own targets: no cell moved, no net routed again, and hold at least release 1.3's
