@@ -86,11 +86,13 @@ $(FAST_VIEW_STAMP): $(FAST_STAMP)
 	mv $(FAST_VIEW_DIR)/$(TOP)_fast_func.sdc $(FAST_VIEW_DIR)/$(TOP)_func.sdc
 	touch $@
 
-# Track use of the region by the routed wires of release 1.3 and of the grade, as for releases
-# 1.1 and 1.2
+# Track use of the region by the routed wires of release 1.3, of the swap change and of the
+# placement attempt, as for releases 1.1 and 1.2
 fast-wired-gcells: $(EMPTY_GRID_STAMP) $(POWER_STAMP) $(FAST_STAMP)
+	@test -f $(FAST_PLACE_BUILD)/power/pnr/9_final.odb || { echo "no database of the placement attempt"; exit 1; }
 	$(call wired_gcells,power,$(POWER_PNR_DIR)/9_final.odb)
 	$(call wired_gcells,fast,$(FAST_PNR_DIR)/9_final.odb)
+	$(call wired_gcells,fast_place,$(FAST_PLACE_BUILD)/power/pnr/9_final.odb)
 
 fast: $(FAST_STAMP) $(FAST_GDS_STAMP)
 fast-reading: $(FAST_READING_STAMP)
