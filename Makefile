@@ -489,6 +489,18 @@ fast-place-check-lef: power
 	cmp $(POWER_PNR_DIR)/9_final.lef $(FAST_PLACE_BUILD)/power/pnr/9_final.lef
 	@echo "speed grade: the placement attempt's abstract equals release 1.3's"
 
+# Pictures of the placement attempt: the block, and the region's track use on its own route
+fast-place-layout-picture:
+	@test -f $(FAST_PLACE_BUILD)/power/pnr/9_final.def || { echo "no DEF of the placement attempt"; exit 1; }
+	$(call layout_picture,$(FAST_PLACE_BUILD)/power/pnr/9_final.def,runs/fast_layout.png)
+	@ls -l runs/fast_layout.png
+
+fast-place-congestion-figure: fast-place-route-congestion
+	$(FIGURE_PYTHON) scripts/congestion_figure.py $(FAST_PLACE_BUILD)/power/pnr/reports/route_gcells.csv \
+	    $(FAST_PLACE_BUILD)/power/pnr/reports/route_gcells.txt runs/fast_congestion.png "$(CONGESTION_LABEL)"
+	@ls -l runs/fast_congestion.png
+
+.PHONY: fast-place-layout-picture fast-place-congestion-figure
 .PHONY: fast-place fast-place-build fast-place-signoff fast-place-signoff-run fast-place-scan-shift
 .PHONY: fast-place-reset-4state fast-place-check-floorplan fast-place-check-keepout fast-place-route-congestion
 .PHONY: fast-place-handoff fast-place-view-arcs fast-place-check-lef

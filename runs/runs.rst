@@ -70,6 +70,16 @@ groups. Run 54 is ``make power-signoff`` of commit d7ba63e from an empty
 build folder, the run of release 1.3 (runs/sram_clock_gates.rst). Their rows
 give the change's own figures on its extracted wires, as for runs 50 to 52.
 
+Runs 55 to 58 are the 1.125 GHz grade of release 1.4 (runs/speed_grade.rst),
+timed with the grade's constraints. Run 55 ran the Vt swap change of commit
+a7c08ad on a copy of run 54's build, and run 56 placed releases 1.1 to 1.3
+again at the grade's clocks from run 54's synthesis. Run 57 is ``make
+fast-place-signoff`` and run 58 ``make fast-signoff`` of commit e5a9e60, in
+one build folder that was empty before run 57. The swap change routes no
+net, so it has no overflow of its own; the placement attempt's overflow is
+that of its clock gate change's incremental route. Run 57's final DEF is the
+same as run 56's, and run 58's as run 55's.
+
 Run 25g is run 25's netlist built again with the power grid of commit
 1560dec, judged by sign-off only for IR drop, the grid, timing and electrical
 limits.
@@ -136,4 +146,8 @@ run  commit   record                 stage reached     WNS (ps)  TNS (ps)   hold
 52   4720cb4  monitor_channel.rst    channel change    +19.9     0.0        +10.0      0         0    16,234.1
 53   db3c254  sram_clock_gates.rst   gate change       +19.7     0.0        +9.4       0         0    16,235.5
 54   d7ba63e  sram_clock_gates.rst   gate change       +19.7     0.0        +9.4       0         0    16,235.5
+55   a7c08ad  speed_grade.rst        swap change       -15.3     -94.2      +9.4       -         0    16,235.5
+56   e5a9e60  speed_grade.rst        placed again      +4.9      0.0        +9.1       0         0    16,580.3
+57   e5a9e60  speed_grade.rst        placed again      +4.9      0.0        +9.1       0         0    16,580.3
+58   e5a9e60  speed_grade.rst        swap change       -15.3     -94.2      +9.4       -         0    16,235.5
 ===  =======  =====================  ================  ========  =========  =========  ========  ===  ==========

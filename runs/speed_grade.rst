@@ -1,0 +1,215 @@
+Speed grade at 1.125 GHz (runs 55 to 58)
+=========================================
+
+Release 1.4 is release 1.3 at a 888 ps core clock and a 1,776 ps AXI4-Lite
+clock (the specification, Speed grade at 1.125 GHz). The plan made it a Vt
+swap change on release 1.3's final database. Run 55 ran that change on a copy
+of run 54's build and signed it off, and it left eight endpoints short of
+setup that neither swaps nor upsizing can close. Run 56 then tried the second
+attempt of the plan, the layout of releases 1.1 to 1.3 placed and routed
+again at the grade's clocks from the same floorplan and netlist. Run 57 is
+``make fast-place-signoff SIGNOFF_FLAGS=--record`` of commit e5a9e60 from an
+empty build folder in a clean clone, and run 58 is ``make fast-signoff
+SIGNOFF_FLAGS=--record`` of the same commit in the same build folder, started
+once run 57's build had finished.
+
+Reading before the change
+-------------------------
+
+``make fast-reading`` times release 1.3's final database with the grade's
+constraints on the flow's own extraction (``reports/reading_before.txt``,
+run 58):
+
+::
+
+    reading before: WNS -33.3 ps, TNS -6.430 ns, 519 failing endpoints, 110 below -20 ps, 220 above -10 ps
+    reading before: 411 failing in beam transform
+    reading before: 57 failing in accumulator
+    reading before: 32 failing in rank-2 evaluators
+    reading before: worst path u_sweep/u_beam_xform/row_diff[14]$_DFF_P_/QN to
+      u_sweep/u_beam_xform/g_row[0].u_dot.g_cmul[2].k2_floor[20]$_DFF_P_/D, 23 stages, 4 FAx1, 16 LVT
+    reading before: hold 9.38 ps at fast, u_sweep/u_cand_net/beams_n[157]$_DFF_P_/QN to
+      u_sweep/u_cand_net/beams_n[79]$_DFF_P_/SI
+    reading before: SRAM read paths 206.5 ps at slow
+    reading before: 0 pulse-width or period misses
+
+The other failing endpoints are 8 in the CQI unit, 6 in the covariance store,
+2 in the term window, and one each in the registers, the sweep's idle clock
+gate and the candidate network. The plan's reading (WNS -25.3 ps, TNS
+-3.30 ns, 353 endpoints) is sign-off's. The flow's extraction puts about 20%
+more capacitance on a net than sign-off's (101.0 against 92.4 pF summed over
+the 120,418 nets of run 54). With run 54's sign-off parasitics read into the
+same session, the script gave WNS -25.4 ps, TNS -3.59 ns and 367 endpoints,
+close to the plan's figures. The change closes setup on the flow's own
+extraction, which leaves margin against sign-off's.
+
+Run 55: Vt swaps
+----------------
+
+The change swapped LVT cells on the failing paths in seven batches, the
+largest expected gain first, and timed the block after each
+(``logs/slvt_swaps.log``):
+
+::
+
+    swaps: batch 1, 2619 candidates on 519 paths, 785 swapped, 0 taken back for hold, WNS -29.6 ps, TNS -1.690 ns, 237 failing
+    swaps: batch 2, 1749 candidates on 237 paths, 524 swapped, 0 taken back for hold, WNS -19.4 ps, TNS -0.484 ns, 117 failing
+    swaps: batch 3, 1015 candidates on 117 paths, 304 swapped, 0 taken back for hold, WNS -15.3 ps, TNS -0.173 ns, 65 failing
+    swaps: batch 7, 59 candidates on 15 paths, 40 swapped, 0 taken back for hold, WNS -15.3 ps, TNS -0.094 ns, 11 failing
+    swaps: no LVT cell left on the 11 failing paths
+
+It swapped 1,953 cells: 1,573 in the beam transform, 184 in the accumulator,
+149 in the rank-2 evaluators, 45 in the CQI unit and 2 at the top level.
+1,109 of them are FAx1, then AO21x1 (102), MAJx2 (70) and AO32x1 (66). No
+swap was taken back, because no hold path through a swapped cell fell below
+the 9.56 ps floor, and hold at FF stayed at 9.38 ps by the flow's timing in
+both modes. The SLVT count went from 14,443 to 16,396 of 108,010 cells
+(13.4% to 15.2%).
+
+Sign-off of run 55's database failed setup only:
+
+::
+
+    FAIL  slack        35 of 36 items passed
+            fail setup/func/SS: -0.011331 ns (at least 0), u_sweep/u_beam_xform/g_row[1].u_dot.y_im[0]$_DFF_P_/QN
+            to u_sweep/u_beam_xform/yd_even_im[46]$_DFF_P_/D; 8 of 52086 endpoints miss, by 0.05099 ns in all
+
+Four of the eight endpoints are bits 22 and 46 of ``yd_even_im`` and
+``yd_odd_im``, the registers of yD = y_AA - y_BB in the beam transform. The
+path is a 24-bit subtraction mapped as a ripple of 17 FAx1 carry stages and
+six MAJx2 stages, all SLVT after the swaps. Its launch register sits on the
+free core clock and its capture register behind the ``u_yd_even_gate`` clock
+gate, whose branch arrives 46 ps earlier (29 ps of it given back as
+reconvergence pessimism). The other four are ``scan_en`` into the test
+enables of the SRAM clock gates of banks 0 to 3, through a chain of 15
+inverters that are SLVT already.
+
+``make fast-upsize-reading`` then tried every larger size of each cell on
+those paths but the full adders and registers, free sites left aside, so its
+figures bound what upsizing can give:
+
+::
+
+    upsize: u_sweep/u_beam_xform/yd_even_im[46]$_DFF_P_/D from -15.3 ps to -10.7 ps with 3 cells resized
+    upsize: u_sweep/u_beam_xform/yd_odd_im[46]$_DFF_P_/D from -14.1 ps to -9.6 ps with 0 cells resized
+    upsize: u_sweep/u_beam_xform/yd_even_im[22]$_DFF_P_/D from -13.1 ps to -4.1 ps with 3 cells resized
+    upsize: u_front/u_cov_store/u_bank_3.u_gate.u_icg/SE from -11.5 ps to 22.0 ps with 13 cells resized
+
+Upsizing would close the ``scan_en`` paths but not the subtractions, because
+FAx1 has no larger size and a larger inverter between carry stages loads the
+stage before it. The clock tree and the registers stay as they are in this
+change. So the change was not given an upsizing step, its setup miss stands
+in ``signoff/pending``, and the plan's second attempt followed.
+
+Run 56: placed again at the grade's clocks
+------------------------------------------
+
+``make fast-place`` runs the layout stages of releases 1.1, 1.2 and 1.3 with
+the grade's constraints, in ``build/fast_place``, from the netlist and
+floorplan of release 1.1. Run 56 did that on a copy of run 54's synthesis.
+The layout's own timing read +5.1 ps of setup and +10.0 ps of hold after its
+ECO stage (111,681 cells, 22.4% SLVT), +4.8 ps and +9.1 ps after the clock
+gate change. Its first gate reading stopped, because the run was judged on
+setup with placement estimates, which miss at 888 ps. The reading now ends
+with a hook that leaves setup out of the judgement (commit 4c20c36). Sign-off
+of run 56's database (``--only slack``) gave +12.1 ps of setup at SS
+and +8.5 ps of hold at FF, in both modes. Its clocks check was stopped
+unfinished, because run 57 followed.
+
+Run 57: sign-off of the placement attempt
+-----------------------------------------
+
+The build took 1,653 s and the sign-off command 6,799 s, 143 minutes in all,
+with run 58 beside it for most of the time. Every step passed:
+
+::
+
+    SIGNOFF PASS hawfinch_csi_fast_place: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    slack | setup/func/SS | pass | 0.012146 ns (at least 0), u_sweep/u_beam_xform/bip_sum[11]$_DFF_P_/QN to
+            u_sweep/u_beam_xform/u_beam_dot.g_cmul[2].k3_floor[13]$_DFF_P_/D
+    slack | hold/func/FF | pass | 0.008526 ns (at least 0), u_front/u_cov_store/u_bank_4.wdata_q[9]$_DFF_P_/QN to
+            u_front/u_cov_store/u_bank_4.u_ram/wd_in[9]
+    clocks | port_skew/func/SS/core_clk | pass | 0.017119 ns (at most 0.0444)
+    power | period/clk | pass | the workload test=workload runs clk at 0.888 ns, and the mode func signs it off at 0.888 ns
+    signoff: 0 of 8 steps failed
+
+The steps were the scan flush of the 8 chains, the four-state reset (0 of 4
+starts failed, the eight gate enables known), the floorplan check (12 of 12,
+SLVT 24,969 of 111,681 cells, 22.4%), the keep-out and channel check, the
+abstract's comparison with release 1.3's (equal), and the region's track use
+on the clock gate change's own global route: 0 of 6,076 gcells over 85% on
+M4, M5 and M6, worst 77.8%, 44.4% and 83.3%, overflow 0 (the ring has 127,
+9 and 2 gcells over, not judged). The final DEF is the same as run 56's.
+``make fast-place-view-arcs`` on run 57's build found the Liberty arcs of the
+grade's views within 0.60 ps of the block's timing at SS and FF, and the
+functional SDC view carries the 888 and 1,776 ps periods.
+
+The worst hold path at FF is a macro input again, bank 4's ``wd_in[9]``,
+as in release 1.3. The flow's own timing read +9.1 ps there against
+sign-off's +8.5 ps.
+
+Run 58: sign-off of the swap change
+-----------------------------------
+
+Run 58 signed off the swap change of the same commit in the same build
+folder. Its DEF is the same as run 55's. The frozen check passed every kind
+and every layer from M1 to M7 with V1 to V7 (21 of 21), and the change's
+goals passed (no cell moved, no net routed again, hold +8.06 ps). Setup is
+the one open item, as ``signoff/pending`` lists it:
+
+::
+
+    SIGNOFF OPEN hawfinch_csi_fast (not signed off): 28 passed; open: slack; not applicable: antenna, rebuilt, levels, faults, record
+    signoff: 0 of 8 steps failed
+
+Before and after
+----------------
+
+The grouped power is summed by cell name from sign-off's instance table
+(clock: clock gates and tree buffers) for all three runs alike, so its groups
+differ from run 54's record by up to 0.05 mW. All figures are sign-off's
+unless said.
+
+=======================================  ==================  ==================  ==================
+figure                                   release 1.3,        swap change,        placed again,
+                                         run 54 (941 ps)     run 58 (888 ps)     run 57 (888 ps)
+=======================================  ==================  ==================  ==================
+WNS / TNS at 888 ps, flow's extraction   -33.3 / -6.43 ns    -15.3 / -0.09 ns    +4.9 / 0 ns
+failing endpoints at 888 ps, flow        519                 11                  0
+failing endpoints, sign-off              353 (plan)          8                   0
+setup at SS, func                        +27.7 ps            -11.3 ps            +12.1 ps
+setup at SS, shift                       met                 +2,195 ps           +2,250 ps
+hold at SS                               +24.2 ps            +24.2 ps            +23.8 ps
+hold at FF, both modes                   +8.06 ps            +8.06 ps            +8.53 ps
+worst hold path at FF                    bank 7 addr_in[0]   bank 7 addr_in[0]   bank 4 wd_in[9]
+port skew, core clock at SS              20.6 ps             20.6 ps             17.1 ps
+clock slew at TT                         27.5 ps             27.5 ps             35.5 ps
+cells swapped (FAx1 of them)             -                   1,953 (1,109)       -
+SLVT share                               13.4%               15.2%               22.4%
+power at TT on the workload              66.51 mW            68.56 mW            69.18 mW
+SRAMs / flops / combinational / clock    11.43 / 9.80 /      12.05 / 10.38 /     12.05 / 10.78 /
+                                         9.73 / 3.55 mW      10.37 / 3.76 mW     10.84 / 3.52 mW
+leakage, in the groups                   1.36 mW             1.38 mW             1.49 mW
+IR drop VDD / VSS (estimate)             1.92% / 1.52%       1.99% / 1.58%       2.09% / 1.76%
+region over 85%, M4 to M6                0 (77.8 / 55.6 /    release 1.3's       0 (77.8 / 44.4 /
+                                         83.3%)              route               83.3%)
+cells added / removed / resized / moved  8 / 8 / 0 / 0       0 / 0 / 0 / 0       placed again
+nets routed again                        2,111               0                   routed again
+cells                                    108,034             108,010             111,681
+DRC / LVS                                0 of 258 / clean    0 of 258 / clean    0 of 258 / clean
+Liberty arcs against the block           within 0.46 ps      not written         within 0.60 ps
+=======================================  ==================  ==================  ==================
+
+Run 54's WNS and endpoint counts at 888 ps are the reading before the change;
+its other figures are at 941 ps. The flow counts fillers aside, so its cell
+counts differ from sign-off's by the taps.
+
+Not run or not checked
+----------------------
+
+- The swap change has no upsizing or delay-cell step. The reading shows that
+  upsizing cannot close it, so none was written.
+- The third attempt of the plan, a change of the subtraction's RTL, was not
+  needed and was not tried.
+- Power and IR drop rest on the SRAM's typical-only Liberty and are
+  estimates.
