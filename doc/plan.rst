@@ -1539,3 +1539,17 @@ third is a change of the limiting path's RTL, with its reason from the
 report, under the locked testbench and the 3,800-cycle bound. A target that
 all three miss is listed as pending with its best figure, its run and what
 limits it.
+
+The swap change left eight endpoints short of setup at sign-off (-11.3 ps):
+four 24-bit subtractions of the beam transform, SLVT throughout, and four
+``scan_en`` paths to the SRAM clock gates' test enables. Upsizing would mend
+the second kind but not the first, so release 1.4 is the second attempt.
+``make fast-place`` runs the layout stages of releases 1.1, 1.2 and 1.3 with
+the grade's constraints in ``build/fast_place``, from the same netlist and
+floorplan, so the pins, outline, keep-out, channel and abstract come out as
+release 1.3's. Its configuration, ``signoff/hawfinch_csi_fast_place.toml``,
+includes the same locked limits and the goal of hold at least +8.0 ps, and
+has no [frozen] table, because every cell is placed again. ``make
+fast-place-signoff`` builds it from an empty build folder and runs its steps,
+which also compare its abstract with release 1.3's. The swap change's setup
+miss stays listed in ``signoff/pending``.

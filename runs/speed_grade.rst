@@ -162,6 +162,28 @@ the one open item, as ``signoff/pending`` lists it:
     SIGNOFF OPEN hawfinch_csi_fast (not signed off): 28 passed; open: slack; not applicable: antenna, rebuilt, levels, faults, record
     signoff: 0 of 8 steps failed
 
+Routed wires in the region
+--------------------------
+
+``make fast-wired-gcells`` on run 57's build read the region's track use by
+the final wires of each database, with the budget's cut read there too. The
+limit is judged on the global route, as the specification says, and this
+reading is a record only:
+
+=====================  =====================  =====================  =====================
+database               M4 over 85% (worst)    M5 over 85% (worst)    M6 over 85% (worst)
+=====================  =====================  =====================  =====================
+release 1.3            25 (88.9%)             0 (77.8%)              3 (100%)
+swap change            25 (88.9%)             0 (77.8%)              3 (100%)
+release 1.4            23 (88.9%)             0 (66.7%)              1 (100%)
+=====================  =====================  =====================  =====================
+
+The detailed router leaves the global route's guides in places, as it did
+for releases 1.1 and 1.2 (25 and 28 M4 gcells). The swap change keeps
+release 1.3's wires, so its reading is release 1.3's. The reading ran the
+swap change's stage again first, because its make include had changed, and
+the stage wrote a DEF identical to run 58's.
+
 Before and after
 ----------------
 
@@ -213,3 +235,10 @@ Not run or not checked
   needed and was not tried.
 - Power and IR drop rest on the SRAM's typical-only Liberty and are
   estimates.
+- The final wires of release 1.4 put 23 region gcells on M4 and 1 on M6
+  over 85%, read on the final database. The limit is judged on the global
+  route, where none is over.
+- Release 1.4 holds release 1.3's outline, pins and abstract, but not the
+  change's own goals: every cell is placed again, and its hold of +8.53 ps
+  lies at another macro input than release 1.3's.
+- Run 56's clocks check was stopped before it ended; run 57's passed.
