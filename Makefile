@@ -38,8 +38,9 @@ POWER_DESIGN := eco/power_design.json
 POWER_PATCH := eco/sram_clock_gates.patch
 POWER_RTL := $(shell DESIGN_FILE=$(POWER_DESIGN) tclsh scripts/design_field.tcl files)
 
-# Release 1.4, the 1.125 GHz grade, changes release 1.3's final database. Its constraints and
-# design file differ from the frozen ones only in the clock periods.
+# The 1.125 GHz grade: a Vt swap change on release 1.3's final database, and release 1.4, the same
+# layout placed again at the grade's clocks. Its constraints and design file differ from the
+# frozen ones only in the clock periods.
 FAST_DIR := $(BUILD)/fast
 FAST_SDC := constraints/fast_func.sdc
 FAST_DESIGN := eco/fast_design.json

@@ -144,6 +144,18 @@ M4, M5 and M6, worst 77.8%, 44.4% and 83.3%, overflow 0 (the ring has 127,
 grade's views within 0.60 ps of the block's timing at SS and FF, and the
 functional SDC view carries the 888 and 1,776 ps periods.
 
+The project's own checks of the grade were each seen to fail once on a bad
+input: ``make fast-check-files FAST_SDC=...`` on a copy of the grade's
+constraints with the setup uncertainty changed to 25 ps ("line 8 differs in
+more than the allowed values", "3 lines differ, not 2"), and ``make
+fast-place-check-lef FAST_PLACE_BUILD=...`` on a copy of run 57's abstract
+with its width changed ("differ: byte 218, line 12").
+
+Releases 1.1, 1.2 and 1.3 in run 57's build gave final DEFs, LEFs and
+release 1.3's netlist identical, byte for byte, to run 54's, although the
+layout's make include now takes its constraints from ``FLOW_SDC`` and the
+gate reading ends with a hook, both of which made those stages run again.
+
 The worst hold path at FF is a macro input again, bank 4's ``wd_in[9]``,
 as in release 1.3. The flow's own timing read +9.1 ps there against
 sign-off's +8.5 ps.
