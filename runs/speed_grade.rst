@@ -144,6 +144,11 @@ M4, M5 and M6, worst 77.8%, 44.4% and 83.3%, overflow 0 (the ring has 127,
 grade's views within 0.60 ps of the block's timing at SS and FF, and the
 functional SDC view carries the 888 and 1,776 ps periods.
 
+On run 57's build, at commit 5d4da55 (which adds the records),
+``signoff run signoff/hawfinch_csi_fast_place.toml --release`` gave
+``SIGNOFF PASS hawfinch_csi_fast_place: 29 passed`` in 5,890 s, with the
+record check passing 15 of 15 figures.
+
 The project's own checks of the grade were each seen to fail once on a bad
 input: ``make fast-check-files FAST_SDC=...`` on a copy of the grade's
 constraints with the setup uncertainty changed to 25 ps ("line 8 differs in
