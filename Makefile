@@ -145,10 +145,14 @@ CONGESTION_FIGURE := runs/congestion.png
 CONGESTION_LABEL ?=
 FIGURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
+# Draw the track use of a route's gcell table, whose summary lies beside it: the table and the picture
+define congestion_figure
+	$(FIGURE_PYTHON) scripts/congestion_figure.py $(1) $(basename $(1)).txt $(2) "$(CONGESTION_LABEL)"
+	@ls -l $(2)
+endef
+
 congestion-figure: route-gcells
-	$(FIGURE_PYTHON) scripts/congestion_figure.py $(ROUTE_GCELLS) $(basename $(ROUTE_GCELLS)).txt \
-	    $(CONGESTION_FIGURE) "$(CONGESTION_LABEL)"
-	@ls -l $(CONGESTION_FIGURE)
+	$(call congestion_figure,$(ROUTE_GCELLS),$(CONGESTION_FIGURE))
 
 # Hand-off views of the final layout, gathered in one folder
 # The platform has no layout of the SRAM, so its cell in the hand-off GDS holds the outline,
@@ -296,9 +300,7 @@ monitor-layout-picture: $(MONITOR_STAMP)
 	@ls -l runs/monitor_layout.png
 
 monitor-congestion-figure: monitor-route-gcells
-	$(FIGURE_PYTHON) scripts/congestion_figure.py $(MONITOR_GCELLS) $(basename $(MONITOR_GCELLS)).txt \
-	    runs/monitor_congestion.png "$(CONGESTION_LABEL)"
-	@ls -l runs/monitor_congestion.png
+	$(call congestion_figure,$(MONITOR_GCELLS),runs/monitor_congestion.png)
 
 .PHONY: monitor-signoff monitor-signoff-run monitor-scan-shift monitor-reset-4state monitor-check-floorplan
 .PHONY: monitor-check-keepout monitor-route-congestion monitor-handoff monitor-view-arcs monitor-layout-picture
@@ -391,9 +393,7 @@ power-layout-picture: $(POWER_STAMP)
 	@ls -l runs/power_layout.png runs/power_gates.png
 
 power-congestion-figure: power-route-gcells
-	$(FIGURE_PYTHON) scripts/congestion_figure.py $(POWER_GCELLS) $(basename $(POWER_GCELLS)).txt \
-	    runs/power_congestion.png "$(CONGESTION_LABEL)"
-	@ls -l runs/power_congestion.png
+	$(call congestion_figure,$(POWER_GCELLS),runs/power_congestion.png)
 
 .PHONY: power-rtl power-lint power-sim power-synth power-build power-signoff power-signoff-run power-scan-shift
 .PHONY: power-reset-4state power-check-floorplan power-check-keepout power-route-congestion power-handoff
@@ -497,9 +497,7 @@ fast-place-layout-picture:
 	@ls -l runs/fast_layout.png
 
 fast-place-congestion-figure: fast-place-route-congestion
-	$(FIGURE_PYTHON) scripts/congestion_figure.py $(FAST_PLACE_BUILD)/power/pnr/reports/route_gcells.csv \
-	    $(FAST_PLACE_BUILD)/power/pnr/reports/route_gcells.txt runs/fast_congestion.png "$(CONGESTION_LABEL)"
-	@ls -l runs/fast_congestion.png
+	$(call congestion_figure,$(FAST_PLACE_BUILD)/power/pnr/reports/route_gcells.csv,runs/fast_congestion.png)
 
 .PHONY: fast-place-layout-picture fast-place-congestion-figure
 .PHONY: fast-place fast-place-build fast-place-signoff fast-place-signoff-run fast-place-scan-shift
