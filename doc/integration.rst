@@ -164,14 +164,16 @@ figure                              release 1.2 (run 52)    release 1.3 (run 54)
 ==================================  ======================  ======================
 power at TT on the workload         79.41 mW                66.51 mW
 setup at SS, hold at FF             +27.8 ps, +8.99 ps      +27.7 ps, +8.06 ps
+                                                            (estimate)
 core clock arrival SS/FF, sign-off  323.3 / 199.7 ps        324.0 / 200.1 ps
 IR drop, VDD / VSS (estimate)       2.18% / 1.66%           1.92% / 1.52%
 Liberty arcs against the block      within 0.46 ps          within 0.46 ps
 ==================================  ======================  ======================
 
 The worst hold path at FF now ends at a macro input (bank 7's address), whose
-clock arrives about 5 ps later than through the buffer. Power and IR drop
-rest on the SRAM's typical-only Liberty and are estimates.
+clock arrives about 5 ps later than through the buffer. Power, IR drop and
+the timing of that path rest on the SRAM's typical-only Liberty and are
+estimates.
 
 Release 1.4, the 1.125 GHz grade
 --------------------------------
@@ -204,6 +206,7 @@ figure                              release 1.3 (run 54)    release 1.4 (run 60)
 ==================================  ======================  ======================
 core clock period                   941 ps                  888 ps
 setup at SS, hold at FF             +27.7 ps, +8.06 ps      +5.9 ps, +8.06 ps
+                                    (estimate)              (estimate)
 port skew, core clock at SS         20.6 ps                 20.5 ps
 clock slew at TT                    27.5 ps                 28.3 ps
 power at TT on the workload         66.51 mW                68.64 mW
@@ -213,8 +216,9 @@ Liberty arcs against the block      within 0.46 ps          within 0.45 ps
 
 The worst hold path at FF ends at bank 7's ``addr_in[0]``, as in release
 1.3. The drops of 1.99% on ``VDD`` and 1.58% on ``VSS`` lie within the
-2.18% and 1.66% that the Power section below leaves for your grid. Power and
-IR drop rest on the SRAM's typical-only Liberty and are estimates.
+2.18% and 1.66% that the Power section below leaves for your grid. Power,
+IR drop and the timing of that path rest on the SRAM's typical-only Liberty
+and are estimates.
 
 The placement attempt (``make fast-place``, run 57) also meets the grade's
 clocks, but it places every cell again. It is kept as the record of the
@@ -336,10 +340,9 @@ Resets
 ``rst_n`` resets the core clock's domain and ``aresetn`` the AXI clock's.
 Both are synchronous, active low and registered at the pin, and they are
 timed as data against their clocks with the budgets above. You must
-therefore release each one synchronously to its own clock, from a reset
-synchronizer on that clock, not from an asynchronous source. The minimum
-lengths are 2 ``clk`` cycles for ``rst_n`` and 2 ``aclk`` cycles for
-``aresetn``.
+therefore assert and release each one synchronously to its own clock, not
+from an asynchronous source. The minimum lengths are 2 ``clk`` cycles for
+``rst_n`` and 2 ``aclk`` cycles for ``aresetn``.
 
 A reset of one domain alone leaves the other running. ``rst_n`` alone
 abandons a running report without ``rpt_last`` and clears all accumulated

@@ -27,7 +27,10 @@ rst_n       clk    2 clk cycles        every core register: the flags of both
                                        the core copies of the configuration
                                        (to the registers' reset values)
 aresetn     aclk   2 aclk cycles       the AXI4-Lite slave and every
-                                       register that software writes
+                                       register that software writes (the
+                                       ``STATUS`` events and
+                                       ``REPORT_COUNT`` are core registers
+                                       and keep their values)
 ==========  =====  ==================  =======================================
 
 A reset of one clock domain alone leaves the other running:
@@ -35,13 +38,19 @@ A reset of one clock domain alone leaves the other running:
 - ``rst_n`` alone. The configuration registers keep their values. A report in
   progress is abandoned: ``rpt_valid`` falls in the cycle after ``rst_n`` is
   sampled low and the words already sent are not completed by ``rpt_last``.
-  All accumulated data becomes unused, because every flag is cleared. An AXI4-Lite
-  read of ``STATUS`` or ``REPORT_COUNT`` during the reset returns the values
-  being cleared.
+  All accumulated data becomes unused, because every flag is cleared. A read
+  of ``STATUS`` or ``REPORT_COUNT`` returns the reset values (0x00000200 and
+  0) when the edge after its address handshake is two or more core edges
+  after the edge at which ``rst_n`` is first sampled low, and the values
+  before the reset otherwise.
 - ``aresetn`` alone. Every software register returns to its reset value. The
   core keeps accumulating and a running report finishes with the
   configuration it copied at its start. A beat that starts an occasion
-  during the reset copies the reset value of ``AVG_K``.
+  during the reset copies the reset value of ``AVG_K``. The ``STATUS``
+  events and ``REPORT_COUNT`` are core registers and keep their values. A
+  write accepted at the edge at which ``aresetn`` is first sampled low is
+  discarded, and one accepted earlier takes effect. A response that has not
+  been taken is lost.
 
 No port accepts a transfer while the logic behind it is in reset:
 
@@ -114,16 +123,17 @@ An occasion is the run of beats up to and including a beat with ``ce_last``.
   accumulator takes one beat every 18 cycles.
 - A beat with ``ce_subband`` above 12 is dropped, and sets ``SIDEBAND_ERR``.
   It has no other effect on the data, even with ``ce_last`` or ``ce_ref``,
-  and it does not end or start a run. It still takes an 18-cycle beat slot.
+  and it does not end or start a run or an occasion. It still takes an
+  18-cycle beat slot.
 - A beat with ``ce_ref`` and without ``ce_last`` is folded as an ordinary beat
   and sets ``SIDEBAND_ERR``; it does not swap.
 - A beat with ``ce_ref`` and ``ce_last`` is the reference beat. After its own
   read-modify-writes the sets swap, and a report starts on the snapshot, 24
   or 25 cycles after the beat is taken. ``ce_ready`` stays low until the swap.
-  When
-  a report is still running, ``ce_ready`` stays low after the reference beat
-  until the running report's last word has been taken; the swap and the new
-  report follow at once.
+  When a report is still running, ``ce_ready`` stays low after the reference
+  beat until the running report's last word has been taken. The new report
+  starts 3 cycles after that last word is taken, or 24 or 25 cycles after the
+  reference beat is taken if that is later.
 - Back-pressure on the report stream stalls the report, and so delays the
   release of ``ce_ready`` after a further reference beat. It never stalls
   accumulation otherwise.
@@ -185,6 +195,7 @@ Registers
 ---------
 
 Byte addresses on 12 bits. Unlisted addresses read as zero and ignore writes.
+Bits outside a register's listed fields read as zero and ignore writes.
 Every response is OKAY. ``s_axi_wstrb`` enables bytes.
 
 =======  ==============  ====  ===========  =====================================
@@ -220,6 +231,33 @@ bit    name            type  set by
 10     SWAP_PENDING    RO    a reference beat waits for the running report
 =====  ==============  ====  =================================================
 
+Each bit changes at a core-clock edge that the table below gives. H is the
+edge at which a beat is taken (``ce_valid`` and ``ce_ready`` high), and L
+the edge at which a report's last word is taken.
+
+==========================  ==================================================
+bit                         changes at
+==========================  ==================================================
+REPORT_DONE, REPORT_COUNT   set and counted at L + 1
+SIDEBAND_ERR                set at H + 1 of the dropped or ``ce_ref``-only
+                            beat
+SATURATED                   set at one or more edges from H + 5 to H + 23 of
+                            the beat, while its fold clamps entries
+NO_CANDIDATE                set 1,708 edges after the report starts for
+                            carrier 0, and 3,372 edges after it for carrier 1
+BUSY                        rises at the report's start (the edge of the
+                            swap), falls at L + 1
+SNAPSHOT_SET                toggles at the report's start
+SWAP_PENDING                rises at H + 1 of a reference beat taken while
+                            BUSY is high (H + 2 when its fold waits a cycle),
+                            falls at L + 1
+==========================  ==================================================
+
+The report starts at H + 23 of the reference beat (H + 24 when its fold
+waits a cycle), or at L + 2 of a running report, whichever is later.
+Counted from the cycle of the handshake, as the channel-estimate stream's
+description counts, these are its 24 or 25 cycles and its 3 cycles.
+
 The events are core-clock levels. A write of one to a W1C bit clears it; the
 clear lasts one aclk cycle, which is two core cycles, and the core acts on the
 first of them. An event that is set in that cycle, or in the second one, is
@@ -229,6 +267,7 @@ Configuration copies:
 
 - ``AVG_K`` is copied into the accumulator at the first beat of each
   occasion and held until the occasion's ``ce_last`` beat has been folded.
+  The first beat after ``rst_n`` starts an occasion.
 - The masks and thresholds are copied at the start of each report, so a write
   during a report changes only the next one.
 - While ``CFG_HOLD`` is set, neither copy is taken: a starting report or
@@ -245,7 +284,8 @@ Requests that meet
   taken. Address and data may arrive in either order or together. One write
   and one read are handled at a time.
 - A read returns the register's value at the edge after its address
-  handshake. A read whose address is taken at edge E, in the same edge as a
+  handshake, and ``s_axi_rvalid`` is high from that edge until the data is
+  taken. A read whose address is taken at edge E, in the same edge as a
   write's last handshake, therefore returns the value before the write, and
   one taken at E + 1 or later returns the new value.
 - A W1C write and a new event in the same core cycle: the event wins.

@@ -411,10 +411,11 @@ The front end (``csi_front``, which holds ``u_ingress``, ``u_cov_accum`` and
 these ports besides ``clk``, ``rst`` and ``scan_en``. Pulses last one core
 cycle. When no report runs, ``report_start`` follows the reference beat's
 acceptance by 24 cycles. It takes 25 when the beat is offered one or three
-cycles after ``ce_ready`` rises, because a beat starts an even number of
-cycles after the previous one until that one's write-backs are out, so that
-its reads never meet them on a bank pair. ``ce_ready`` stays low from a
-reference beat until the swap.
+cycles after ``ce_ready`` rises behind a folded beat (24 behind a dropped
+beat and for the first beat after ``rst_n``), because a beat starts an even
+number of cycles after the previous one until that one's write-backs are
+out, so that its reads never meet them on a bank pair. ``ce_ready`` stays
+low from a reference beat until the swap.
 
 ======================  =====  ===============================================
 ``csi_front`` port      dir    meaning

@@ -54,13 +54,14 @@ releases 1.1 and 1.2 from runs 49 and 52 (see below).
 
 **Releases 1.1 to 1.4 are signed off**, release 1.4 by its `--release` run
 as well (see Release 1.4), and nothing is pending. Figures marked
-"sign-off" come from the sign-off command. Power and IR drop rest on the
-SRAM's typical-only Liberty, so they are estimates.
+"sign-off" come from the sign-off command. Power, IR drop and the
+timing of paths that start or end at an SRAM rest on the SRAM's
+typical-only Liberty, so they are estimates.
 
 | target | limit | release 1.4, run 60 (fbdef73) | release 1.3, run 54 (d7ba63e) |
 |---|---|---|---|
 | core clock, setup at SS, 5% OCV, both modes | 888 ps (1.4), 941 ps (1.3), slack >= 0 | +5.9 ps worst, func at SS (sign-off) | +27.7 ps (sign-off) |
-| hold at SS and FF, both modes | slack >= 0; (1.4) at least +8.0 ps | +8.06 ps worst, at FF, at an SRAM address input (sign-off) | +8.06 ps worst, at FF, at the same input (sign-off) |
+| hold at SS and FF, both modes | slack >= 0; (1.4) at least +8.0 ps | +8.06 ps worst, at FF, at an SRAM address input (sign-off, estimate) | +8.06 ps worst, at FF, at the same input (sign-off, estimate) |
 | port budgets and port skew | per interface, port skew <= 5% of the period (44.4 ps, 47.0 ps) | pass; port skew 20.5 ps, clock skew 29.5 ps (sign-off) | pass; port skew 20.6 ps, clock skew 29.9 ps (sign-off) |
 | clock slew | 60 ps | 28.3 ps (sign-off) | 27.5 ps (sign-off) |
 | power at TT on the workload | (1.3) at most 71.0 mW; (1.4) none, about 69 mW expected | 68.64 mW, the workload at 888 ps (sign-off, estimate) | 66.51 mW (sign-off, estimate) |
